@@ -1,0 +1,164 @@
+Design review
+=============
+
+The plan was reviewed on the requirements and the plan alone, by working
+concrete cases through it. Each finding below was fixed in the plan and the
+specification before the RTL was written, or is marked otherwise. The test
+column names the testbench run (``+test=NAME``), RTL assertion or flow run
+that covers it.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 30 23
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Every record fails. The accumulator hands the waiting full buffer over
+       the moment it finishes the other one, every 1,024 cycles, so a frame
+       requested at cycle 1,000 never starts. Starting the frame in the
+       handover cycle instead collides with the last column's bank writes.
+     - serious
+     - A pending frame stops the accumulator from taking a buffer, and the
+       frame starts 16 cycles after the accumulator goes idle, when the last
+       bank and extrema writes have retired.
+     - ``workload`` (frame requested in mid-stream); RTL assertion that no
+       bank or extrema SRAM sees two accesses in a cycle
+   * - R2
+     - Records 0 and 1 fill A and B, record 2 is dropped, and record 3 reuses
+       a stale "filling" pointer, overwriting A while it is accumulated.
+     - serious
+     - A record only ever takes a free buffer. The buffer of a record that is
+       not kept is free again at once. Full and accumulating buffers are never
+       chosen.
+     - ``workload`` and ``keep_all`` against the model; RTL assertion that no
+       buffer is written while full or accumulating
+   * - R3
+     - Keep-all with passing records never fills a buffer, because only a
+       failing record turned one full.
+     - serious
+     - Kept means failing or keep-all, and kept drives the full state, the
+       flag and the choice.
+     - ``keep_all``
+   * - R4
+     - A frame-request write is performed, ``reg_rst_n`` cuts its
+       acknowledge, and the repeated write starts a second frame. A
+       read-modify-write of the control register during a frame re-arms it.
+     - serious
+     - The frame request is a write-only command with a tag, ignored while a
+       frame is pending or running. Every access gives the same state when
+       repeated.
+     - ``reg_reset``, ``registers``
+   * - R5
+     - The core raises its acknowledge, the first ``reg_clk`` synchronizer
+       flop takes it, then ``core_rst_n`` falls, and ``reg_ack`` pulses while
+       the core is in reset.
+     - serious
+     - The core logic enters reset only after the bridge has blocked
+       acknowledges, and ``reg_ack`` is never cleared asynchronously by the
+       core reset (see S3 below).
+     - ``core_reset``, ``both_resets``; the testbench's acknowledge check
+   * - R6
+     - Two 784 um macro columns with channels need 1,649 um east of the
+       notch, and only about 1,455 um are there.
+     - serious
+     - The buffer column overhangs the notch and starts above it, and the
+       accumulator takes the space under it.
+     - floorplan run and the floorplan check in CI
+   * - R7
+     - Sign-off divides by the bounding box and reads about 45% for an
+       outline sized at 52% of the notched core, and 0.45 mm2 of cells is far
+       more than the unit estimate.
+     - serious
+     - 52% is measured over the notched core by the project's own script,
+       with sign-off's figure beside it. The outline is derived from the
+       measured area.
+     - floorplan check at each placement
+   * - R8
+     - ``core_rst_n`` falls just after an edge during a mask write, the pin
+       registers reset inside the SRAM's sampling window, and a different
+       word is written.
+     - minor
+     - Registers that drive SRAM pins have no reset, and their enables are
+       cleared at a clock edge by ``core_quiet``.
+     - ``core_reset`` (reset during mask writes, then every mask read back)
+   * - R9
+     - Lanes drawn between banks 0 and 3 face only pinless edges, so 280
+       nets a pair detour around the macros.
+     - minor
+     - The lanes sit in each pair's pin channel, and banks 0 and 3 abut back
+       to back.
+     - floorplan run
+   * - R10
+     - The IR limit was taken at 1.2 V (36 mV), while the targets stand at
+       the slow corner.
+     - minor
+     - 32.4 mV, 3% of 1.08 V, with the power corner set to the slow one.
+     - sign-off ``ir`` at the slow corner
+   * - R11
+     - The usable time ignored endpoint setup, so a 5.0 ns base loop left
+       2.75 ns, not 3 ns, for the tolerance count.
+     - minor
+     - The base loop is capped at 4.75 ns of arrival.
+     - capture-loop slack reported at placement and at sign-off
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 30 23
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - ``run`` is cleared after column 100 and set again in the middle of
+       another record. Read as a gap, the next word becomes column 101, and
+       two records compared with the wrong masks join into one.
+     - serious
+     - Clearing ``run`` abandons the open record at once, counted as short.
+       After ``run`` is set, words are ignored until one carries
+       ``record_start``.
+     - ``run_clear``
+   * - S2
+     - ``reg_rst_n`` falls just after a mask write's request has crossed,
+       the held fields change bit by bit, and the core writes a partly
+       cleared address.
+     - serious
+     - Address, direction and data are held in ``reg_clk`` flops without
+       reset, loaded only when a new request starts with the handshake idle.
+     - ``reg_reset`` (mask write cut while the master's pins change, every
+       other mask word checked)
+   * - S3
+     - ``core_rst_n`` clears ``reg_ack`` asynchronously inside the master's
+       setup window.
+     - serious
+     - ``reg_ack`` is a ``reg_clk`` flop. The core reset is first synchronized
+       into ``reg_clk`` to block acknowledges, and the core logic enters reset
+       after that. The minimum reset is 8 ``reg_clk`` cycles.
+     - ``core_reset`` swept over every cycle of a transfer; the testbench
+       checks that ``reg_ack`` changes only after a ``reg_clk`` edge
+   * - S4
+     - Reset-tree skew clears ``run`` before the refused write request, and
+       the mask pin register takes a write enable for one edge.
+     - serious
+     - ``core_quiet`` forces the SRAM enables low at a clock edge before
+       any core flop is reset.
+     - ``core_reset`` (reset during refused mask writes, masks read back)
+   * - S5
+     - A frame request is cut by a 30 us ``reg_rst_n``, the frame completes
+       meanwhile, and the repeated write starts a second, nearly empty frame.
+     - serious
+     - The command carries a tag. A write starts a frame only if its tag
+       differs from the last accepted one; after a core reset either tag
+       starts one.
+     - ``reg_reset`` (30 us reset)

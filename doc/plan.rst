@@ -1,0 +1,325 @@
+Subotica-WDB plan
+=================
+
+Subotica-WDB is the waveform database engine of the acquisition ASIC. It
+receives 16 samples a cycle from the ADC capture block, checks every sample of
+a 4,096-sample record against the mask of its display column, stores the
+records that fail in one of two record buffers, and adds their samples to a
+density image of 256 columns by 64 rows that the display processor reads out.
+It is one flat block in IHP SG13G2, closed at 115 MHz with ten SRAMs. The
+behaviour at the ports and registers is specified in ``interface.rst``. This
+document gives the structure behind it, the clocks and resets, the floorplan,
+the power grid and the budgets, and derives the main sizes.
+
+Data flow
+---------
+
+A word travels through three capture stages and is written into a record
+buffer in the third. The accumulator later reads the buffer back one column
+every four cycles and adds the column's samples to the image banks.
+
+.. code-block:: text
+
+   sample bus -> S1 (port registers, mask read) -> S2 (mask returns)
+              -> S3 (compare, fail flag, buffer choice, buffer write)
+   record buffer -> column read -> counter tree -> bank lanes (R, R, W, W)
+                                -> min/max trees -> extrema SRAM
+   banks, extrema SRAM -> frame sequencer -> skid buffer -> readout stream
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 26 50
+
+   * - Unit
+     - Instance
+     - Contents
+   * - Capture input
+     - ``u_capture_input``
+     - S1 and S2 registers, column counter, record open and abandon logic,
+       mask SRAM (256x32) and its pin registers, shared with mask accesses
+   * - Envelope compare
+     - ``u_envelope_compare``
+     - S3 registers, 16 lanes of 4 comparators, lane OR
+   * - Capture control
+     - ``u_capture_control``
+     - Running fail flag, buffer states and choice, buffer write controls,
+       ``capture_flag``, record counters
+   * - Record buffers
+     - ``u_record_buffers``
+     - Buffers A and B, each two 256x64 SRAMs (sample bits [63:0] in the low
+       one), read port of the accumulator
+   * - Density accumulator
+     - ``u_density_accumulator``
+     - Column sequencer, counter tree, 32 saturating lanes, four 512x64
+       banks, initialization sweep
+   * - Extrema tracker
+     - ``u_extrema_tracker``
+     - 16-sample min and max trees, 256x16 SRAM
+   * - Readout
+     - ``u_readout``
+     - Frame request, drain, frame sequencer, clear writes, skid buffer
+   * - Register file
+     - ``u_register_file``
+     - Core-side registers, mask access, frame tag
+   * - Register bridge
+     - ``u_register_bridge``
+     - ``reg_clk`` front end, held fields, handshake synchronizers
+   * - Reset control
+     - ``u_reset_control``
+     - Core reset sequencing, quiet cycle of the SRAM enables
+
+SRAMs, clock gates and synchronizers sit behind the wrappers
+``wdb_sram_*``, ``wdb_clock_gate`` (``sg13g2_slgcp_1``) and ``wdb_sync``.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 30 16 16 16
+
+   * - Use
+     - Macro
+     - Count
+     - Size (um)
+     - Read at slow corner
+   * - Mask table
+     - RM_IHPSG13_1P_256x32_c2_bm_bist
+     - 1
+     - 416.64 x 118.78
+     - 5.02 to 5.26 ns
+   * - Record buffers
+     - RM_IHPSG13_1P_256x64_c2_bm_bist
+     - 4
+     - 784.48 x 118.78
+     - 5.04 to 5.29 ns
+   * - Image banks
+     - RM_IHPSG13_1P_512x64_c2_bm_bist
+     - 4
+     - 784.48 x 191.34
+     - 6.31 to 6.56 ns
+   * - Extrema
+     - RM_IHPSG13_1P_256x16_c2_bm_bist
+     - 1
+     - 236.8 x 118.78
+     - 4.88 to 5.13 ns
+
+The read times are the clock-to-output range of the kit's slow-corner Liberty
+over its load and slew table. The ten macros cover 1,050,747 um2. Byte masks
+are tied high, BIST inputs low and ``A_DLY`` high, as the macro datasheet asks.
+
+Capture loop
+------------
+
+A word on the bus in cycle T is taken into the S1 registers at the end of T,
+and in the same edge the column and enable are loaded into the mask SRAM's pin
+registers. The SRAM reads at the end of T+1 and its data, about 5.1 ns later,
+is registered with the word into S3 at the end of T+2. In T+3 the 64
+comparators, the lane OR, the running fail flag and the buffer choice produce
+the write controls of the next word, which is then in S2, together with the
+buffer states and ``capture_flag``. The word in S3 is written into its buffer
+in its own cycle, with data straight from the S3 register and the write
+controls registered one cycle earlier.
+
+Records follow with no dead time, so the buffer choice for a record whose
+first word is in S2 depends on whether the record whose last word is in S3 is
+kept. That dependence is the design's critical loop. Its budget is 4.75 ns of
+arrival at the slow corner in this revision, so that about 3 ns remain for the
+fail tolerance that a later revision adds to it (see Budgets).
+
+Accumulation schedule
+---------------------
+
+The accumulator reads one column (16 samples) of the buffer every four
+cycles. A counter tree turns the column into 64 row counts of 0 to 16. Image
+word (c, g) holds rows 8g to 8g + 7 of column c and sits in bank g >> 1 at
+address 2c + (g & 1), so every bank holds two words of every column. In each
+four-cycle slot a bank reads the two words of the current column and writes
+back the two words of the previous one, each through eight 8-bit saturating
+lanes. The column addresses of a slot's reads and writes always differ, so no
+word is read before its update is written. A buffer of 256 columns takes
+exactly 1,024 cycles, and a waiting full buffer is taken in the cycle the
+previous one is released. Under sustained failures two buffers alternate:
+while one is accumulated the other fills with the next kept record, and the
+three records in between find no buffer. One record in four is kept.
+
+Readout schedule
+----------------
+
+A frame request holds the accumulator once its current buffer is done. After
+a drain of 16 cycles, which covers the last column's bank and extrema writes,
+the frame sequencer reads the image words in column order, two words a bank
+in turn, and writes zero to each word two cycles after reading it, so the
+stream can run at one word a cycle. The 64 extrema words follow, each built
+from four SRAM words, which are written back as empty columns. A small skid
+buffer absorbs ``rd_ready`` stalls, and reads are issued only against free
+entries of it.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 18 18 46
+
+   * - Clock
+     - func
+     - shift
+     - Reaches
+   * - ``core_clk``
+     - 8.695 ns
+     - 40 ns
+     - Capture, buffers, accumulator, extrema, readout, register file, nine
+       SRAMs of the image and capture paths, the mask SRAM
+   * - ``reg_clk``
+     - 20 ns
+     - 40 ns
+     - Register bridge front end only
+
+The clocks are asynchronous. Only the register bridge crosses between them,
+with a four-phase handshake whose request and acknowledge pass two-flop
+synchronizers, while address, direction and data cross as held fields that
+do not change while the other side may read them. The crossing paths are
+bounded in the constraints by a maximum delay of one ``core_clk`` period.
+
+Both trees start at their pins. The library's fanout limit of 8 binds the
+leaves. The SRAM clock pins hang on an earlier branch and lead the registers
+by about 0.5 ns at the slow corner, which helps the SRAM read paths and the
+SRAMs' own input hold (about 1 ns at the slow corner and 0.4 ns at the fast
+one). Clock gates (``sg13g2_slgcp_1``, test enable on ``scan_en``) gate the
+sample pipeline, the accumulator datapath, the readout and the register file.
+
+Resets
+------
+
+Both resets are active low. ``reg_rst_n`` is asserted asynchronously on the
+``reg_clk`` side and released through a synchronizer. ``core_rst_n`` is
+sequenced, because an asynchronous reset of the core could otherwise let a
+glitching acknowledge out or corrupt a mask word:
+
+1. Two ``core_clk`` edges after the fall, ``core_quiet`` forces the enables of
+   every SRAM pin register low. These registers have no reset.
+2. Two ``reg_clk`` edges after the fall, the bridge stops raising ``reg_ack``
+   and reports this back through a synchronizer.
+3. Once both have happened, the internal ``core_reset_n`` is asserted at a
+   ``core_clk`` edge and resets the core logic asynchronously.
+4. After ``core_rst_n`` rises, ``core_reset_n`` is released through a
+   synchronizer and the 512-cycle initialization sweep clears the image and
+   the extrema.
+
+The worst case of steps 1 to 3 is about 3 ``reg_clk`` plus 4 ``core_clk``
+cycles (95 ns). The acknowledge block must then hold until the core's ready
+flag has fallen and crossed back, another 3 ``reg_clk`` cycles, which gives
+the specified minimum of 8 ``reg_clk`` cycles (160 ns) for either reset.
+``test_mode`` bypasses the synchronizers so that scan controls every flop.
+
+Scan
+----
+
+Every flop is a scan flop. Eight chains are stitched by location after
+placement: chains 0 to 6 on ``core_clk`` and chain 7 on ``reg_clk``, so no
+chain crosses a domain, and no chain ends on a synchronizer's first stage.
+
+Floorplan
+---------
+
+The block is a 1.5:1 rectangle less a south-west notch of 35% of its width by
+40% of its height, which holds the trigger block against the ADC capture
+block. Utilization is counted as standard cells plus macros over the notched
+core, and the target is 52%. With the macros at 1.05 mm2 and an estimated
+0.30 to 0.45 mm2 of cells, the notched core is 2.6 to 2.9 mm2. The notched
+area is 1 - 0.35 x 0.40 = 0.86 of the bounding box, so a core of height H and
+width 1.5 H gives 0.86 x 1.5 x H^2 = 2.6 mm2 and H = 1,420 um, W = 2,130 um,
+with a notch of 745 by 570 um. The first synthesis gives the measured area,
+and the outline is fixed from it at RTL freeze.
+
+.. code-block:: text
+
+    north: register port ......... core_clk ............ readout
+   +-------------+----------------------+---+---------------------+
+   | mask SRAM   | buffer A low     R0  |   | readout, extrema    |
+   | reg bridge  | ---- channel ------- | v | bank 1        R0    |
+   | capture     | buffer B low     MX  | e | ---- lanes -------  |
+   | control     | buffer A high    R0  | r | bank 0        MX    |
+   | compare S3  | ---- channel ------- | t | bank 3        R0    |
+   | S1, S2      | buffer B high    MX  |   | ---- lanes -------  |
+   | west: samples+--+-------------------+ c | bank 2        MX    |
+   +-------------+  | accumulator: counter|                     |
+   | notch          | tree, sequencer,    |                     |
+   | (trigger block)| extrema SRAM        |                     |
+   +----------------+---------------------+---------------------+
+
+The 64-bit macros are 784 um wide with their pins on one long edge, and only
+about 1,455 um lie east of the notch, which holds one 784 um column with its
+channels but not two. The buffer column therefore overhangs the notch and
+starts above it, and the accumulator takes the space under it. The macros are
+placed in facing pairs (R0 and MX) around a channel of about 80 um that holds
+the registers and lanes next to their pins, and banks 0 and 3 abut back to
+back. A vertical routing channel of at least 40 um runs beside each macro
+column, because the SRAMs block Metal1 to Metal4 and Metal5 runs east-west.
+The capture column must be at least the mask SRAM's width plus 40 um, or the
+mask SRAM moves under the buffer column, above the notch.
+
+Pins follow the data flow: samples on the west edge above the notch, record
+start on the notch's top edge and the capture flag on its east edge, readout
+on the north edge's east half, the register port and its clock on the north
+edge's west half, ``core_clk`` and ``core_rst_n`` in the north middle, and the
+test ports on the east edge.
+
+Power grid
+----------
+
+Metal1 rails feed the rows. Horizontal Metal5 straps cross the rows and the
+SRAMs' Metal4 supply pins, and vertical TopMetal1 straps above them are the
+block's supply pins. The chip feeds the TopMetal1 straps from its TopMetal2
+grid at crossings whose pitch ``integration.rst`` states, and sign-off takes
+those crossings as the power sources. The block draws no TopMetal2 shape. The
+static drop limit is 3% of the slow corner's 1.08 V, 32.4 mV on each rail,
+under the sustained workload.
+
+Budgets
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Item
+     - Budget at the slow corner
+   * - ``core_clk`` period less 0.26 ns uncertainty, 5% OCV and setup
+     - 8.695 ns, about 7.75 ns usable
+   * - Capture loop, S3 to write controls and buffer state
+     - 4.75 ns arrival, leaving about 3 ns for the tolerance count
+   * - 512x64 read into its register
+     - 6.3 to 6.6 ns clock-to-output, register within 50 um of the pins
+   * - Other SRAM reads
+     - 4.9 to 5.3 ns clock-to-output
+   * - Sample bus
+     - 4.8 ns outside, so the S1 registers sit at the west edge
+   * - Record start in, capture flag out
+     - 3.1 ns outside each
+   * - Readout stream and ``rd_ready``
+     - 4.3 ns outside each
+   * - Register port (``reg_clk``)
+     - 8 ns outside each
+   * - IR drop per rail
+     - 32.4 mV under the sustained workload
+   * - Functional change
+     - at most 300 instances added, moved or resized, with about 40% free
+       space kept around the capture control and room on its clock leaves
+
+The usable time counts 0.26 ns of setup uncertainty, 0.17 to 0.32 ns of
+endpoint setup for the scan flop ``sg13g2_sdfrbp_1``, and 5% derate on the
+launch path. A 4.75 ns loop then leaves about 3 ns, against the 2.2 to 2.8 ns
+estimated for a 4-bit tolerance compare and a saturating count.
+
+Size
+----
+
+IMAGE_ROWS sets the size most. It stays at 64, the top of its accepted range
+of 32 to 64, because the planned 29,000 cells lie above what the design needs
+at 64 rows. The planned size is corrected to the measured cell count of the
+first synthesis.

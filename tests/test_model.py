@@ -1,0 +1,191 @@
+"""Hand-worked examples of the reference model, taken from the interface specification."""
+
+import sys
+from pathlib import Path
+
+import pytest
+
+sys.path.insert(0, str(Path(__file__).resolve().parent.parent / "model"))
+
+import wdb_model as model  # noqa: E402
+
+OPEN_MASK = model.make_mask(0x00, 0xFF, 0xFF, 0x00)
+EYE_MASK = model.make_mask(0x10, 0xF0, 0x60, 0xA0)
+PASS_WORD = [0x40] * 16
+FAIL_WORD = [0x40] * 15 + [0xF1]
+
+
+def pack(samples):
+    return sum(sample << (8 * lane) for lane, sample in enumerate(samples))
+
+
+def record(first=PASS_WORD, rest=PASS_WORD):
+    return [model.BusCycle(1, 1, pack(first))] + [model.BusCycle(1, 0, pack(rest)) for _ in range(255)]
+
+
+def idle(count, start=0):
+    return [model.BusCycle(0, start, 0) for _ in range(count)]
+
+
+def failing():
+    return record(first=FAIL_WORD)
+
+
+def run(bus, control=model.RUN, masks=None, frames=()):
+    return model.simulate(masks or [EYE_MASK] * 256, control, bus, frames)
+
+
+# Envelope compare
+
+@pytest.mark.parametrize("sample, fails", [
+    (0x0F, True), (0x10, False), (0xF0, False), (0xF1, True),
+    (0x5F, False), (0x60, True), (0xA0, True), (0xA1, False),
+])
+def test_compare_boundaries(sample, fails):
+    assert model.sample_fails(sample, EYE_MASK) is fails
+
+
+def test_empty_bands_and_end_codes():
+    empty_by_one = model.make_mask(0x00, 0xFF, 0x81, 0x80)
+    assert not model.sample_fails(0x80, empty_by_one)
+    assert not model.sample_fails(0x81, empty_by_one)
+    assert model.sample_fails(0x80, model.make_mask(0x00, 0xFF, 0x80, 0x80))
+
+    assert not model.sample_fails(0x00, OPEN_MASK)
+    assert not model.sample_fails(0xFF, OPEN_MASK)
+    assert model.sample_fails(0x00, model.make_mask(0x00, 0xFF, 0x00, 0x05))
+    assert model.sample_fails(0xFF, model.make_mask(0x00, 0xFF, 0xFA, 0xFF))
+    assert model.sample_fails(0x00, model.make_mask(0x01, 0xFF, 0xFF, 0x00))
+    assert model.sample_fails(0xFF, model.make_mask(0x00, 0xFE, 0xFF, 0x00))
+
+    inverted_outer = model.make_mask(0x81, 0x80, 0xFF, 0x00)
+    assert all(model.sample_fails(sample, inverted_outer) for sample in range(256))
+
+
+# Capture flags and counters
+
+def test_single_failing_record():
+    result = run(idle(3) + failing())
+    assert result.flags == [3 + 255 + 4]
+    assert result.counters == {"RECORDS": 1, "KEPT": 1, "DROPPED": 0, "SHORT": 0}
+    assert result.records[0].buffer == "A"
+    assert result.records[0].taken == 262
+
+
+def test_passing_record_without_and_with_keep_all():
+    assert run(record()).flags == []
+    assert run(record()).counters == {"RECORDS": 1, "KEPT": 0, "DROPPED": 0, "SHORT": 0}
+    assert run(record(), control=model.RUN | model.KEEP_ALL).flags == [259]
+
+
+def test_sustained_failures():
+    # Buffer A is taken in 259 and free in 1283, so record 5 (choice in 1282) finds none
+    result = run([cycle for _ in range(8) for cycle in failing()])
+    assert result.flags == [259, 515, 1795]
+    assert result.stored == [0, 1, 6]
+    assert [item.taken for item in result.accumulation_order] == [259, 1283, 2307]
+    assert result.counters == {"RECORDS": 8, "KEPT": 3, "DROPPED": 5, "SHORT": 0}
+
+
+def test_choice_in_release_cycle():
+    bus = [cycle for _ in range(5) for cycle in failing()] + idle(1) + failing()
+    result = run(bus)
+    assert result.records[5].start == 1281
+    assert result.records[5].buffer == "A"
+    assert result.flags == [259, 515, 1540]
+
+
+def test_passing_record_frees_its_buffer():
+    result = run(failing() + record() + failing() + failing())
+    assert [item.buffer for item in result.records] == ["A", "B", "B", None]
+    assert result.flags == [259, 771]
+    assert result.counters == {"RECORDS": 4, "KEPT": 2, "DROPPED": 1, "SHORT": 0}
+
+
+def test_preference_between_free_buffers():
+    bus = failing() + idle(2000 - 256) + failing() + idle(4000 - 2256) + record() + failing()
+    result = run(bus)
+    assert [item.start for item in result.records] == [0, 2000, 4000, 4256]
+    assert [item.buffer for item in result.records] == ["A", "B", "A", "A"]
+    assert result.flags == [259, 2259, 4515]
+
+
+# Record framing
+
+def test_abandon_and_ignored_words():
+    stray = [model.BusCycle(1, 0, pack(FAIL_WORD)) for _ in range(5)]
+    cut = record(first=FAIL_WORD)[:100]
+    single = record()[:1]
+    full = record(rest=FAIL_WORD)
+    full = full[:10] + idle(1, start=1) + full[10:]
+    bus = stray + cut + single + full + stray[:3]
+
+    result = run(bus)
+    assert [item.outcome for item in result.records] == [model.SHORT, model.SHORT, model.STORED]
+    assert result.records[2].start == 106
+    assert result.flags == [106 + 256 + 4]
+    assert result.counters == {"RECORDS": 1, "KEPT": 1, "DROPPED": 0, "SHORT": 2}
+    assert result.image[0][0x40 >> 2] == 16
+    assert result.image[1][0x40 >> 2] == 15
+    assert result.image[1][0xF1 >> 2] == 1
+    assert result.image[2][0xF1 >> 2] == 1
+
+
+def test_abandoned_failing_records_are_never_kept():
+    bus = record(first=FAIL_WORD)[:255] + record()[:1] + record()
+    result = run(bus, control=model.RUN)
+    assert result.counters == {"RECORDS": 1, "KEPT": 0, "DROPPED": 0, "SHORT": 2}
+    assert result.flags == []
+
+
+# Image, extrema and frame
+
+def test_saturation():
+    bus = []
+    for _ in range(17):
+        bus += record() + idle(1024 - 256)
+    result = run(bus, control=model.RUN | model.KEEP_ALL)
+    assert result.flags == [259 + 1024 * index for index in range(17)]
+    assert result.image[7][0x40 >> 2] == 255
+    assert sum(result.image[7]) == 255
+
+    fifteen = run(bus[:15 * 1024], control=model.RUN | model.KEEP_ALL)
+    assert fifteen.image[7][0x40 >> 2] == 240
+
+
+def test_empty_columns():
+    words = run(record() + failing()[:30]).frame()
+    assert len(words) == 2112
+    assert set(words[:2048]) == {0}
+    assert set(words[2048:]) == {0x00FF00FF00FF00FF}
+
+
+def test_frame_word_layout():
+    masks = [OPEN_MASK] * 256
+    masks[1] = model.make_mask(0x00, 0xFE, 0xFF, 0x00)
+    columns = [[0x80] * 16 for _ in range(256)]
+    columns[0] = [4 * lane for lane in range(16)]
+    columns[1] = [0xFF] * 16
+    columns[5] = [0x20] * 8 + [0x21] * 8
+    bus = [model.BusCycle(1, int(column == 0), pack(columns[column])) for column in range(256)]
+
+    words = run(bus, masks=masks).frame()
+    assert words[0] == 0x0101010101010101
+    assert words[1] == 0x0101010101010101
+    assert words[2] == 0
+    assert words[8 * 1 + 7] == 0x1000000000000000
+    assert words[8 * 2 + 4] == 0x10
+    assert words[8 * 5 + 1] == 0x10
+    assert words[2048] == 0x80808080FFFF3C00
+    assert words[2049] == 0x8080808021208080
+    assert words[2111] == 0x8080808080808080
+
+
+def test_frame_hold_takes_older_full_buffer_first():
+    bus = [cycle for _ in range(8) for cycle in failing()]
+    result = run(bus, frames=[(300, 3000)])
+    assert result.stored == [0, 1, 6]
+    assert [(item.index, item.buffer, item.taken) for item in result.accumulation_order] == [
+        (0, "A", 259), (1, "B", 3000), (6, "A", 4024)]
+    assert result.frame_images[0][0][0][0x40 >> 2] == 15
+    assert result.image[0][0x40 >> 2] == 30
