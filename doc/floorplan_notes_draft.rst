@@ -1,0 +1,220 @@
+Floorplan notes (draft)
+=======================
+
+These notes derive the outline, the SRAM placement, the pins and the power
+grid that the flow scripts build. The outline is set by four numbers at the
+top of the outline script (core width, aspect, notch fractions) and a core
+margin, and everything else follows from them and from the macros' sizes.
+
+Outline
+-------
+
+The die is a 1.5:1 rectangle less a south-west notch of 35% of its width and
+40% of its height. The plan's first estimate, a core width of 2,130 um, gave
+55.4% at placement, so the core width was raised to 2,200 um. With a core
+margin of 10 um:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Item
+     - Value
+   * - Die, bounding box
+     - 2,220 x 1,480 um (2,220 / 1.5)
+   * - Notch
+     - 777 x 592 um (0.35 x 2,220 by 0.40 x 1,480)
+   * - Core
+     - the die polygon shrunk by 10 um, snapped by the rows to
+       (10.08, 11.34) to (2,209.92, 1,466.64) um
+   * - Notched core area
+     - 2,740,238 um2, measured over the core polygon by the floorplan check
+   * - Utilization after placement
+     - 52.1% over the notched core (cells 376,470 um2, macros 1,050,747 um2),
+       44.6% over its bounding box
+
+The notched core is about 0.86 of its bounding box, so a figure that divides by
+the bounding box (as sign-off's does) reads lower than the one over the notched
+core. The 52% target is counted as standard cells plus macros over the notched
+core. Because the cell area grows with every netlist change, the outline is
+re-derived from the measured area by changing the core width alone: the area
+scales with its square, so a width of 2,130 x (55.4 / 52) ^ 0.5 = 2,199 um
+brings the first placement to the target.
+
+The outline is a real polygon. OpenROAD's ``initialize_floorplan`` takes a
+polygon for the die and the core, builds rows only inside the core polygon and
+writes a six-point DIEAREA, so no placement blockage or cut row is needed for
+the notch, and no cell, strap or pin can land in it. Two consequences follow:
+
+* ``place_pin -force_to_die_boundary`` moves a pin to the bounding box, which
+  puts a notch pin outside the die. The pin script therefore places every pin
+  at its edge coordinate, drawn 0.6 um into the die, without that option.
+* ``write_abstract_lef`` gives the bounding box as SIZE and covers the notch
+  with an obstruction on every layer, because ``initialize_floorplan`` itself
+  covers the notch with obstructions on every layer up to TopMetal2. A trial
+  abstract of the first outline showed ``RECT 0 0 752.5 573.33`` on each
+  layer. The LEF handed to chip integration must drop those rectangles and
+  state the outline as a polygon on the OVERLAP layer, or the trigger block
+  cannot be placed in the notch.
+  ``record_start`` and ``capture_flag`` lie inside the SIZE box, on the
+  notch's top and east edges.
+
+SRAM placement
+--------------
+
+Every SRAM has its signal pins on the long edge that is at the bottom in R0.
+The pairs face each other across an 80 um pin channel (upper R0, lower MX),
+pinless backs abut, and a vertical routing channel runs beside each macro
+column, because the SRAMs block Metal1 to Metal4 and Metal5 runs east-west. The
+channel along the east edge is 40 um. The one between the buffer and bank
+columns is 100 um, because the buffer read data and the bank data cross it
+vertically (see Routing). The macro script finds each SRAM by its master and
+the unit and role words of its instance path, and
+computes every position from the core edges:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 12 70
+
+   * - SRAM
+     - Orient
+     - Position
+   * - bank 2
+     - MX
+     - south edge, x = core east edge - 40 um - 784.48 um
+   * - bank 3
+     - R0
+     - above bank 2 across an 80 um lane channel
+   * - bank 0
+     - MX
+     - on bank 3, back to back
+   * - bank 1
+     - R0
+     - above bank 0 across an 80 um lane channel
+   * - buffer A low
+     - R0
+     - north edge, 100 um west of the bank column
+   * - buffer B low
+     - MX
+     - below A low across an 80 um pin channel
+   * - buffer A high
+     - R0
+     - under B low, back to back
+   * - buffer B high
+     - MX
+     - below A high across an 80 um pin channel
+   * - mask table
+     - R0
+     - north-west corner, pins down to the capture logic
+   * - extrema
+     - MX
+     - south edge, 40 um east of the notch, pins up
+
+With the outline above, the bank column spans x = 1,384.3 to 2,168.7 um and
+y = 11.3 to 936.7 um, which leaves a band of about 530 um above it for the
+readout and frame control. The buffer column spans x = 499.1 to 1,283.6 um and
+y = 831.5 to 1,466.6 um, so it overhangs the notch and starts about 230 um
+above the notch's top edge. Under it, east of the notch, lies the accumulator.
+The channel between the columns is 100.6 um and the one along the east edge
+41.2 um. The capture column holds the mask table (416.64 um wide) with 72 um
+left to the buffer column, more than the 40 um that it needs. Rows are cut with a keep-out of 5 um around every SRAM.
+
+The script places columns on whole microns because ``place_macro`` snaps a
+macro up to 0.5 um east, which would otherwise narrow the east routing channel
+below 40 um.
+
+Routing
+-------
+
+A global route of the placed design (Metal2 to Metal5, layer adjustments of
+0.65 on Metal2, 0.5 on Metal3 and 0.15 above, no clock tree yet) was run on
+both column channels:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Column channel
+     - Overflow
+     - Wire length
+   * - 40 um
+     - 4,274
+     - 2.55 m
+   * - 100 um
+     - 110
+     - 2.21 m
+
+At 40 um, 94% of the overflow lay in gcells over the buffer and bank SRAMs,
+where the vertical capacity is zero: the nets between the buffer pin channels
+and the accumulator, and between the bank lanes and the readout, could not
+all pass through the channels. The remaining overflow at 100 um has not been
+located yet.
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 20 58
+
+   * - Edge
+     - Layer
+     - Ports
+   * - west, above the notch
+     - Metal3
+     - ``sample_valid``, ``sample_data[127:0]`` (bit 0 lowest)
+   * - notch top
+     - Metal2
+     - ``record_start``
+   * - notch east
+     - Metal3
+     - ``capture_flag``
+   * - north, west half
+     - Metal2
+     - ``reg_clk``, ``reg_rst_n``, register port
+   * - north, middle
+     - Metal2
+     - ``core_rst_n``, ``core_clk``
+   * - north, east half
+     - Metal2
+     - ``rd_ready``, ``rd_valid``, ``rd_last``, ``rd_data[63:0]``
+   * - east
+     - Metal3
+     - ``test_mode``, ``scan_en``, ``scan_in[7:0]``, ``scan_out[7:0]``
+
+Pins are spread evenly over their edge segment in bus order. Signal pins and
+wires stay on Metal2 to Metal5.
+
+Power grid
+----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Layer
+     - Shapes
+   * - Metal1
+     - 0.44 um rails on every row
+   * - Metal5
+     - 2 um horizontal straps at a 40 um pitch for each net, over each SRAM,
+       joined to its Metal4 supply pins (VDD!, VDDARRAY! to VDD, VSS! to VSS)
+   * - TopMetal1
+     - 5 um vertical straps, one VDD and one VSS every 100 um (VSS at
+       x = 35.1 um + 100 k, VDD 50 um east of it), joined to the rails by via
+       stacks and to the Metal5 straps; these are the block's supply pins
+   * - TopMetal2
+     - none
+
+Metal5 straps run over the SRAMs only. Across the rows they would lie parallel
+to the Metal1 rails with no vertical layer between them, and pdngen then
+reports rail channels it cannot repair (PDN-0179).
+
+The chip feeds the TopMetal1 straps from horizontal TopMetal2 straps. The
+integration notes should state feed points on every TopMetal1 strap of each
+net, that is every 100 um in x, at a TopMetal2 pitch of 200 um or less in y.
+A first estimate puts the drop along a strap between feed points below 0.1 mV
+and along a Metal1 rail between straps below 0.1 mV at an assumed 60 mW; the
+limit is 32.4 mV. This estimate rests on the sheet resistances of the
+technology LEF and an assumed power, and is not a sign-off figure until the IR
+check has run with these feed points as sources.

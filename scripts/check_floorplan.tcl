@@ -1,0 +1,315 @@
+# Floorplan check of a placed database against the floorplan plan and the flow settings.
+# Run: CHECK_ODB=... CHECK_PLAN=flow/floorplan_plan.tcl CHECK_CONFIG=flow/config.mk openroad -exit -no_init scripts/check_floorplan.tcl
+
+set failures 0
+proc result {ok item detail} {
+  global failures
+  if {$ok} {
+    puts "PASS $item: $detail"
+  } else {
+    puts "FAIL $item: $detail"
+    incr failures
+  }
+}
+
+foreach name {CHECK_ODB CHECK_PLAN CHECK_CONFIG} {
+  if {![info exists ::env($name)] || ![file exists $::env($name)]} {
+    puts "FAIL setup: $name is not set or names no file"
+    exit 1
+  }
+}
+source $::env(CHECK_PLAN)
+read_db $::env(CHECK_ODB)
+set block [ord::get_db_block]
+set tech [[ord::get_db] getTech]
+proc um {value} { return [expr {$value / 1000.0}] }
+
+# Flow settings
+set config [dict create]
+set file [open $::env(CHECK_CONFIG)]
+foreach line [split [read $file] "\n"] {
+  if {[regexp {^\s*export\s+(\w+)\s*[:?]?=\s*(.*?)\s*$} $line -> key value]} { dict set config $key $value }
+}
+close $file
+
+# Outline
+set die_points {}
+set points [[$block getDieAreaPolygon] getPoints]
+for {set i 0} {$i < [$points size]} {incr i} {
+  lappend die_points [um [[$points get $i] getX]] [um [[$points get $i] getY]]
+}
+set die [$block getDieArea]
+set die_low_x [um [$die xMin]]
+set die_low_y [um [$die yMin]]
+set die_high_x [um [$die xMax]]
+set die_high_y [um [$die yMax]]
+set notch_x $die_high_x
+set notch_y $die_high_y
+foreach {x y} $die_points {
+  if {$y == $die_low_y && $x < $notch_x} { set notch_x $x }
+  if {$x == $die_low_x && $y < $notch_y} { set notch_y $y }
+}
+result [expr {[llength $die_points] / 2 >= 6 && $notch_x > $die_low_x && $notch_y > $die_low_y}] outline \
+  [format "die %.2f x %.2f um with a south-west notch of %.2f x %.2f um" \
+    [expr {$die_high_x - $die_low_x}] [expr {$die_high_y - $die_low_y}] $notch_x $notch_y]
+
+# Notched core area by the shoelace formula over the core polygon
+set core_points [[$block getCoreAreaPolygon] getPoints]
+set twice_area 0.0
+set count [$core_points size]
+for {set i 0} {$i < $count} {incr i} {
+  set a [$core_points get $i]
+  set b [$core_points get [expr {($i + 1) % $count}]]
+  set twice_area [expr {$twice_area + double([$a getX]) * [$b getY] - double([$b getX]) * [$a getY]}]
+}
+set core_area [expr {abs($twice_area) / 2.0e6}]
+set core_box [$block getCoreArea]
+set core_box_area [expr {double([$core_box dx]) * [$core_box dy] / 1.0e6}]
+
+# Instances
+set cell_area 0.0
+set macro_area 0.0
+set unplaced 0
+set macros {}
+set cells {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {double([$master getWidth]) * [$master getHeight] / 1.0e6}]
+  if {![$inst isPlaced]} { incr unplaced }
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+    lappend macros $inst
+  } elseif {![$master isFiller]} {
+    set cell_area [expr {$cell_area + $area}]
+    lappend cells $inst
+  }
+}
+result [expr {$unplaced == 0}] placed "$unplaced instances unplaced"
+
+# Utilization over the notched core
+set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
+set box_utilization [expr {100.0 * ($cell_area + $macro_area) / $core_box_area}]
+result [expr {abs($utilization - $utilization_target) <= $utilization_tolerance}] utilization \
+  [format "%.1f%% over the notched core of %.0f um2 (target %.0f%% +- %.0f), %.1f%% over its bounding box; cells %.0f um2, macros %.0f um2" \
+    $utilization $core_area $utilization_target $utilization_tolerance $box_utilization $cell_area $macro_area]
+
+# Macros: roles, orientation, legality
+set boxes [dict create]
+set planned_orientation [dict create]
+foreach {role master_name pattern orientation} $macro_plan { dict set planned_orientation $role $orientation }
+foreach inst $macros {
+  set master [$inst getMaster]
+  set role ""
+  foreach {name master_name pattern orientation} $macro_plan {
+    if {[$master getName] eq $master_name && [regexp $pattern [$inst getName]]} { set role $name }
+  }
+  if {$role eq "" || [dict exists $boxes $role]} {
+    result 0 macro_role "[$inst getName] ([$master getName]) matches no free role"
+    continue
+  }
+  set box [$inst getBBox]
+  dict set boxes $role [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]] [$inst getName]]
+  set planned [dict get $planned_orientation $role]
+  set actual [$inst getOrient]
+  result [expr {$actual eq $planned && $actual in {R0 MX}}] macro_orientation "$role is $actual, planned $planned"
+  set legal [expr {[$inst getPlacementStatus] in {FIRM LOCKED COVER}
+    && [$box xMin] % 5 == 0 && [$box yMin] % 5 == 0
+    && [$box xMin] >= [$core_box xMin] && [$box xMax] <= [$core_box xMax]
+    && [$box yMin] >= [$core_box yMin] && [$box yMax] <= [$core_box yMax]
+    && !([um [$box xMin]] < $notch_x && [um [$box yMin]] < $notch_y)}]
+  result $legal macro_legal "$role at ([um [$box xMin]], [um [$box yMin]]) [$inst getPlacementStatus], in the core and off the notch"
+}
+foreach {role master_name pattern orientation} $macro_plan {
+  if {![dict exists $boxes $role]} { result 0 macro_role "no instance of $master_name for $role" }
+}
+
+# Macro spacing: no overlap, vertical routing channels between macros side by side
+set roles [dict keys $boxes]
+for {set i 0} {$i < [llength $roles]} {incr i} {
+  for {set j [expr {$i + 1}]} {$j < [llength $roles]} {incr j} {
+    lassign [dict get $boxes [lindex $roles $i]] ax0 ay0 ax1 ay1
+    lassign [dict get $boxes [lindex $roles $j]] bx0 by0 bx1 by1
+    set x_gap [expr {max($bx0 - $ax1, $ax0 - $bx1)}]
+    set y_gap [expr {max($by0 - $ay1, $ay0 - $by1)}]
+    set pair "[lindex $roles $i] and [lindex $roles $j]"
+    if {$x_gap < 0 && $y_gap < 0} {
+      result 0 macro_overlap "$pair overlap"
+    } elseif {$y_gap < 0} {
+      set needed $routing_channel
+      if {[lsort [list [string range [lindex $roles $i] 0 3] [string range [lindex $roles $j] 0 3]]] eq {bank buff}} {
+        set needed $column_channel
+      }
+      result [expr {$x_gap >= $needed - 0.01}] routing_channel [format "%s side by side, %.2f um apart (at least %.0f)" $pair $x_gap $needed]
+    }
+  }
+}
+
+# A macro column is flush with the core's side or leaves a routing channel to it
+foreach role [dict keys $boxes] {
+  lassign [dict get $boxes $role] x0 y0 x1 y1
+  foreach gap [list [expr {$x0 - [um [$core_box xMin]]}] [expr {[um [$core_box xMax]] - $x1}]] {
+    result [expr {$gap < 1.0 || $gap >= $routing_channel - 0.01}] edge_channel [format "%s, %.2f um to the core's side" $role $gap]
+  }
+}
+
+# Pin channels of the facing pairs and the abutting backs
+foreach {upper lower} $facing_pairs {
+  lassign [dict get $boxes $upper] ux0 uy0 ux1 uy1
+  lassign [dict get $boxes $lower] lx0 ly0 lx1 ly1
+  set gap [expr {$uy0 - $ly1}]
+  result [expr {abs($gap - $pin_channel) < 1.0 && abs($ux0 - $lx0) < 1.0}] pin_channel \
+    [format "%s over %s, %.2f um channel" $upper $lower $gap]
+}
+foreach {upper lower} $back_to_back_pairs {
+  lassign [dict get $boxes $upper] ux0 uy0 ux1 uy1
+  lassign [dict get $boxes $lower] lx0 ly0 lx1 ly1
+  set gap [expr {$uy0 - $ly1}]
+  result [expr {abs($gap - $back_gap) < 1.0}] back_to_back [format "%s over %s, %.2f um apart" $upper $lower $gap]
+}
+
+# Each macro's pin edge faces free core area: below an R0 macro, above an MX one
+foreach role [dict keys $boxes] {
+  lassign [dict get $boxes $role] x0 y0 x1 y1 name
+  set orient [[$block findInst $name] getOrient]
+  if {$orient eq "R0"} {
+    set window [list $x0 [expr {$y0 - $pin_channel}] $x1 $y0]
+  } else {
+    set window [list $x0 $y1 $x1 [expr {$y1 + $pin_channel}]]
+  }
+  lassign $window wx0 wy0 wx1 wy1
+  set blocked [expr {$wy0 < [um [$core_box yMin]] - 0.01 || $wy1 > [um [$core_box yMax]] + 0.01}]
+  foreach other [dict keys $boxes] {
+    if {$other eq $role} continue
+    lassign [dict get $boxes $other] ox0 oy0 ox1 oy1
+    if {$ox0 < $wx1 && $ox1 > $wx0 && $oy0 < $wy1 - 0.01 && $oy1 > $wy0 + 0.01} { set blocked 1 }
+  }
+  result [expr {!$blocked}] pins_face_channel "$role ($orient) has $pin_channel um of free core at its pin edge"
+}
+
+# Keep-out: no standard cell within the keep-out of a macro
+set intruders 0
+foreach inst $cells {
+  set box [$inst getBBox]
+  set cx0 [um [$box xMin]]; set cy0 [um [$box yMin]]; set cx1 [um [$box xMax]]; set cy1 [um [$box yMax]]
+  dict for {role macro} $boxes {
+    lassign $macro x0 y0 x1 y1
+    if {$cx0 < $x1 + $macro_keepout - 0.01 && $cx1 > $x0 - $macro_keepout + 0.01 &&
+        $cy0 < $y1 + $macro_keepout - 0.01 && $cy1 > $y0 - $macro_keepout + 0.01} {
+      incr intruders
+      if {$intruders <= 5} { puts "  [$inst getName] lies within $macro_keepout um of $role" }
+    }
+  }
+}
+result [expr {$intruders == 0}] keepout "$intruders cells within $macro_keepout um of an SRAM"
+
+# Pins on their planned edges
+set middle [expr {($die_low_x + $die_high_x) / 2.0}]
+set planned_ports 0
+set wrong_side 0
+set unplanned {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} continue
+  set name [$bterm getName]
+  set edge ""
+  set base [regsub {\[\d+\]$} $name ""]
+  foreach {candidate patterns} $pin_plan {
+    foreach pattern $patterns {
+      if {$pattern eq $name || ([string match {*\[\*\]} $pattern] && [regsub {\[\*\]$} $pattern ""] eq $base)} {
+        set edge $candidate
+      }
+    }
+  }
+  if {$edge eq ""} {
+    lappend unplanned $name
+    continue
+  }
+  incr planned_ports
+  set bpins [$bterm getBPins]
+  if {[llength $bpins] == 0} {
+    incr wrong_side
+    puts "  $name has no pin shape"
+    continue
+  }
+  set box [$bterm getBBox]
+  set x0 [um [$box xMin]]; set y0 [um [$box yMin]]; set x1 [um [$box xMax]]; set y1 [um [$box yMax]]
+  set ok [switch -- $edge {
+    west         { expr {$x0 == $die_low_x && $y0 >= $notch_y} }
+    east         { expr {$x1 == $die_high_x} }
+    north_west   { expr {$y1 == $die_high_y && $x1 < $middle} }
+    north_east   { expr {$y1 == $die_high_y && $x0 > $middle} }
+    north_middle { expr {$y1 == $die_high_y && abs(($x0 + $x1) / 2.0 - $middle) < 0.1 * ($die_high_x - $die_low_x)} }
+    notch_top    { expr {$y0 == $notch_y && $x1 <= $notch_x} }
+    notch_east   { expr {$x0 == $notch_x && $y1 <= $notch_y} }
+  }]
+  if {!$ok} {
+    incr wrong_side
+    if {$wrong_side <= 5} { puts "  $name at ($x0, $y0) is not on the $edge edge" }
+  }
+}
+result [expr {$wrong_side == 0}] pin_sides "$planned_ports ports checked, $wrong_side off their planned edge"
+result [expr {[llength $unplanned] == 0}] pin_plan "ports missing from the pin plan: [llength $unplanned] [lrange $unplanned 0 4]"
+
+# Signal layers
+lassign $signal_layers lowest highest
+set low_level [[$tech findLayer $lowest] getRoutingLevel]
+set high_level [[$tech findLayer $highest] getRoutingLevel]
+set flow_layers {}
+foreach key {MIN_ROUTING_LAYER MAX_ROUTING_LAYER} {
+  lappend flow_layers [expr {[dict exists $config $key] ? [dict get $config $key] : "unset"}]
+}
+result [expr {$flow_layers eq $signal_layers}] routing_setting "flow routes signals on [join $flow_layers { to }], planned $lowest to $highest"
+set high_signal 0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} continue
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      set level [[$box getTechLayer] getRoutingLevel]
+      if {$level < $low_level || $level > $high_level} { incr high_signal }
+    }
+  }
+}
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} continue
+  set wire [$net getWire]
+  if {$wire eq "NULL"} continue
+  foreach layer_name [lmap shape [$wire getShapes] {expr {[$shape isVia] ? "" : [[$shape getTechLayer] getName]}}] {
+    if {$layer_name ne "" && [[$tech findLayer $layer_name] getRoutingLevel] > $high_level} { incr high_signal }
+  }
+}
+result [expr {$high_signal == 0}] signal_layers "$high_signal signal pin or wire shapes outside $lowest to $highest"
+
+# No shape on the chip's layers
+set forbidden 0
+foreach net [$block getNets] {
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {$box eq "NULL"} continue
+      if {[$box isVia]} {
+        set via [$box getTechVia]
+        if {$via ne "NULL" && ([[$via getTopLayer] getName] in $forbidden_layers)} { incr forbidden }
+      } elseif {[[$box getTechLayer] getName] in $forbidden_layers} {
+        incr forbidden
+      }
+    }
+  }
+}
+foreach bterm [$block getBTerms] {
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      if {[[$box getTechLayer] getName] in $forbidden_layers} { incr forbidden }
+    }
+  }
+}
+# initialize_floorplan covers the notch with obstructions on every layer; those lie outside the die
+foreach obstruction [$block getObstructions] {
+  set box [$obstruction getBBox]
+  set in_notch [expr {[um [$box xMax]] <= $notch_x && [um [$box yMax]] <= $notch_y}]
+  if {[[$box getTechLayer] getName] in $forbidden_layers && !$in_notch} { incr forbidden }
+}
+result [expr {$forbidden == 0}] forbidden_layers "$forbidden shapes on $forbidden_layers"
+
+if {$failures > 0} {
+  puts "FLOORPLAN CHECK FAILED: $failures items"
+  exit 1
+}
+puts "FLOORPLAN CHECK PASSED"
