@@ -87,7 +87,8 @@ Ports
    * - ``reg_rdata[31:0]``
      - out
      - reg_clk
-     - Read data, valid while ``reg_ack`` is high, 0 otherwise.
+     - Read data while ``reg_ack`` is high after a read, 0 otherwise (also
+       in a write's acknowledge).
    * - ``test_mode``
      - in
      - static
@@ -350,12 +351,16 @@ Each must be held low for at least 8 ``reg_clk`` cycles (160 ns) with both
 clocks running. This covers the two-stage synchronizers of both domains, the
 acknowledge block and the mask-table quiet cycle below.
 
-``core_rst_n`` resets the core. Its fall is first seen by the register port,
-which stops acknowledging, and by the mask table's pin registers, which stop
-every access. Only then, within 4 ``reg_clk`` plus 8 ``core_clk`` cycles of the
-fall, does the core logic enter reset, so no acknowledge and no mask write can
-be corrupted by it. From then until initialization ends, ``capture_flag`` and
-``rd_valid`` are 0, sample words are ignored and no access is acknowledged.
+``core_rst_n`` resets the core. Its fall is first seen by the core's SRAM pin
+registers, which stop every SRAM access within 3 ``core_clk`` edges, and by
+the register port, which stops acknowledging. ``reg_ack`` can still rise at
+the first three ``reg_clk`` edges after the fall, for an access that the core
+completed before its reset, and never rises at a later edge until
+initialization has ended. Only then, within 4 ``reg_clk`` plus 8 ``core_clk``
+cycles of the fall, does the core logic enter reset, so no acknowledge and no
+mask write can be corrupted by it. From 3 ``core_clk`` edges after the fall
+until initialization ends, no sample word is accepted, the open record is
+abandoned, and ``capture_flag`` and ``rd_valid`` are 0.
 After the release the core clears the image and the extrema, which takes 512
 cycles (``STATUS`` initialization busy), and then accepts samples and
 accesses. A transfer on the readout stream that is cut by the reset is lost,

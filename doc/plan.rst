@@ -200,10 +200,10 @@ Both resets are active low. ``reg_rst_n`` is asserted asynchronously on the
 sequenced, because an asynchronous reset of the core could otherwise let a
 glitching acknowledge out or corrupt a mask word:
 
-1. Two ``core_clk`` edges after the fall, ``core_quiet`` forces the enables of
-   every SRAM pin register low. These registers have no reset.
-2. Two ``reg_clk`` edges after the fall, the bridge stops raising ``reg_ack``
-   and reports this back through a synchronizer.
+1. Within three ``core_clk`` edges of the fall, ``core_quiet`` forces the
+   enables of every SRAM pin register low. These registers have no reset.
+2. Within three ``reg_clk`` edges of the fall, the bridge stops raising
+   ``reg_ack`` and reports this back through a synchronizer.
 3. Once both have happened, the internal ``core_reset_n`` is asserted at a
    ``core_clk`` edge and resets the core logic asynchronously.
 4. After ``core_rst_n`` rises, ``core_reset_n`` is released through a

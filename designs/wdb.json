@@ -1,0 +1,53 @@
+{
+  "top": "wdb",
+  "files": [
+    "rtl/wdb_sync.sv",
+    "rtl/wdb_clock_gate.sv",
+    "rtl/wdb_sram_256x32.sv",
+    "rtl/wdb_sram_256x64.sv",
+    "rtl/wdb_sram_512x64.sv",
+    "rtl/wdb_sram_256x16.sv",
+    "rtl/wdb_reset_control.sv",
+    "rtl/wdb_register_bridge.sv",
+    "rtl/wdb_register_file.sv",
+    "rtl/wdb_capture_input.sv",
+    "rtl/wdb_envelope_compare.sv",
+    "rtl/wdb_capture_control.sv",
+    "rtl/wdb_record_buffers.sv",
+    "rtl/wdb_counter_tree.sv",
+    "rtl/wdb_density_accumulator.sv",
+    "rtl/wdb_extrema_tracker.sv",
+    "rtl/wdb_readout.sv",
+    "rtl/wdb.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "core_clk", "period_ns": 8.695, "target_ns": 8.695},
+    {"port": "reg_clk", "period_ns": 20.0, "target_ns": 20.0}
+  ],
+  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
+  "more_resets": [
+    {"port": "reg_rst_n", "active": "low", "sync": false}
+  ],
+  "bench": {
+    "top": "wdb_tb",
+    "files": ["tb/wdb_tb.sv"],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "timescale": "1ns/1ps",
+    "plusargs": ["+test=placeholder"]
+  },
+  "spec": "doc/interface.rst",
+  "model": "model/wdb_model.py",
+  "macros": [
+    "RM_IHPSG13_1P_256x32_c2_bm_bist",
+    "RM_IHPSG13_1P_256x64_c2_bm_bist",
+    "RM_IHPSG13_1P_512x64_c2_bm_bist",
+    "RM_IHPSG13_1P_256x16_c2_bm_bist"
+  ],
+  "platform": "ihp-sg13g2",
+  "flow": {"config": "flow/config.mk", "sdc": ["constraints/wdb_func.sdc"]},
+  "goal": null,
+  "lineage": {"kind": "own", "documents": []}
+}
