@@ -236,9 +236,9 @@ The master raises ``reg_req`` with ``reg_we``, ``reg_addr`` and, for a write,
 ``reg_clk`` cycle. ``reg_rdata`` carries the read data in that cycle. The
 master then drops ``reg_req`` for at least one cycle before the next request.
 The registers live in the core clock domain, and an access takes about 10
-``reg_clk`` cycles. No access is acknowledged while the core is in reset or
-initializing: a request that is held through a core reset is performed, and
-acknowledged, after initialization.
+``reg_clk`` cycles. No access is acknowledged while the core logic is in
+reset or initializing (Resets gives the exact window): a request that is held
+through a core reset is performed, and acknowledged, after initialization.
 
 Every access leaves the same state when it is repeated. A master whose access
 was cut by a reset may therefore perform it again, with the same outcome.
