@@ -6,6 +6,7 @@ SHELL := bash
 .PHONY: FORCE
 
 PYTHON ?= python3
+comma := ,
 
 # ---------------------------------------------------------------------------
 # Physical flow (OpenROAD-flow-scripts)
@@ -28,23 +29,51 @@ ORFS = env -u MAKEFLAGS -u MFLAGS $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 OPENROAD = openroad -no_init -threads $(NUM_CORES) -exit
 
 CONSTRAINTS = flow/wdb_flow.sdc $(wildcard constraints/*.sdc)
+MODE_SDC = constraints/wdb_func.sdc constraints/wdb_shift.sdc
+GRT_SCRIPTS = flow/global_route.tcl
+SRAM_MASTERS = RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist \
+  RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x16_c2_bm_bist
+SRAM_LIB_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
+STDCELL_LIB_DIR = $(FLOW_HOME)/platforms/ihp-sg13g2/lib
+SLOW_LIBERTY = $(STDCELL_LIB_DIR)/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $(foreach master,$(SRAM_MASTERS),$(SRAM_LIB_DIR)/$(master)_slow_1p08V_125C.lib)
+FAST_LIBERTY = $(STDCELL_LIB_DIR)/sg13g2_stdcell_fast_1p32V_m40C.lib \
+  $(foreach master,$(SRAM_MASTERS),$(SRAM_LIB_DIR)/$(master)_fast_1p32V_m55C.lib)
 FLOORPLAN_SCRIPTS = flow/outline.tcl flow/floorplan_plan.tcl flow/floorplan.tcl flow/tracks.tcl flow/routing_layers.tcl \
-  flow/scan_replace.tcl flow/macros.tcl flow/rows.tcl flow/grid.tcl
+  flow/scan_replace.tcl flow/macros.tcl flow/sram_ties.tcl flow/rows.tcl flow/grid.tcl
 
 # A stage's input list is rewritten only when the content of its inputs changes, so
 # make's date test on it rebuilds the stage after a real change and never after a touch.
-# The second argument names the last section of flow/config.mk that the stage reads.
+# The second argument names the section of flow/config.mk after the last one that the stage
+# reads, or is empty for all of it.
 define content_stamp
 	@mkdir -p $(dir $@)
-	@{ sha256sum $(1) | sed 's| .*/| |'; sed '/^# $(2)/,$$d' flow/config.mk; } > $@.new
+	@{ sha256sum $(1) | sed 's| .*/| |'; $(if $(2),sed '/^# $(2)/$(comma)$$d',cat) flow/config.mk; } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$@: inputs changed"; fi
 endef
 
-.PHONY: synth floorplan place check_floorplan check_floorplan_fails place_image flow_clean
+# Clock report of a stage's database at both corners in each mode: $(1) database, $(2) SPEF or
+# empty for placement estimates, $(3) report name
+define clock_report
+	for mode in $(MODE_SDC); do for corner in slow fast; do \
+	  libs="$(SLOW_LIBERTY)"; test $$corner = slow || libs="$(FAST_LIBERTY)"; \
+	  WDB_ROOT=$(CURDIR) REPORT_ODB=$(FLOW_RESULTS)/$(1) REPORT_SPEF=$(if $(2),$(FLOW_RESULTS)/$(2)) \
+	    REPORT_SDC=$$mode REPORT_CORNER=$$corner REPORT_LIBERTY="$$libs" \
+	    $(OPENROAD) scripts/clock_report.tcl > $(FLOW_REPORTS)/$(3)_clock_$$(basename $$mode .sdc)_$$corner.rpt \
+	    || { cat $(FLOW_REPORTS)/$(3)_clock_$$(basename $$mode .sdc)_$$corner.rpt; exit 1; }; \
+	done; done
+	grep -h '^CLOCK' $(FLOW_REPORTS)/$(3)_clock_*.rpt
+endef
+
+.PHONY: synth floorplan place cts grt route finish check_floorplan check_floorplan_fails place_image route_image flow_clean
 
 synth: $(FLOW_STAMPS)/synth.done
 floorplan: $(FLOW_STAMPS)/floorplan.done
 place: $(FLOW_STAMPS)/place.done
+cts: $(FLOW_STAMPS)/cts.done
+grt: $(FLOW_STAMPS)/grt.done
+route: $(FLOW_STAMPS)/route.done
+finish: $(FLOW_STAMPS)/finish.done
 
 $(FLOW_STAMPS)/synth.inputs: FORCE
 	@test -n "$(RTL_FILES)" || { echo "No RTL: designs/wdb.json is missing, or give RTL_FILES"; exit 1; }
@@ -62,11 +91,42 @@ $(FLOW_STAMPS)/floorplan.done: $(FLOW_STAMPS)/floorplan.inputs
 	touch $@
 
 $(FLOW_STAMPS)/place.inputs: FORCE | $(FLOW_STAMPS)/floorplan.done
-	$(call content_stamp,$(FLOW_RESULTS)/2_floorplan.odb $(CONSTRAINTS) flow/report_place.tcl,Clock tree)
+	$(call content_stamp,$(FLOW_RESULTS)/2_floorplan.odb $(CONSTRAINTS) flow/scan_stitch.tcl flow/report_place.tcl,Clock tree)
 
 $(FLOW_STAMPS)/place.done: $(FLOW_STAMPS)/place.inputs
 	$(ORFS) do-place
 	cat $(FLOW_REPORTS)/3_place_summary.rpt
+	touch $@
+
+$(FLOW_STAMPS)/cts.inputs: FORCE | $(FLOW_STAMPS)/place.done
+	$(call content_stamp,$(FLOW_RESULTS)/3_place.odb $(FLOW_RESULTS)/3_place.sdc $(CONSTRAINTS) \
+	  flow/clock_tree.tcl flow/post_cts.tcl,Global route)
+
+$(FLOW_STAMPS)/cts.done: $(FLOW_STAMPS)/cts.inputs
+	$(ORFS) do-cts
+	$(call clock_report,4_cts.odb,,4_cts)
+	touch $@
+
+$(FLOW_STAMPS)/grt.inputs: FORCE | $(FLOW_STAMPS)/cts.done
+	$(call content_stamp,$(FLOW_RESULTS)/4_cts.odb $(FLOW_RESULTS)/4_cts.sdc $(GRT_SCRIPTS),Detailed route)
+
+$(FLOW_STAMPS)/grt.done: $(FLOW_STAMPS)/grt.inputs
+	$(ORFS) do-5_1_grt
+	touch $@
+
+$(FLOW_STAMPS)/route.inputs: FORCE | $(FLOW_STAMPS)/grt.done
+	$(call content_stamp,$(FLOW_RESULTS)/5_1_grt.odb $(FLOW_RESULTS)/5_1_grt.sdc,Finish)
+
+$(FLOW_STAMPS)/route.done: $(FLOW_STAMPS)/route.inputs
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	touch $@
+
+$(FLOW_STAMPS)/finish.inputs: FORCE | $(FLOW_STAMPS)/route.done
+	$(call content_stamp,$(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_route.sdc,)
+
+$(FLOW_STAMPS)/finish.done: $(FLOW_STAMPS)/finish.inputs
+	$(ORFS) do-finish do-gds
+	$(call clock_report,6_final.odb,6_final.spef,6_final)
 	touch $@
 
 # Floorplan check on the placed database, and its demonstration on a plan with a wrong orientation
@@ -81,6 +141,51 @@ check_floorplan_fails: place
 	grep 'FAIL macro_orientation: bank_0 is MX, planned R0' $(FLOW_REPORTS)/check_floorplan_fails.rpt
 	grep 'FLOORPLAN CHECK FAILED' $(FLOW_REPORTS)/check_floorplan_fails.rpt
 
+# Placement check for CI: the constraints of every mode, macro legality and supply connections,
+# and its demonstration on a database with known faults and a constraint that names nothing
+CHECK_PLACE = WDB_ROOT=$(CURDIR) CHECK_LIBERTY="$(SLOW_LIBERTY)" $(OPENROAD) scripts/check_place.tcl
+BAD_PLACE = $(FLOW_STAMPS)/bad_place
+
+.PHONY: check_place check_place_fails ci-place
+
+check_place: place
+	CHECK_ODB=$(FLOW_RESULTS)/3_place.odb CHECK_SDC="$(MODE_SDC) flow/wdb_flow.sdc" $(CHECK_PLACE) \
+	  | tee $(FLOW_REPORTS)/check_place.rpt
+
+check_place_fails: place
+	mkdir -p $(BAD_PLACE)
+	GOOD_ODB=$(FLOW_RESULTS)/3_place.odb BAD_ODB=$(BAD_PLACE)/3_place.odb $(OPENROAD) scripts/make_bad_place.tcl
+	{ echo "source $(CURDIR)/constraints/wdb_func.sdc"; echo "set_false_path -to [get_pins u_no_such_register/D]"; } \
+	  > $(BAD_PLACE)/wdb_func.sdc
+	! CHECK_ODB=$(BAD_PLACE)/3_place.odb CHECK_SDC=$(BAD_PLACE)/wdb_func.sdc $(CHECK_PLACE) > $(FLOW_REPORTS)/check_place_fails.rpt
+	grep 'FAIL macro_overlap: u_density_accumulator.u_bank_0.u_macro and u_density_accumulator.u_bank_3.u_macro overlap' \
+	  $(FLOW_REPORTS)/check_place_fails.rpt
+	grep 'FAIL supply_pins: 1 supply pins' $(FLOW_REPORTS)/check_place_fails.rpt
+	grep 'FAIL sdc_names: wdb_func.sdc: [1-9]' $(FLOW_REPORTS)/check_place_fails.rpt
+	grep 'FAIL constrained: wdb_func.sdc: 1 unconstrained' $(FLOW_REPORTS)/check_place_fails.rpt
+	! CHECK_ODB=$(BAD_PLACE)/3_place.odb CHECK_PLAN=flow/floorplan_plan.tcl CHECK_CONFIG=flow/config.mk $(OPENROAD) \
+	  scripts/check_floorplan.tcl > $(FLOW_REPORTS)/check_floorplan_bad_place.rpt
+	grep 'FAIL scan_chain: chain [0-6] on core_clk: .* to no port' $(FLOW_REPORTS)/check_floorplan_bad_place.rpt
+	grep 'FAIL scan_coverage' $(FLOW_REPORTS)/check_floorplan_bad_place.rpt
+
+ci-place: check_place check_floorplan
+
+# Scan shift simulation of the final netlist, and its demonstration on a copy with one scan input cut
+SCAN_SIM = NUM_CORES=$(NUM_CORES) scripts/scan_shift_sim
+
+.PHONY: scan_shift_sim scan_shift_sim_fails
+
+scan_shift_sim: finish
+	$(SCAN_SIM) $(FLOW_RESULTS)/6_final.v $(FLOW_WORK)/scan_shift_sim/$(FLOW_VARIANT)
+
+scan_shift_sim_fails: finish
+	mkdir -p $(FLOW_WORK)/scan_shift_sim
+	awk '/\.SCD\(/ && ++seen == 1000 { sub(/\.SCD\([^)]*\)/, ".SCD()") } { print }' $(FLOW_RESULTS)/6_final.v \
+	  > $(FLOW_WORK)/scan_shift_sim/$(FLOW_VARIANT)_cut.v
+	! $(SCAN_SIM) $(FLOW_WORK)/scan_shift_sim/$(FLOW_VARIANT)_cut.v $(FLOW_WORK)/scan_shift_sim/$(FLOW_VARIANT)_cut \
+	  > $(FLOW_WORK)/scan_shift_sim/$(FLOW_VARIANT)_cut.log
+	grep '^FAIL chain' $(FLOW_WORK)/scan_shift_sim/$(FLOW_VARIANT)_cut.log
+
 SRAM_LEF_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef
 IMAGE_LEFS = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
   $(addprefix $(SRAM_LEF_DIR)/,$(addsuffix .lef,RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist \
@@ -92,5 +197,47 @@ place_image: place
 	klayout -zz -r flow/place_image.py -rd width=1600 -rd def_file=$(FLOW_RESULTS)/3_place.def \
 	  -rd image=$(FLOW_WORK)/images/$(FLOW_VARIANT)_place.png -rd lefs="$(IMAGE_LEFS)"
 
+route_image: finish
+	mkdir -p $(FLOW_WORK)/images
+	klayout -zz -r flow/layout_image.py -rd width=1600 -rd gds=$(FLOW_RESULTS)/6_final.gds \
+	  -rd lyp=$(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyp -rd image=$(FLOW_WORK)/images/$(FLOW_VARIANT)_route.png
+
 flow_clean:
 	rm -rf $(FLOW_WORK)/*/ihp-sg13g2/wdb/$(FLOW_VARIANT) $(FLOW_STAMPS)
+
+# ---------------------------------------------------------------------------
+# Verification
+# ---------------------------------------------------------------------------
+
+SIGNOFF_JOBS ?= 8
+
+.PHONY: ci model-test bench trace-compare trace-compare-fails signoff-function signoff-early
+
+model-test:
+	$(PYTHON) -m pytest -q tests/test_model.py
+
+bench:
+	tb/run_bench.sh build
+	tb/run_bench.sh run
+
+# Port trace of the current RTL against the trial RTL, cycle for cycle
+trace-compare:
+	$(PYTHON) scripts/trace_compare.py
+
+# The same comparison on a copy whose readout issues reads against five places, not six:
+# the bench still passes, and the trace must not.
+trace-compare-fails:
+	rm -rf build/trace/slower_readout && mkdir -p build/trace/slower_readout
+	cp -r rtl designs build/trace/slower_readout/
+	sed -i 's/localparam int CREDITS = 6;/localparam int CREDITS = 5;/' build/trace/slower_readout/rtl/wdb_readout.sv
+	! $(PYTHON) scripts/trace_compare.py build/trace/slower_readout > build/trace/slower_readout.log
+	grep 'TRACE FAIL: port traces differ' build/trace/slower_readout.log
+
+signoff-function:
+	signoff run signoff/wdb.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/signoff_function
+
+signoff-early: ci-place
+	signoff run signoff/wdb.toml --early $(FLOW_RESULTS)/3_place.odb -j $(SIGNOFF_JOBS) --out build/signoff_early
+
+# The README's test command
+ci: model-test signoff-function trace-compare trace-compare-fails ci-place check_floorplan check_floorplan_fails signoff-early

@@ -222,8 +222,13 @@ A word moves when ``rd_valid`` and ``rd_ready`` are both high. While
 ``rd_last`` is high with word 2111 only, and ``rd_data`` and ``rd_last`` are 0
 while ``rd_valid`` is low. Every word is cleared after it is
 read: image cells to 0, extrema to the empty column. The accumulator may take
-a buffer again in the cycle after the last clear is written. ``rd_valid`` may
-be low between words of a frame.
+a buffer again in the cycle after the last clear is written.
+
+``rd_valid`` may be low between words of a frame, but not for long: once a
+frame's first word has appeared, and while ``rd_ready`` stays high, ``rd_valid``
+is low for at most 1 cycle between two image words and at most 7 cycles
+between two extrema words (or between the last image word and the first
+extrema word).
 
 Register port
 -------------
