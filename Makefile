@@ -211,7 +211,7 @@ flow_clean:
 
 SIGNOFF_JOBS ?= 8
 
-.PHONY: ci model-test bench trace-compare trace-compare-fails signoff-function signoff-early
+.PHONY: ci model-test bench trace-compare trace-compare-fails four-state four-state-fails signoff-function signoff-early
 
 model-test:
 	$(PYTHON) -m pytest -q tests/test_model.py
@@ -233,6 +233,16 @@ trace-compare-fails:
 	! $(PYTHON) scripts/trace_compare.py build/trace/slower_readout > build/trace/slower_readout.log
 	grep 'TRACE FAIL: port traces differ' build/trace/slower_readout.log
 
+# Four-state simulation of the synthesized netlist, and of a copy whose flops have lost their resets
+four-state: synth
+	scripts/four_state_reset.sh $(FLOW_RESULTS)/1_2_yosys.v build/four_state
+
+four-state-fails: synth
+	mkdir -p build/four_state_bad
+	sed "s/\.RESET_B([^)]*)/.RESET_B(1'b1)/g" $(FLOW_RESULTS)/1_2_yosys.v > build/four_state_bad/no_reset.v
+	! scripts/four_state_reset.sh build/four_state_bad/no_reset.v build/four_state_bad
+	grep -q '^FOUR-STATE FAIL$$' build/four_state_bad/run.log
+
 signoff-function:
 	signoff run signoff/wdb.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/signoff_function
 
@@ -240,4 +250,4 @@ signoff-early: ci-place
 	signoff run signoff/wdb.toml --early $(FLOW_RESULTS)/3_place.odb -j $(SIGNOFF_JOBS) --out build/signoff_early
 
 # The README's test command
-ci: model-test signoff-function trace-compare trace-compare-fails ci-place check_floorplan check_floorplan_fails signoff-early
+ci: model-test signoff-function trace-compare trace-compare-fails ci-place check_floorplan check_floorplan_fails four-state four-state-fails signoff-early

@@ -233,8 +233,13 @@ core, and the target is 52%. With the macros at 1.05 mm2 and an estimated
 0.30 to 0.45 mm2 of cells, the notched core is 2.6 to 2.9 mm2. The notched
 area is 1 - 0.35 x 0.40 = 0.86 of the bounding box, so a core of height H and
 width 1.5 H gives 0.86 x 1.5 x H^2 = 2.6 mm2 and H = 1,420 um, W = 2,130 um,
-with a notch of 745 by 570 um. The first synthesis gives the measured area,
-and the outline is fixed from it at RTL freeze.
+with a notch of 745 by 570 um. The first placement of the full RTL held
+374,792 um2 of cells (scan flops and repair buffers included), and 52% of the
+notched core then asks for a core width of 2,190 um. The floorplan script
+takes a core width of 2,200 um, which gives a die of 2,220 by 1,480 um, a notch
+of 777 by 592 um, a notched core of 2,740,238 um2 and 52.0% utilization
+(44.5% over the bounding box, as sign-off counts it). The outline is fixed at
+RTL freeze.
 
 .. code-block:: text
 
@@ -258,8 +263,11 @@ channels but not two. The buffer column therefore overhangs the notch and
 starts above it, and the accumulator takes the space under it. The macros are
 placed in facing pairs (R0 and MX) around a channel of about 80 um that holds
 the registers and lanes next to their pins, and banks 0 and 3 abut back to
-back. A vertical routing channel of at least 40 um runs beside each macro
-column, because the SRAMs block Metal1 to Metal4 and Metal5 runs east-west.
+back. A vertical routing channel runs beside each macro column, because the SRAMs
+block Metal1 to Metal4 and Metal5 runs east-west. Between the buffer and bank
+columns it is 100 um: a global route of the placed design overflowed by 4,274
+at 40 um, 94% of it over the SRAMs, and by 110 at 100 um. Elsewhere 40 um
+suffice.
 The capture column must be at least the mask SRAM's width plus 40 um, or the
 mask SRAM moves under the buffer column, above the notch.
 
@@ -272,9 +280,12 @@ test ports on the east edge.
 Power grid
 ----------
 
-Metal1 rails feed the rows. Horizontal Metal5 straps cross the rows and the
-SRAMs' Metal4 supply pins, and vertical TopMetal1 straps above them are the
-block's supply pins. The chip feeds the TopMetal1 straps from its TopMetal2
+Metal1 rails feed the rows. Horizontal Metal5 straps, 2 um wide at a 40 um
+pitch, cross the SRAMs and join their Metal4 supply pins. Across the rows
+they would run parallel to the rails with no vertical layer between, so there
+the rails join the vertical TopMetal1 straps (5 um, one VDD and one VSS every
+100 um) directly by via stacks. The TopMetal1 straps are the block's supply
+pins. The chip feeds the TopMetal1 straps from its TopMetal2
 grid at crossings whose pitch ``integration.rst`` states, and sign-off takes
 those crossings as the power sources. The block draws no TopMetal2 shape. The
 static drop limit is 3% of the slow corner's 1.08 V, 32.4 mV on each rail,
@@ -320,6 +331,10 @@ Size
 ----
 
 IMAGE_ROWS sets the size most. It stays at 64, the top of its accepted range
-of 32 to 64, because the planned 29,000 cells lie above what the design needs
-at 64 rows. The planned size is corrected to the measured cell count of the
-first synthesis.
+of 32 to 64, because the estimated 29,000 cells lie above what the design
+needs even at 64 rows. The first synthesis of the full RTL gave 16,683 cells,
+of which 15,468 are logic cells without buffers and ties (3,265 flops, 25
+clock gates), and 281,600 um2 of standard-cell area. The planned size is
+therefore 15,500 logic cells, and the counter tree and the 32 lanes of the
+accumulator take about half of it. Placement with scan flops and repair
+buffers holds 22,398 cells.
