@@ -31,6 +31,9 @@ int unsigned sink_long_stall_percent = 0;
 bit          sink_stall_last = 1'b0;
 int unsigned sink_hold = 0;
 bit          sink_last_stalled = 1'b0;
+int unsigned sink_steady_percent = 0;
+int unsigned sink_steady_from = FRAME_WORDS;
+bit          sink_frame_seen = 1'b0;
 
 // Register master
 bit          master_busy = 1'b0;
@@ -228,6 +231,21 @@ initial begin : readout_sink
     end
     if (rx_active && rx_index < FRAME_WORDS / 2)
       sink_last_stalled = 1'b0;
+
+    // Some frames keep rd_ready high from their first word, or from a word
+    // late in the image, through the end. A late start leaves the stall on
+    // the last word in place.
+    if (rx_active && !sink_frame_seen) begin
+      sink_frame_seen = 1'b1;
+      sink_steady_from = FRAME_WORDS;
+      if (sink_steady_percent > 0 && chance(sink_steady_percent))
+        sink_steady_from = chance(50) ? 0 : random_range(IMAGE_WORDS / 2, IMAGE_WORDS);
+    end
+    if (!rx_active)
+      sink_frame_seen = 1'b0;
+    if (rx_active && rx_index >= sink_steady_from &&
+        !(sink_steady_from > 0 && sink_last_stalled && rx_index == FRAME_WORDS - 1))
+      rd_ready = 1'b1;
   end
 end
 

@@ -7,6 +7,8 @@ localparam int  ACCUMULATE_CYCLES = 1024;
 localparam int  FRAME_WORDS = 2112;
 localparam int  IMAGE_WORDS = 2048;
 localparam int  FIRST_READ_DRAIN = 16;
+localparam int  IMAGE_GAP_LIMIT = 1;
+localparam int  EXTREMA_GAP_LIMIT = 7;
 
 localparam bit [8:0] CONTROL = 9'h000;
 localparam bit [8:0] COMMAND = 9'h001;

@@ -125,6 +125,13 @@ int unsigned      frames_received = 0;
 int unsigned      frame_end_cycle = 0;
 logic [63:0]      frame_words[FRAME_WORDS];
 
+// Gaps between words of a frame, by phase (0 image, 1 extrema)
+bit               gap_open = 1'b0;
+bit               gap_judged = 1'b0;
+int unsigned      gap_length = 0;
+int unsigned      gaps_judged[2] = '{0, 0};
+int unsigned      gap_longest[2] = '{0, 0};
+
 // Bus replay bookkeeping
 int               bus_line = -1;
 int               replay_base = -1;
@@ -600,6 +607,7 @@ function automatic void start_frame(int unsigned c);
   rx_active = 1'b1;
   rx_index = 0;
   rx_first_cycle = c;
+  gap_open = 1'b0;
   rx_candidates.delete();
   foreach (cases[i])
     if (cases[i].frame_running && cases[i].frame_start != 0 &&
@@ -687,6 +695,16 @@ function automatic void finish_frame(int unsigned c);
   dedupe_due = 1'b1;
 endfunction
 
+function automatic int unsigned gap_limit(int unsigned index);
+  return (index < IMAGE_WORDS) ? IMAGE_GAP_LIMIT : EXTREMA_GAP_LIMIT;
+endfunction
+
+function automatic string phase_name(int unsigned index);
+  if (index < IMAGE_WORDS)
+    return "an image";
+  return "an extrema";
+endfunction
+
 function automatic void readout_check(int unsigned c);
   bit cut_window;
   bit quiet_window;
@@ -704,6 +722,7 @@ function automatic void readout_check(int unsigned c);
   if (cut_window || quiet_window) begin
     rx_previous_stall = 1'b0;
     rx_active = 1'b0;
+    gap_open = 1'b0;
     return;
   end
   if (rx_previous_stall && !(rd_valid && rd_data == rx_previous_data && rd_last == rx_previous_last))
@@ -712,8 +731,28 @@ function automatic void readout_check(int unsigned c);
   rx_previous_stall = rd_valid && !rd_ready;
   rx_previous_data = rd_data;
   rx_previous_last = rd_last;
-  if (!rd_valid)
+
+  // Gaps inside a frame, judged while rd_ready stays high. The error comes
+  // in the first rd_valid low cycle past the limit, so a frame that stops
+  // for good is caught as well.
+  if (!rd_valid) begin
+    if (gap_open) begin
+      gap_length++;
+      if (!rd_ready)
+        gap_judged = 1'b0;
+      if (gap_judged && gap_length == gap_limit(rx_index) + 1)
+        error($sformatf("readout gap: rd_valid low for %0d cycles with rd_ready high between frame words %0d and %0d, at most %0d before %s word",
+                        gap_length, rx_index - 1, rx_index, gap_limit(rx_index), phase_name(rx_index)));
+    end
     return;
+  end
+  if (gap_open && gap_judged) begin
+    gaps_judged[rx_index >= IMAGE_WORDS]++;
+    if (gap_length > gap_longest[rx_index >= IMAGE_WORDS])
+      gap_longest[rx_index >= IMAGE_WORDS] = gap_length;
+  end
+  gap_open = 1'b0;
+
   if (!rx_active)
     start_frame(c);
   if (rx_index >= FRAME_WORDS - FRAME_END_LEAD - 1 && !frame_end_open) begin
@@ -725,8 +764,13 @@ function automatic void readout_check(int unsigned c);
       error($sformatf("rd_last %b on frame word %0d", rd_last, rx_index));
     check_frame_word(rx_index, rd_data);
     rx_index++;
-    if (rx_index == FRAME_WORDS)
+    if (rx_index == FRAME_WORDS) begin
       finish_frame(c);
+    end else begin
+      gap_open = 1'b1;
+      gap_judged = 1'b1;
+      gap_length = 0;
+    end
   end
 endfunction
 
@@ -1008,6 +1052,7 @@ function automatic void model_core_fall();
   frame_end_open = 1'b0;
   rx_active = 1'b0;
   rx_previous_stall = 1'b0;
+  gap_open = 1'b0;
   tracked_open = 1'b0;
 endfunction
 

@@ -263,6 +263,7 @@ task automatic test_case_file(string name);
   sink_stall_percent = 20;
   sink_long_stall_percent = 1;
   sink_stall_last = 1'b1;
+  sink_steady_percent = 100;
   setup_case();
   poll_registers();
   wait_bus_empty();
@@ -373,6 +374,7 @@ task automatic test_frames();
   sink_stall_percent = 30;
   sink_long_stall_percent = 2;
   sink_stall_last = 1'b1;
+  sink_steady_percent = 50;
   traffic_fail_percent = 70;
   traffic_gap_percent = 3;
   traffic_short_percent = 10;
@@ -484,6 +486,7 @@ task automatic test_registers();
   traffic_fail_percent = 50;
   traffic_on = 1'b1;
   sink_stall_percent = 20;
+  sink_steady_percent = 50;
   column = random_below(256);
   reg_read(MASK + column, value);
   reg_read(STATUS, value);
@@ -609,6 +612,7 @@ task automatic test_core_reset();
   reg_write(CONTROL, 32'h1);
   sink_stall_percent = 25;
   sink_long_stall_percent = 1;
+  sink_steady_percent = 50;
   traffic_fail_percent = 60;
   traffic_on = 1'b1;
   start_after_reset = 1'b1;
@@ -833,6 +837,7 @@ task automatic test_both_resets();
   write_random_masks();
   reg_write(CONTROL, 32'h1);
   sink_stall_percent = 25;
+  sink_steady_percent = 50;
   traffic_fail_percent = 60;
   traffic_on = 1'b1;
   start_after_reset = 1'b1;
@@ -884,6 +889,8 @@ task automatic finish_test();
     error("model: no case left");
   $display("wdb_tb: %0d core cycles, %0d capture flags, %0d frames, %0d register accesses, %0d core resets, %0d open cases (at most %0d), ack latency up to %0d reg_clk cycles",
            cycle, flag_cycles.size(), frames_received, accesses_done, reset_count, cases.size(), max_cases, ack_latency_max);
+  $display("wdb_tb: readout gaps judged with rd_ready high: %0d in the image (longest %0d cycles), %0d in the extrema (longest %0d cycles)",
+           gaps_judged[0], gap_longest[0], gaps_judged[1], gap_longest[1]);
   if (error_count == 0)
     $display("BENCH PASS");
   else begin
