@@ -1,0 +1,96 @@
+Runs
+====
+
+Every run that decided something. Slack is at the slow corner in ``func``
+(setup) and at the fast corner (hold), from the flow's own reports with
+placement or global-route parasitics unless the row says otherwise. Area is
+standard-cell area without the SRAMs (1,050,747 um2).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 18 12 9 8 9 10 8 19
+
+   * - Run
+     - RTL
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Area (um2)
+   * - P1
+     - full RTL before the readout fix (f36e4db less one edit)
+     - placement
+     - +0.767
+     - 0
+     - -0.736
+     -
+     -
+     - 374,792
+   * - G1
+     - as P1
+     - global route, 40 um channel
+     -
+     -
+     -
+     - 4,274
+     -
+     -
+   * - G2
+     - as P1
+     - global route, 100 um channel
+     -
+     -
+     -
+     - 110
+     -
+     -
+   * - P2
+     - fda40f4
+     - placement, chains stitched
+     - +1.103
+     - 0
+     - -0.699
+     -
+     -
+     - 362,784
+   * - C1
+     - fda40f4
+     - clock tree and repair
+     - +0.94
+     - 0
+     - see C1
+     -
+     -
+     -
+
+Bench, mutants and coverage
+---------------------------
+
+Sign-off's function checks on commit fda40f4 (``make signoff-function``):
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed
+   PASS  design       14 of 14 items passed
+   PASS  bench        14 of 14 items passed
+   PASS  coverage     3 of 3 items passed      (lines 100 %, branches 98.6 %)
+   PASS  mutants      2 of 2 items passed      (all 29 of 30 caught; control 20 of 20)
+           note: survivor 30 (all): rtl/wdb_readout.sv:140: bit 2 of a constant
+           inverted in 'credit <= 4'(CREDITS - 1)'
+
+The survivor issues the first extrema words later after a stall, but stays
+inside the readout gap limits of the specification, so no test written from
+the specification can fail on it. The port-trace comparison with the trial
+RTL does see it. It stays listed here as a known weakness of the bench.
+
+The testbench's first build took 19 minutes, because Verilator copies a
+task's body into every caller and the register master was called from many
+places. The master now runs in one process that the tests hand requests to,
+and the bench builds in about half a minute.
+
+Records
+-------
+
+- ``P1.rst``, ``G1.rst``: the first placement and the column channel.
