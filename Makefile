@@ -122,7 +122,7 @@ $(FLOW_STAMPS)/route.done: $(FLOW_STAMPS)/route.inputs
 	touch $@
 
 $(FLOW_STAMPS)/finish.inputs: FORCE | $(FLOW_STAMPS)/route.done
-	$(call content_stamp,$(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_route.sdc,)
+	$(call content_stamp,$(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_route.sdc flow/final_report.tcl,)
 
 $(FLOW_STAMPS)/finish.done: $(FLOW_STAMPS)/finish.inputs
 	$(ORFS) do-finish do-gds

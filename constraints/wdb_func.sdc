@@ -20,6 +20,11 @@ set reg [at_mean_arrival reg_clk]
 set core_quarter [expr {0.25 * [get_property [get_clocks core_clk] period]}]
 set reg_quarter [expr {0.25 * [get_property [get_clocks reg_clk] period]}]
 
+# Resets
+# Both resets are asynchronous. A zero input delay only starts the paths that the boundary constraints bound to one core_clk period.
+set_input_delay {*}$core 0.0 [get_ports core_rst_n]
+set_input_delay {*}$reg 0.0 [get_ports reg_rst_n]
+
 # Sample bus
 set sample_ports [get_ports {sample_valid sample_data[*]}]
 set_input_delay {*}$core -max 4.8 $sample_ports

@@ -30,8 +30,9 @@ margin of 10 um:
    * - Notched core area
      - 2,740,238 um2, measured over the core polygon by the floorplan check
    * - Utilization after placement
-     - 52.1% over the notched core (cells 376,470 um2, macros 1,050,747 um2),
-       44.6% over its bounding box
+     - 51.6% over the notched core (cells 362,784 um2, macros 1,050,747 um2),
+       44.2% over its bounding box, with the SRAM constant pins sharing tie
+       cells (see Routing)
 
 The notched core is about 0.86 of its bounding box, so a figure that divides by
 the bounding box (as sign-off's does) reads lower than the one over the notched
@@ -127,8 +128,8 @@ Routing
 -------
 
 A global route of the placed design (Metal2 to Metal5, layer adjustments of
-0.65 on Metal2, 0.5 on Metal3 and 0.15 above, no clock tree yet) was run on
-both column channels:
+0.65 on Metal2, 0.5 on Metal3 and 0.15 above, no clock tree yet) was first run
+on both column channels:
 
 .. list-table::
    :header-rows: 1
@@ -147,8 +148,48 @@ both column channels:
 At 40 um, 94% of the overflow lay in gcells over the buffer and bank SRAMs,
 where the vertical capacity is zero: the nets between the buffer pin channels
 and the accumulator, and between the bank lanes and the readout, could not
-all pass through the channels. The remaining overflow at 100 um has not been
-located yet.
+all pass through the channels, so the column channel is 100 um.
+
+With the clock tree and hold repair in, the same settings no longer converged.
+The congestion reports put most of the overflow in the SRAM pin channels and at
+their mouths. Synthesis had given each byte-mask and BIST pin of the SRAMs a
+tie cell of its own, about 1,600 cells in the pin channels, each with its own
+Metal2 access. A script after macro placement now lets up to 8 neighbouring
+pins of one value share a tie cell, within the fanout limit. The capacity
+settings were then moved to the global-route step, so that placement keeps its
+own:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Metal2 / Metal3 / Metal4 and Metal5
+     - Ties shared
+     - Overflow after the clock tree
+   * - 0.65 / 0.5 / 0.15
+     - no
+     - not converged, stopped
+   * - 0.5 / 0.4 / 0.1
+     - no
+     - 28
+   * - 0.5 / 0.4 / 0.1
+     - yes
+     - 13, at pin-channel mouths
+   * - 0.5 / 0.3 / 0.1
+     - yes
+     - 0
+
+The last setting routed with no overflow (Metal2 29% and Metal3 30% used), and
+detailed routing finished with no violation after 13 minutes at 8 threads.
+
+Nets that cross an SRAM column still detour around it through the channels,
+since the SRAMs block Metal1 to Metal4 and Metal5 runs east-west. Two effects
+were seen after routing. Buffers that placement put in a pin channel to drive
+registers under the SRAM (for example the counter-tree row registers under
+buffer B high) met about 350 fF, over the 300 fF limit, so repair now works
+with 30% margin on slew and 20% on capacitance. Clock nets of the register tree
+that cross buffer B high took the same detour, and the clock skew grew from
+0.43 ns after the tree to 0.75 ns after routing at the slow corner.
 
 Pins
 ----
@@ -182,8 +223,10 @@ Pins
      - Metal3
      - ``test_mode``, ``scan_en``, ``scan_in[7:0]``, ``scan_out[7:0]``
 
-Pins are spread evenly over their edge segment in bus order. Signal pins and
-wires stay on Metal2 to Metal5.
+Pins are spread evenly over their edge segment in bus order, each centred on a
+routing track of its layer (0.48 um in x on Metal2, 0.42 um in y on Metal3), which
+also keeps its shape on the 5 nm manufacturing grid that the detailed router
+requires. Signal pins and wires stay on Metal2 to Metal5.
 
 Power grid
 ----------
@@ -218,3 +261,81 @@ and along a Metal1 rail between straps below 0.1 mV at an assumed 60 mW; the
 limit is 32.4 mV. This estimate rests on the sheet resistances of the
 technology LEF and an assumed power, and is not a sign-off figure until the IR
 check has run with these feed points as sources.
+
+Scan chains
+-----------
+
+Every flop is replaced by its scan twin after floorplanning, and the chains are
+stitched after global placement, when the flops have their places. The core_clk
+flops are cut into seven groups of equal size by repeatedly halving their box
+across its longer side, and the groups are numbered from south to north. Each
+chain runs from its ``scan_in`` pin to its ``scan_out`` pin on the east edge,
+ordered by nearest neighbour and then shortened by 2-opt. The reg_clk flops
+form chain 7. The last flop of a chain must take its D from its own clock
+domain alone, so a synchronizer's first stage or a flop loaded from an input
+port never ends a chain, and a buffer of its own drives each scan output.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 40
+
+   * - Chains
+     - Clock
+     - Flops each
+     - Estimated wire
+   * - 0 to 6
+     - ``core_clk``
+     - 454 or 455
+     - 5 to 11 mm each
+   * - 7
+     - ``reg_clk``
+     - 83
+     - 6 mm
+
+The scan wire was estimated at 71 mm in all, about 3% of the routed wire. The
+floorplan check traces every chain in the placed database, and the scan shift
+simulation shifts a random pattern through each chain of the final netlist.
+
+Clock trees
+-----------
+
+Both trees start at their pins and are built by the tree builder with leaves of
+at most 6 sinks, under the library's fanout limit of 8, so that the functional
+change can add flops to existing leaves. Level balancing keeps the 24 gated
+branches of core_clk within 0.25 ns of the ungated registers. The SRAM clock
+pins are held out of the tree while it is built. Each SRAM is then hung on the
+trunk net nearest its clock pin that is early enough, through a buffer at the
+tap, a buffer at the SRAM and delay cells between them, until it leads the
+register mean by 0.5 ns at the slow corner. Leaf nets are never tapped.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - core_clk, slow corner
+     - After the tree
+     - After routing
+     - Note
+   * - Register insertion delay
+     - 1.92 to 2.35 ns
+     - 2.21 to 2.96 ns
+     - mean 2.10 and 2.48 ns
+   * - Register skew
+     - 0.43 ns
+     - 0.75 ns
+     - detours around buffer B high
+   * - SRAM lead
+     - 0.47 to 0.55 ns
+     - 0.57 to 0.80 ns
+     - planned about 0.5 ns
+   * - Free space around the capture control
+     - 39%
+     - 36%
+     - planned about 40%
+
+After the tree the constraints are read again with the tree built, so that the
+port budgets count from the mean clock arrival, and setup and hold are repaired
+at the slow and fast corners. At the fast corner the SRAM lead is 0.3 to 0.5 ns
+after routing. reg_clk has 83 registers and a skew of 0.03 ns at the slow
+corner. The figures after the tree rest on placement estimates and those after
+routing on the flow's own extraction.

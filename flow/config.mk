@@ -34,6 +34,7 @@ export CORE_AREA = $(shell tclsh $(FLOW_DIR)/outline.tcl core)
 export FOOTPRINT_TCL = $(FLOW_DIR)/floorplan.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_replace.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
+export POST_MACRO_PLACE_TCL = $(FLOW_DIR)/sram_ties.tcl
 export PDN_TCL = $(FLOW_DIR)/grid.tcl
 export MAKE_TRACKS = $(FLOW_DIR)/tracks.tcl
 export TAPCELL_TCL = $(FLOW_DIR)/rows.tcl
@@ -44,12 +45,31 @@ export MAX_ROUTING_LAYER = Metal5
 # Placement
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
-export PLACE_DENSITY = 0.60
+export PLACE_DENSITY = 0.55
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/report_place.tcl
+# Repair aims under the slew and capacitance limits, because nets that cross an SRAM detour
+# around it after routing and sign-off extracts them at its maximum RC.
+export SLEW_MARGIN = 30
+export CAP_MARGIN = 20
 
-# Clock tree, for the later stages
-export CTS_CLUSTER_SIZE = 8
-export CTS_BUF_DISTANCE = 100
-export HOLD_SLACK_MARGIN = 0.05
+# Clock tree
+# Leaves take at most 6 sinks, under the library's fanout limit of 8, so that the functional change
+# can add flops to existing leaves. CTS_ARGS replaces the stock flags, so every one is given.
+export PRE_CTS_TCL = $(FLOW_DIR)/clock_tree.tcl
+export CTS_ARGS = -sink_clustering_enable -sink_clustering_size 6 -distance_between_buffers 100 \
+  -balance_levels -repair_clock_nets
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
+export SETUP_SLACK_MARGIN = 0.05
+export HOLD_SLACK_MARGIN = 0.1
+
+# Global route
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route.tcl
+
+# Detailed route
+# Plain fill cells only: the kit's decap cells break M1.b.
+export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
+
+# Finish
+export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/final_report.tcl

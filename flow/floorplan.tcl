@@ -5,13 +5,17 @@ source [file join [file dirname [info script]] outline.tcl]
 # Spreads pins evenly along one edge, from the first coordinate to the second. An edge is
 # {axis coordinate inward}. The pin is drawn just inside the outline: place_pin's
 # -force_to_die_boundary would push notch pins onto the bounding box, outside the notched die.
+# Each pin is centred on a routing track of its layer, which also keeps its shape on the
+# manufacturing grid (tracks.tcl: Metal2 every 0.48 um in x, Metal3 every 0.42 um in y).
 proc ::wdb_place_edge {names layer edge from to} {
   lassign $edge axis coordinate inward
   set depth 0.60
+  set pitch [dict get {Metal2 0.48 Metal3 0.42} $layer]
   set inside [expr {$coordinate + $inward * $depth / 2}]
   set step [expr {($to - $from) / ([llength $names] + 1.0)}]
-  set position [expr {$from + $step}]
+  set exact [expr {$from + $step}]
   foreach name $names {
+    set position [format %.3f [expr {round($exact / $pitch) * $pitch}]]
     if {$axis eq "x"} {
       set location [list $inside $position]
       set size [list $depth 0.30]
@@ -20,7 +24,7 @@ proc ::wdb_place_edge {names layer edge from to} {
       set size [list 0.30 $depth]
     }
     place_pin -pin_name $name -layer $layer -location $location -pin_size $size
-    set position [expr {$position + $step}]
+    set exact [expr {$exact + $step}]
   }
 }
 

@@ -1,5 +1,8 @@
 # Placement summary: area over the notched core, slow-corner timing and the worst paths
 
+# Supply pins of the buffers that placement added
+global_connect
+
 set block [ord::get_db_block]
 set report [open $::env(REPORTS_DIR)/3_place_summary.rpt w]
 

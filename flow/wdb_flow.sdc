@@ -1,3 +1,7 @@
 # Flow constraints: the functional mode with test_mode and scan_en left free
 set ::wdb_test_free 1
 source $::env(WDB_ROOT)/constraints/wdb_func.sdc
+
+# The test controls are held at 0 in operation and shift at 40 ns, where the scan shift constraints time them.
+# Their setup against the functional period would only grow the scan_en and reset trees, so the flow times their hold alone.
+set_false_path -setup -from [get_ports {test_mode scan_en}]

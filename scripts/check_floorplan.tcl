@@ -249,6 +249,124 @@ foreach bterm [$block getBTerms] {
 result [expr {$wrong_side == 0}] pin_sides "$planned_ports ports checked, $wrong_side off their planned edge"
 result [expr {[llength $unplanned] == 0}] pin_plan "ports missing from the pin plan: [llength $unplanned] [lrange $unplanned 0 4]"
 
+# Scan chains: each from scan_in[i] to scan_out[i] on one clock, every scan flop on one chain
+# with its enable on scan_en, and no chain ending on a flop whose D comes from another domain
+# or from an input port
+proc source_port {net {through {}}} {
+  while {$net ne "NULL"} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} { return [$bterm getName] }
+    }
+    set next "NULL"
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[regexp {^sg13g2_(buf|inv)_} $master]} { set next [[$inst findITerm A] getNet] }
+      if {[string match sg13g2_slgcp* $master] && "gates" in $through} { set next [[$inst findITerm CLK] getNet] }
+    }
+    set net $next
+  }
+  return ""
+}
+proc data_sources {net} {
+  if {[info exists ::data_source($net)]} { return $::data_source($net) }
+  set ::data_source($net) {}
+  set found {}
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "INPUT"} { lappend found port }
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if {[string match sg13g2_sdf* [$master getName]]} {
+      lappend found [source_port [[$inst findITerm CLK] getNet] gates]
+    } elseif {[$master isBlock]} {
+      lappend found [source_port [[$inst findITerm A_CLK] getNet] gates]
+    } else {
+      foreach input [$inst getITerms] {
+        if {[$input isInputSignal] && [$input getNet] ne "NULL"} { lappend found {*}[data_sources [$input getNet]] }
+      }
+    }
+  }
+  set ::data_source($net) [lsort -unique $found]
+  return $::data_source($net)
+}
+
+# Scan inputs and scan outputs reached from a net through buffers and delay cells
+proc scan_loads {net} {
+  set found {}
+  foreach bterm [$net getBTerms] {
+    if {[string match scan_out* [$bterm getName]]} { lappend found [list port [$bterm getName]] }
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {[[$iterm getMTerm] getName] eq "SCD"} {
+      lappend found [list flop $inst]
+    } elseif {[regexp {^sg13g2_(buf|dlygate)} [[$inst getMaster] getName]]} {
+      foreach term [$inst getITerms] {
+        if {[$term isOutputSignal] && [$term getNet] ne "NULL"} { lappend found {*}[scan_loads [$term getNet]] }
+      }
+    }
+  }
+  return $found
+}
+
+set scan_flops [dict create]
+set bad_enable 0
+foreach inst [$block getInsts] {
+  if {![string match sg13g2_sdf* [[$inst getMaster] getName]]} continue
+  dict set scan_flops $inst 0
+  if {[source_port [[$inst findITerm SCE] getNet]] ne "scan_en"} { incr bad_enable }
+}
+result [expr {$bad_enable == 0}] scan_enable "$bad_enable of [dict size $scan_flops] scan flops have SCE off scan_en"
+for {set chain 0} {$chain < 8} {incr chain} {
+  set clock [expr {$chain < 7 ? "core_clk" : "reg_clk"}]
+  set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  set length 0
+  set wrong_clock 0
+  set forks 0
+  set last ""
+  set end "no port"
+  while {$net ne "NULL" && $length <= [dict size $scan_flops]} {
+    set loads [scan_loads $net]
+    if {[llength $loads] != 1} {
+      incr forks
+      break
+    }
+    lassign [lindex $loads 0] kind load
+    if {$kind eq "port"} {
+      set end $load
+      break
+    }
+    dict incr scan_flops $load
+    incr length
+    if {[source_port [[$load findITerm CLK] getNet] gates] ne $clock} { incr wrong_clock }
+    set last $load
+    set net [[$load findITerm Q] getNet]
+  }
+  set ending "no flop"
+  set foreign {}
+  if {$last ne ""} {
+    set sources [data_sources [[$last findITerm D] getNet]]
+    set foreign [lsearch -all -inline -not -exact $sources $clock]
+    if {[string match *first_stage* [$last getName]]} { lappend foreign synchronizer }
+    set ending "[$last getName], D from [expr {[llength $sources] ? [join $sources {, }] : {constants}}]"
+  }
+  result [expr {$end eq "scan_out\[$chain\]" && $length > 0 && !$wrong_clock && !$forks && ![llength $foreign]}] scan_chain \
+    "chain $chain on $clock: $length flops to $end, $wrong_clock on another clock, $forks breaks or forks, last $ending"
+}
+set unstitched 0
+set repeated 0
+dict for {inst count} $scan_flops {
+  if {$count == 0} { incr unstitched }
+  if {$count > 1} { incr repeated }
+}
+result [expr {$unstitched == 0 && $repeated == 0}] scan_coverage \
+  "$unstitched scan flops on no chain, $repeated on more than one"
+
 # Signal layers
 lassign $signal_layers lowest highest
 set low_level [[$tech findLayer $lowest] getRoutingLevel]

@@ -84,4 +84,4 @@ reason = "held at 0 in operation and changed only for test"
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "the flow replaces the flops with scan flops and stitches the eight chains after floorplanning"
+reason = "the flow replaces every flop with its scan twin after floorplanning and stitches the eight chains by location after global placement, rewiring scan_out from its tie in the RTL"

@@ -1,0 +1,12 @@
+# Picture of the routed layout, drawn by KLayout from the GDS in the kit's layer colours
+import pya
+
+view = pya.LayoutView()
+view.load_layout(gds, True)
+view.load_layer_props(lyp)
+view.set_config("background-color", "#ffffff")
+view.set_config("grid-visible", "false")
+view.set_config("text-visible", "false")
+view.max_hier()
+view.zoom_fit()
+view.save_image(image, int(width), int(int(width) / 1.45))
