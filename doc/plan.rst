@@ -186,10 +186,16 @@ do not change while the other side may read them. The crossing paths are
 bounded in the constraints by a maximum delay of one ``core_clk`` period.
 
 Both trees start at their pins. The library's fanout limit of 8 binds the
-leaves. The SRAM clock pins hang on an earlier branch and lead the registers
-by about 0.5 ns at the slow corner, which helps the SRAM read paths and the
-SRAMs' own input hold (about 1 ns at the slow corner and 0.4 ns at the fast
-one). Clock gates (``sg13g2_slgcp_1``, test enable on ``scan_en``) gate the
+leaves. The SRAM clock pins hang on a branch of their own and lead the
+registers by about 0.5 ns at the slow corner, which helps the SRAM read paths
+and the SRAMs' own input hold (about 1 ns at the slow corner and 0.4 ns at
+the fast one). ``flow/clock_tree.tcl`` holds the SRAM clock pins out of
+the tree builder, so that it balances the registers alone. After the tree,
+``flow/post_cts.tcl`` hangs each SRAM on the trunk net nearest its clock pin,
+through a buffer at the tap and one at the pin, with delay cells in front of
+the second until the SRAM leads the registers' mean by about 0.5 ns. In the
+first tree the registers' mean insertion delay was 2.09 ns and the ten SRAMs
+arrived 0.49 to 0.55 ns earlier. Clock gates (``sg13g2_slgcp_1``, test enable on ``scan_en``) gate the
 sample pipeline, the accumulator datapath, the readout and the register file.
 
 Resets

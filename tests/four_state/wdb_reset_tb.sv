@@ -50,10 +50,11 @@ module wdb_reset_tb;
   always @(posedge core_clk) begin
     if (core_rst_n && $time > 400) begin
       checked_cycles++;
-      if ($isunknown({capture_flag, rd_valid, rd_last, rd_data, reg_ack, reg_rdata})) begin
+      // Reduction XOR is unknown when any bit is
+      if ((^{capture_flag, rd_valid, rd_last, rd_data, reg_ack, reg_rdata}) === 1'bx) begin
         unknown_cycles++;
         if (unknown_cycles <= 5)
-          $display("UNKNOWN at %0t ns: capture_flag %b rd_valid %b rd_last %b reg_ack %b rd_data %h reg_rdata %h",
+          $display("UNKNOWN at %0t: capture_flag %b rd_valid %b rd_last %b reg_ack %b rd_data %h reg_rdata %h",
                    $time, capture_flag, rd_valid, rd_last, reg_ack, rd_data, reg_rdata);
       end
     end
