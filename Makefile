@@ -211,7 +211,7 @@ flow_clean:
 
 SIGNOFF_JOBS ?= 8
 
-.PHONY: ci model-test bench trace-compare trace-compare-fails four-state four-state-fails signoff-function signoff-early
+.PHONY: capture-loop ci model-test bench trace-compare trace-compare-fails four-state four-state-fails signoff-function signoff-early
 
 model-test:
 	$(PYTHON) -m pytest -q tests/test_model.py
@@ -242,6 +242,15 @@ four-state-fails: synth
 	sed "s/\.RESET_B([^)]*)/.RESET_B(1'b1)/g" $(FLOW_RESULTS)/1_2_yosys.v > build/four_state_bad/no_reset.v
 	! scripts/four_state_reset.sh build/four_state_bad/no_reset.v build/four_state_bad
 	grep -q '^FOUR-STATE FAIL$$' build/four_state_bad/run.log
+
+# Capture loop against the plan's 4.75 ns, on sign-off's layout and extracted parasitics
+SIGNOFF_OUT ?= build/signoff_full
+SLOW_LIBS = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $(foreach master,256x32 256x64 512x64 256x16,$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_$(master)_c2_bm_bist_slow_1p08V_125C.lib)
+
+capture-loop:
+	LOOP_ODB=$(SIGNOFF_OUT)/layout/final.odb LOOP_SPEF=$(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef \
+	  LOOP_SDC=constraints/wdb_func.sdc LOOP_LIBS="$(SLOW_LIBS)" $(OPENROAD) scripts/capture_loop.tcl | tee build/capture_loop.rpt
 
 signoff-function:
 	signoff run signoff/wdb.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/signoff_function
