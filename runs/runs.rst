@@ -60,10 +60,19 @@ standard-cell area without the SRAMs (1,050,747 um2).
      - clock tree and repair
      - +0.94
      - 0
-     - see C1
+     - -0.001
      -
      -
      -
+   * - R1
+     - fda40f4
+     - GDS, full sign-off (extracted)
+     - -0.014
+     - -0.014
+     - -0.086
+     - 0
+     - 0
+     - 436,701
 
 Bench, mutants and coverage
 ---------------------------
@@ -94,3 +103,4 @@ Records
 -------
 
 - ``P1.rst``, ``G1.rst``: the first placement and the column channel.
+- ``R1.rst``: the first routed layout and the first complete sign-off run.
