@@ -260,3 +260,13 @@ signoff-early: ci-place
 
 # The README's test command
 ci: model-test signoff-function trace-compare trace-compare-fails ci-place check_floorplan check_floorplan_fails four-state four-state-fails signoff-early
+
+# ---------------------------------------------------------------------------
+# Sign-off of the base revision: every stage to GDS, the command, and the project's own checks
+# ---------------------------------------------------------------------------
+
+.PHONY: signoff
+
+signoff: finish
+	signoff run signoff/wdb.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)
+	$(MAKE) scan_shift_sim scan_shift_sim_fails four-state four-state-fails capture-loop
