@@ -308,6 +308,14 @@ trunk net nearest its clock pin that is early enough, through a buffer at the
 tap, a buffer at the SRAM and delay cells between them, until it leads the
 register mean by 0.5 ns at the slow corner. Leaf nets are never tapped.
 
+The tree builder pushes a clock buffer that lands on an SRAM to the nearest free
+side, which can be the far side from its loads. After routing, one such branch
+under buffer B high drove registers in the pin channel above it around the SRAM,
+and four register clock pins saw 415 ps of slew at the typical corner, against
+the 150 ps that sign-off allows. Every clock buffer whose loads all lie across an
+SRAM from it is now moved to its loads before the SRAM branches are built
+(seven buffers on the first netlist).
+
 .. list-table::
    :header-rows: 1
    :widths: 28 24 24 24

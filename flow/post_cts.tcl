@@ -7,6 +7,48 @@ read_sdc $::env(WDB_ROOT)/flow/wdb_flow.sdc
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# Clock buffers on the far side of an SRAM from all their loads move to the loads' side.
+# The tree builder pushes buffers off the SRAMs to the nearest free side, and a clock wire
+# that then crosses an SRAM detours around it, because the SRAMs block Metal1 to Metal4 and
+# Metal5 runs east-west. Such a detour gave register clock pins over 400 ps of slew.
+set block [ord::get_db_block]
+set sram_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} { lappend sram_boxes [$inst getBBox] }
+}
+set moved 0
+foreach inst [$block getInsts] {
+  if {![string match clkbuf_* [$inst getName]]} continue
+  set output [[$inst findITerm X] getNet]
+  if {$output eq "NULL"} continue
+  set box [$inst getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set loads {}
+  foreach iterm [$output getITerms] {
+    if {[$iterm isInputSignal]} { lappend loads [lrange [$iterm getAvgXY] 1 2] }
+  }
+  if {![llength $loads]} continue
+  set load_x [expr {[tcl::mathop::+ {*}[lmap load $loads {lindex $load 0}]] / [llength $loads]}]
+  set load_y [expr {[tcl::mathop::+ {*}[lmap load $loads {lindex $load 1}]] / [llength $loads]}]
+  foreach sram $sram_boxes {
+    if {$load_x < [$sram xMin] || $load_x > [$sram xMax] || $x < [$sram xMin] || $x > [$sram xMax]} continue
+    set below [expr {$y < [$sram yMin]}]
+    set far 1
+    foreach load $loads {
+      if {($below && [lindex $load 1] < [$sram yMax]) || (!$below && [lindex $load 1] > [$sram yMin])} { set far 0 }
+    }
+    if {$far && ($y < [$sram yMin] || $y > [$sram yMax])} {
+      $inst setLocation [expr {$load_x - [$box getDX] / 2}] [expr {$load_y - [$box getDY] / 2}]
+      incr moved
+      break
+    }
+  }
+}
+puts "Clock buffers moved to their loads' side of an SRAM: $moved"
+detailed_placement
+estimate_parasitics -placement
+
 # Arrival of a rising clock edge at a pin, at one corner, in ns
 proc ::wdb_arrival {pin_name clock corner} {
   sta::worst_slack_cmd max
@@ -44,7 +86,6 @@ proc ::wdb_trunk {net} {
 # cells go in front of the second until the SRAM leads the registers by about 0.5 ns at the slow
 # corner. The lead helps the SRAM read paths and the SRAMs' own input hold. Leaves are not tapped,
 # so that they keep their room for the functional change.
-set block [ord::get_db_block]
 set lead 0.5
 set tolerance 0.06
 lassign [::clock_arrival::measure core_clk] - - means

@@ -58,7 +58,7 @@ Yosys with its built-in slang front end, Verilator, OpenSTA and KLayout.
 | `make trace-compare` | Compares the port trace of the current RTL with the trial RTL's, cycle for cycle. |
 | `make place` | Synthesis, floorplan and placement into `build/flow/`. |
 | `make signoff-function` | Sign-off's function checks alone. |
-| `make signoff` | Every stage to GDS, the whole sign-off run, then the scan shift simulation, the four-state simulation and the capture-loop check, each with its failing demonstration where it has one. Takes about 1.5 hours on 8 cores. |
+| `make signoff` | Every stage to GDS, the whole sign-off run, then the scan shift simulation, the four-state simulation and the capture-loop check, each with its failing demonstration where it has one. Takes over an hour on 8 cores (the sign-off run of R1 alone took about 20 minutes). |
 
 ## Layout of the repository
 
