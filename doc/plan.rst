@@ -277,7 +277,8 @@ suffice.
 The capture column must be at least the mask SRAM's width plus 40 um, or the
 mask SRAM moves under the buffer column, above the notch.
 
-Pins follow the data flow: samples on the west edge above the notch, record
+``floorplan.rst`` gives the positions, channels, pins and grid as the flow
+builds them. Pins follow the data flow: samples on the west edge above the notch, record
 start on the notch's top edge and the capture flag on its east edge, readout
 on the north edge's east half, the register port and its clock on the north
 edge's west half, ``core_clk`` and ``core_rst_n`` in the north middle, and the

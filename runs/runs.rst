@@ -73,6 +73,15 @@ standard-cell area without the SRAMs (1,050,747 um2).
      - 0
      - 0
      - 436,701
+   * - R2
+     - fda40f4
+     - GDS, full sign-off (extracted)
+     - +0.212
+     - 0
+     - -0.106
+     - 0
+     - 0
+     - 450,583
 
 Bench, mutants and coverage
 ---------------------------
@@ -104,3 +113,4 @@ Records
 
 - ``P1.rst``, ``G1.rst``: the first placement and the column channel.
 - ``R1.rst``: the first routed layout and the first complete sign-off run.
+- ``R2.rst``: the second routed layout, with the clock buffers moved back across the SRAMs.

@@ -30,12 +30,13 @@ if {[llength $paths] == 0} {
   exit 1
 }
 set path [lindex $paths 0]
-set slack [get_property $path slack]
-set arrival [$path data_arrival_time]
+set arrival [expr {[$path data_arrival_time] * 1e9}]
 report_checks -from $launch -to $capture -path_delay max -fields {fanout cap slew} -digits 3
-puts [format "capture loop arrival %.3f ns at the register input, budget %.2f ns, slack %.3f ns after setup" \
-  [expr {$arrival * 1e9}] $budget $slack]
-if {$slack < 0} {
+
+# The budget is an arrival at the register input, setup not included.
+set margin [expr {$budget - $arrival}]
+puts [format "capture loop arrival %.3f ns at the register input, budget %.2f ns, margin %.3f ns" $arrival $budget $margin]
+if {$margin < 0} {
   puts "LOOP FAIL"
   exit 1
 }

@@ -77,7 +77,7 @@ proc ::wdb_walk {net clock gated} {
       set output [$inst findITerm GCLK]
       lappend ::tree_pins [list "[$inst getName]/GCLK" $clock]
       wdb_walk [$output getNet] $clock [$inst getName]
-    } else {
+    } elseif {[[$inst getMaster] isSequential] || [[$inst getMaster] isBlock]} {
       lappend ::sinks [list $inst $clock $gated $net [[$iterm getMTerm] getName]]
     }
   }

@@ -1,9 +1,9 @@
-Floorplan notes (draft)
-=======================
+Floorplan
+=========
 
-These notes derive the outline, the SRAM placement, the pins and the power
-grid that the flow scripts build. The outline is set by four numbers at the
-top of the outline script (core width, aspect, notch fractions) and a core
+The floorplan places the ten SRAMs and the pins along the data flow of the
+plan, inside a notched outline. The outline is set by four numbers at the top
+of ``flow/outline.tcl`` (core width, aspect, notch fractions) and a core
 margin, and everything else follows from them and from the macros' sizes.
 
 Outline
@@ -191,6 +191,11 @@ with 30% margin on slew and 20% on capacitance. Clock nets of the register tree
 that cross buffer B high took the same detour, and the clock skew grew from
 0.43 ns after the tree to 0.75 ns after routing at the slow corner.
 
+Most hold buffers go to the SRAM data inputs in the pin channels. A hold margin
+of 0.1 ns put about 900 endpoints into hold repair at global route, and the
+incremental route stopped on congestion (GRT-0232), so the margin stays at
+0.05 ns.
+
 Pins
 ----
 
@@ -314,7 +319,7 @@ under buffer B high drove registers in the pin channel above it around the SRAM,
 and four register clock pins saw 415 ps of slew at the typical corner, against
 the 150 ps that sign-off allows. Every clock buffer whose loads all lie across an
 SRAM from it is now moved to its loads before the SRAM branches are built
-(seven buffers on the first netlist).
+(three buffers in the last run).
 
 .. list-table::
    :header-rows: 1
@@ -325,25 +330,27 @@ SRAM from it is now moved to its loads before the SRAM branches are built
      - After routing
      - Note
    * - Register insertion delay
-     - 1.92 to 2.35 ns
-     - 2.21 to 2.96 ns
-     - mean 2.10 and 2.48 ns
+     - 1.91 to 2.36 ns
+     - 2.28 to 2.99 ns
+     - mean 2.12 and 2.48 ns
    * - Register skew
-     - 0.43 ns
-     - 0.75 ns
+     - 0.45 ns
+     - 0.70 ns
      - detours around buffer B high
    * - SRAM lead
-     - 0.47 to 0.55 ns
-     - 0.57 to 0.80 ns
+     - 0.48 to 0.56 ns
+     - 0.46 to 0.72 ns
      - planned about 0.5 ns
    * - Free space around the capture control
-     - 39%
-     - 36%
+     - 40%
+     - 34%
      - planned about 40%
 
 After the tree the constraints are read again with the tree built, so that the
 port budgets count from the mean clock arrival, and setup and hold are repaired
-at the slow and fast corners. At the fast corner the SRAM lead is 0.3 to 0.5 ns
-after routing. reg_clk has 83 registers and a skew of 0.03 ns at the slow
-corner. The figures after the tree rest on placement estimates and those after
+at the slow and fast corners. At the fast corner the SRAM lead is 0.27 to 0.48 ns
+after routing. reg_clk has 83 registers and a skew of 0.02 ns at the slow
+corner. The free space is measured over the box of the middle 80% of the
+capture control's registers, widened by 20 um, and placement runs at a target
+density of 0.55 to leave it. The figures after the tree rest on placement estimates and those after
 routing on the flow's own extraction.
