@@ -106,6 +106,7 @@ module wdb #(
   logic         buffer_read;
   logic         buffer_read_b;
   logic [7:0]   buffer_read_column;
+  logic [7:0]   buffer_read_address;
   logic [127:0] buffer_read_data;
   logic         buffer_read_valid;
 
@@ -282,7 +283,7 @@ module wdb #(
     .s3_data            (s3_data),
     .buffer_read        (buffer_read),
     .buffer_read_b      (buffer_read_b),
-    .buffer_read_column (buffer_read_column),
+    .buffer_read_address (buffer_read_address),
     .buffer_read_data   (buffer_read_data),
     .buffer_read_valid  (buffer_read_valid)
   );
@@ -305,6 +306,7 @@ module wdb #(
     .buffer_read         (buffer_read),
     .buffer_read_b       (buffer_read_b),
     .buffer_read_column  (buffer_read_column),
+    .buffer_read_address (buffer_read_address),
     .buffer_read_data    (buffer_read_data),
     .buffer_read_valid   (buffer_read_valid),
     .frame_hold          (frame_hold),

@@ -23,6 +23,7 @@ module wdb_density_accumulator #(
   output logic               buffer_read,
   output logic               buffer_read_b,
   output logic [7:0]         buffer_read_column,
+  output logic [7:0]         buffer_read_address,
   input  logic [127:0]       buffer_read_data,
   input  logic               buffer_read_valid,
 
@@ -96,6 +97,10 @@ module wdb_density_accumulator #(
   assign buffer_read = take_a | take_b | (active & step[1:0] == 2'd0);
   assign buffer_read_b = active ? reading_b : take_b;
   assign buffer_read_column = active ? step[9:2] : 8'd0;
+
+  // The record buffers address their read from this register, which loads the column of a
+  // request in the same cycle as their read enables.
+  assign buffer_read_address = issue_column;
   assign release_a = active & step == 10'd1023 & ~reading_b;
   assign release_b = active & step == 10'd1023 & reading_b;
 

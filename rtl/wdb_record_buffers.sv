@@ -14,14 +14,13 @@ module wdb_record_buffers (
 
   input  logic         buffer_read,
   input  logic         buffer_read_b,
-  input  logic [7:0]   buffer_read_column,
+  input  logic [7:0]   buffer_read_address,
   output logic [127:0] buffer_read_data,
   output logic         buffer_read_valid
 );
 
   logic         read_enable_a;
   logic         read_enable_b;
-  logic [7:0]   read_column;
   logic         enable_a;
   logic         enable_b;
   logic [7:0]   address_a;
@@ -34,18 +33,18 @@ module wdb_record_buffers (
   logic         read_from_b;
 
   // Read pins
-  // These registers have no reset and load a disabled enable while core_quiet is set.
+  // These registers have no reset and load a disabled enable while core_quiet is set. The read
+  // address is the accumulator's column register, loaded in the same cycle as these.
   always_ff @(posedge core_clk) begin
     read_enable_a <= ~core_quiet & buffer_read & ~buffer_read_b;
     read_enable_b <= ~core_quiet & buffer_read & buffer_read_b;
-    read_column <= buffer_read_column;
   end
 
   // Write or read select
   assign enable_a = buffer_write_a | read_enable_a;
   assign enable_b = buffer_write_b | read_enable_b;
-  assign address_a = buffer_write_a ? s3_column : read_column;
-  assign address_b = buffer_write_b ? s3_column : read_column;
+  assign address_a = buffer_write_a ? s3_column : buffer_read_address;
+  assign address_b = buffer_write_b ? s3_column : buffer_read_address;
 
   wdb_sram_256x64 u_buffer_a_low (
     .clock      (core_clk),
