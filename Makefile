@@ -65,7 +65,7 @@ define clock_report
 	grep -h '^CLOCK' $(FLOW_REPORTS)/$(3)_clock_*.rpt
 endef
 
-.PHONY: synth floorplan place cts grt route finish check_floorplan check_floorplan_fails place_image route_image flow_clean
+.PHONY: synth floorplan place cts grt route eco finish check_floorplan check_floorplan_fails place_image route_image flow_clean
 
 synth: $(FLOW_STAMPS)/synth.done
 floorplan: $(FLOW_STAMPS)/floorplan.done
@@ -73,6 +73,7 @@ place: $(FLOW_STAMPS)/place.done
 cts: $(FLOW_STAMPS)/cts.done
 grt: $(FLOW_STAMPS)/grt.done
 route: $(FLOW_STAMPS)/route.done
+eco: $(FLOW_STAMPS)/eco.done
 finish: $(FLOW_STAMPS)/finish.done
 
 $(FLOW_STAMPS)/synth.inputs: FORCE
@@ -118,10 +119,23 @@ $(FLOW_STAMPS)/route.inputs: FORCE | $(FLOW_STAMPS)/grt.done
 	$(call content_stamp,$(FLOW_RESULTS)/5_1_grt.odb $(FLOW_RESULTS)/5_1_grt.sdc,Finish)
 
 $(FLOW_STAMPS)/route.done: $(FLOW_STAMPS)/route.inputs
-	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(ORFS) do-5_2_route
+	cp $(FLOW_RESULTS)/5_2_route.odb $(FLOW_RESULTS)/5_2_route_pre_eco.odb
 	touch $@
 
-$(FLOW_STAMPS)/finish.inputs: FORCE | $(FLOW_STAMPS)/route.done
+# Repair on the routed layout (flow/route_eco.tcl): extraction in one session, repair and
+# incremental routing in a second, then fill
+$(FLOW_STAMPS)/eco.inputs: FORCE | $(FLOW_STAMPS)/route.done
+	$(call content_stamp,$(FLOW_RESULTS)/5_2_route_pre_eco.odb $(FLOW_RESULTS)/5_1_grt.sdc flow/route_eco.tcl,Finish)
+
+$(FLOW_STAMPS)/eco.done: $(FLOW_STAMPS)/eco.inputs
+	ECO_STEP=extract $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/route_eco.tcl RUN_LOG_NAME_STEM=5_2_route_eco_extract
+	ECO_STEP=repair $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/route_eco.tcl RUN_LOG_NAME_STEM=5_2_route_eco
+	grep -q 'write_db .*/5_2_route.odb' $(FLOW_LOGS)/5_2_route_eco.log
+	$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
+	touch $@
+
+$(FLOW_STAMPS)/finish.inputs: FORCE | $(FLOW_STAMPS)/eco.done
 	$(call content_stamp,$(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_route.sdc flow/final_report.tcl,)
 
 $(FLOW_STAMPS)/finish.done: $(FLOW_STAMPS)/finish.inputs
@@ -136,9 +150,11 @@ check_floorplan: place
 	CHECK_PLAN=flow/floorplan_plan.tcl $(CHECK_FLOORPLAN) | tee $(FLOW_REPORTS)/check_floorplan.rpt
 
 check_floorplan_fails: place
-	sed 's/^\(  bank_0 .*\)MX$$/\1R0/' flow/floorplan_plan.tcl > $(FLOW_STAMPS)/wrong_orientation_plan.tcl
+	sed -e 's/^\(  bank_0 .*\)MX$$/\1R0/' -e 's/^set utilization_target 52.0$$/set utilization_target 40.0/' \
+	  flow/floorplan_plan.tcl > $(FLOW_STAMPS)/wrong_orientation_plan.tcl
 	! CHECK_PLAN=$(FLOW_STAMPS)/wrong_orientation_plan.tcl $(CHECK_FLOORPLAN) > $(FLOW_REPORTS)/check_floorplan_fails.rpt
 	grep 'FAIL macro_orientation: bank_0 is MX, planned R0' $(FLOW_REPORTS)/check_floorplan_fails.rpt
+	grep 'FAIL utilization: ' $(FLOW_REPORTS)/check_floorplan_fails.rpt
 	grep 'FLOORPLAN CHECK FAILED' $(FLOW_REPORTS)/check_floorplan_fails.rpt
 
 # Placement check for CI: the constraints of every mode, macro legality and supply connections,
@@ -167,6 +183,7 @@ check_place_fails: place
 	  scripts/check_floorplan.tcl > $(FLOW_REPORTS)/check_floorplan_bad_place.rpt
 	grep 'FAIL scan_chain: chain [0-6] on core_clk: .* to no port' $(FLOW_REPORTS)/check_floorplan_bad_place.rpt
 	grep 'FAIL scan_coverage' $(FLOW_REPORTS)/check_floorplan_bad_place.rpt
+	grep 'FAIL forbidden_layers: 1 shapes on TopMetal2' $(FLOW_REPORTS)/check_floorplan_bad_place.rpt
 
 ci-place: check_place check_floorplan
 
@@ -211,7 +228,7 @@ flow_clean:
 
 SIGNOFF_JOBS ?= 8
 
-.PHONY: capture-loop ci model-test bench trace-compare trace-compare-fails four-state four-state-fails signoff-function signoff-early
+.PHONY: capture-loop capture-loop-fails clock-report-fails ci model-test bench trace-compare trace-compare-fails four-state four-state-fails signoff-function signoff-early
 
 model-test:
 	$(PYTHON) -m pytest -q tests/test_model.py
@@ -248,9 +265,25 @@ SIGNOFF_OUT ?= build/signoff_full
 SLOW_LIBS = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
   $(foreach master,256x32 256x64 512x64 256x16,$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_$(master)_c2_bm_bist_slow_1p08V_125C.lib)
 
+CAPTURE_LOOP = LOOP_ODB=$(SIGNOFF_OUT)/layout/final.odb LOOP_SPEF=$(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef \
+  LOOP_SDC=constraints/wdb_func.sdc LOOP_LIBS="$(SLOW_LIBS)" $(OPENROAD) scripts/capture_loop.tcl
+
 capture-loop:
-	LOOP_ODB=$(SIGNOFF_OUT)/layout/final.odb LOOP_SPEF=$(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef \
-	  LOOP_SDC=constraints/wdb_func.sdc LOOP_LIBS="$(SLOW_LIBS)" $(OPENROAD) scripts/capture_loop.tcl | tee build/capture_loop.rpt
+	$(CAPTURE_LOOP) | tee build/capture_loop.rpt
+
+# The same measurement against a budget of 3 ns, which the loop cannot meet
+capture-loop-fails:
+	! LOOP_BUDGET_NS=3.0 $(CAPTURE_LOOP) > build/capture_loop_fails.rpt
+	grep '^LOOP FAIL$$' build/capture_loop_fails.rpt
+
+# Clock report of the tree's database under a clock-path slew limit of 50 ps, which no tree meets
+clock-report-fails: cts
+	{ echo "source $(CURDIR)/constraints/wdb_func.sdc"; echo "set_max_transition 0.05 -clock_path [all_clocks]"; } \
+	  > $(FLOW_STAMPS)/tight_clock_slew.sdc
+	! WDB_ROOT=$(CURDIR) REPORT_ODB=$(FLOW_RESULTS)/4_cts.odb REPORT_SDC=$(FLOW_STAMPS)/tight_clock_slew.sdc \
+	  REPORT_CORNER=slow REPORT_LIBERTY="$(SLOW_LIBERTY)" $(OPENROAD) scripts/clock_report.tcl > $(FLOW_REPORTS)/clock_report_fails.rpt
+	grep 'FAIL clock_slew: core_clk' $(FLOW_REPORTS)/clock_report_fails.rpt
+	grep 'CLOCK REPORT FAILED' $(FLOW_REPORTS)/clock_report_fails.rpt
 
 signoff-function:
 	signoff run signoff/wdb.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/signoff_function
@@ -269,4 +302,5 @@ ci: model-test signoff-function trace-compare trace-compare-fails ci-place check
 
 signoff: finish
 	signoff run signoff/wdb.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)
-	$(MAKE) scan_shift_sim scan_shift_sim_fails four-state four-state-fails capture-loop
+	$(MAKE) scan_shift_sim scan_shift_sim_fails four-state four-state-fails capture-loop capture-loop-fails \
+	  clock-report-fails

@@ -46,6 +46,49 @@ foreach inst [$block getInsts] {
   }
 }
 puts "Clock buffers moved to their loads' side of an SRAM: $moved"
+
+# Register and clock-gate clock pins across an SRAM from their driver get a buffer of their own on
+# their side. The tree builder hangs a few registers directly on trunk nets whose other loads lie
+# beyond an SRAM; the detour then gave six register clock pins 368 ps of slew at the typical corner.
+# The buffer takes the long wire on its input, and the pins see only the short wire from it.
+proc ::wdb_across_sram {sram_boxes x1 y1 x2 y2} {
+  foreach sram $sram_boxes {
+    if {$x1 < [$sram xMin] || $x1 > [$sram xMax] || $x2 < [$sram xMin] || $x2 > [$sram xMax]} continue
+    if {($y1 < [$sram yMin] && $y2 > [$sram yMax]) || ($y2 < [$sram yMin] && $y1 > [$sram yMax])} {
+      return [$sram yMin]
+    }
+  }
+  return ""
+}
+set split 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" && ![regexp {^(clknet|delaynet)_} [$net getName]]} continue
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { set driver $iterm }
+  }
+  if {$driver eq ""} continue
+  lassign [lrange [$driver getAvgXY] 1 2] driver_x driver_y
+  # Far register pins, grouped by the gap beyond the first SRAM that they lie across
+  set groups [dict create]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set master [[$iterm getInst] getMaster]
+    if {[$master isBlock] || [regexp {^sg13g2_(buf|inv)_} [$master getName]]} continue
+    lassign [lrange [$iterm getAvgXY] 1 2] x y
+    set sram_y [wdb_across_sram $sram_boxes $driver_x $driver_y $x $y]
+    if {$sram_y ne ""} { dict lappend groups [expr {$y > $driver_y}]_[expr {round($y / 50000.0)}] $iterm }
+  }
+  dict for {key iterms} $groups {
+    set pins [lmap iterm $iterms { get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName] }]
+    set x [expr {[tcl::mathop::+ {*}[lmap iterm $iterms {lindex [$iterm getAvgXY] 1}]] / [llength $iterms] / 1000.0}]
+    set y [expr {[tcl::mathop::+ {*}[lmap iterm $iterms {lindex [$iterm getAvgXY] 2}]] / [llength $iterms] / 1000.0}]
+    insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $pins -location [list $x $y] \
+      -buffer_name clkbuf_far_[incr split]
+    puts "Clock pins across an SRAM from [[$driver getInst] getName]: [llength $iterms], buffer clkbuf_far_$split"
+  }
+}
+puts "Clock buffers for register pins across an SRAM: $split"
 detailed_placement
 estimate_parasitics -placement
 

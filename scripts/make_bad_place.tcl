@@ -1,5 +1,6 @@
 # Placed database with known faults, on which the placement and floorplan checks must fail:
-# bank 0 moved onto bank 3, one cell's VDD pin open, and one scan input open mid-chain.
+# bank 0 moved onto bank 3, one cell's VDD pin open, one scan input open mid-chain, and one
+# routing obstruction on TopMetal2, which the chip keeps for its own grid.
 # Run: GOOD_ODB=... BAD_ODB=... openroad -exit -no_init scripts/make_bad_place.tcl
 
 read_db $::env(GOOD_ODB)
@@ -26,5 +27,9 @@ foreach inst [$block getInsts] {
     break
   }
 }
+
+set top_metal_2 [[[ord::get_db] getTech] findLayer TopMetal2]
+odb::dbObstruction_create $block $top_metal_2 [$bank_3 xMin] [$bank_3 yMin] [expr {[$bank_3 xMin] + 10000}] [expr {[$bank_3 yMin] + 10000}]
+puts "TopMetal2 obstruction over bank 3"
 
 write_db $::env(BAD_ODB)
