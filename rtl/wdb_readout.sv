@@ -60,7 +60,6 @@ module wdb_readout (
   logic [3:0]             credit_issued;
   logic                   transfer;
 
-  logic [1:0]             clear_valid;
   logic [1:0][1:0]        clear_bank;
   logic [1:0][8:0]        clear_address;
 
@@ -180,19 +179,14 @@ module wdb_readout (
   end
 
   // Clears behind the bank reads
-  always_ff @(posedge core_clk or negedge core_reset_n) begin
-    if (!core_reset_n)
-      clear_valid <= '0;
-    else
-      clear_valid <= {clear_valid[0], image_read};
-  end
-
+  // A read requested in cycle q clears its word in cycle q+2. The clear's valid bit is the
+  // second stage of the image read tag below, which carries the same delay.
   always_ff @(posedge core_clk) begin
     clear_bank <= {clear_bank[0], image_read_bank};
     clear_address <= {clear_address[0], image_read_address};
   end
 
-  assign image_clear = clear_valid[1];
+  assign image_clear = tag_image[1];
   assign image_clear_bank = clear_bank[1];
   assign image_clear_address = clear_address[1];
 
