@@ -123,15 +123,23 @@ $(FLOW_STAMPS)/route.done: $(FLOW_STAMPS)/route.inputs
 	cp $(FLOW_RESULTS)/5_2_route.odb $(FLOW_RESULTS)/5_2_route_pre_eco.odb
 	touch $@
 
-# Repair on the routed layout (flow/route_eco.tcl): extraction in one session, repair and
-# incremental routing in a second, then fill
+# Repair on the routed layout (flow/route_eco.tcl), in two rounds of extraction in one session and
+# repair and incremental routing in a second, then fill
 $(FLOW_STAMPS)/eco.inputs: FORCE | $(FLOW_STAMPS)/route.done
 	$(call content_stamp,$(FLOW_RESULTS)/5_2_route_pre_eco.odb $(FLOW_RESULTS)/5_1_grt.sdc flow/route_eco.tcl,Finish)
 
+ECO_RUN = $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/route_eco.tcl
+
+# eco_round: $(1) round, $(2) input database, $(3) output database
+define eco_round
+	ECO_STEP=extract ECO_INPUT=$(2) ECO_OUTPUT=$(3) $(ECO_RUN) RUN_LOG_NAME_STEM=5_2_route_eco$(1)_extract
+	ECO_STEP=repair ECO_INPUT=$(2) ECO_OUTPUT=$(3) $(ECO_RUN) RUN_LOG_NAME_STEM=5_2_route_eco$(1)
+	grep -q 'write_db .*/$(3)' $(FLOW_LOGS)/5_2_route_eco$(1).log
+endef
+
 $(FLOW_STAMPS)/eco.done: $(FLOW_STAMPS)/eco.inputs
-	ECO_STEP=extract $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/route_eco.tcl RUN_LOG_NAME_STEM=5_2_route_eco_extract
-	ECO_STEP=repair $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/route_eco.tcl RUN_LOG_NAME_STEM=5_2_route_eco
-	grep -q 'write_db .*/5_2_route.odb' $(FLOW_LOGS)/5_2_route_eco.log
+	$(call eco_round,1,5_2_route_pre_eco.odb,5_2_route_eco1.odb)
+	$(call eco_round,2,5_2_route_eco1.odb,5_2_route.odb)
 	$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
 	touch $@
 
@@ -303,4 +311,7 @@ ci: model-test signoff-function trace-compare trace-compare-fails ci-place check
 signoff: finish
 	signoff run signoff/wdb.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)
 	$(MAKE) scan_shift_sim scan_shift_sim_fails four-state four-state-fails capture-loop capture-loop-fails \
-	  clock-report-fails
+	  clock-report-fails views check_lef_fails
+
+# Hand-off views for chip integration
+include flow/views.mk

@@ -121,3 +121,72 @@ Feed points are needed on every TopMetal1 strap of each net, every 100 um in
 x, at a TopMetal2 pitch of 200 um or less in y, and sign-off takes those
 crossings as the block's power sources. The static drop budget is 3% of the
 slow corner's 1.08 V per rail.
+
+Views
+-----
+
+``make views`` writes the hand-off views into ``build/views/`` from the flow's
+final database, GDS and netlist and from sign-off's extracted parasitics, and
+then runs the LEF check. They were first built from the R3 layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 38 32
+
+   * - File
+     - Contents
+     - Made by
+   * - ``wdb.lef``
+     - Abstract of the block: pins, obstructions by layer, and the outline
+       polygon
+     - ``write_abstract_lef``, then the notch edits below
+       (``scripts/write_views_lef.tcl``)
+   * - ``wdb_slow_1p08V_125C.lib``, ``wdb_typ_1p20V_25C.lib``,
+       ``wdb_fast_1p32V_m40C.lib``
+     - Timing model of the functional mode at each corner
+     - ``write_timing_model`` with that corner's Liberty and parasitics
+       alone (``scripts/write_views_timing.tcl``)
+   * - ``wdb.v``
+     - Final netlist without fill, decap and antenna cells
+     - ``scripts/write_views_netlist.tcl``
+   * - ``wdb.gds``
+     - Final layout
+     - Copy of the flow's GDS
+   * - ``wdb_slow_1p08V_125C.spef``, ``wdb_typ_1p20V_25C.spef``,
+       ``wdb_fast_1p32V_m40C.spef``
+     - Extracted parasitics, one extraction whose capacitance unit is scaled
+       per corner (1.12, 1 and 0.88 pF)
+     - Copies of sign-off's files
+   * - ``wdb.sdc``
+     - Functional constraints as plain SDC: clocks, port delays, drive and
+       load, derates and the clock crossings
+     - ``write_sdc`` after the functional constraints are read at the slow
+       corner (``scripts/write_views_sdc.tcl``)
+
+The LEF gives the bounding box (2,220 x 1,480 um) as SIZE and the six-point
+die polygon as an obstruction on the OVERLAP layer, which the PDK's
+technology LEF defines. The obstructions that ``initialize_floorplan`` draws
+over the notch are removed before the abstract is written. The LEF then has no
+shape in the notch, and none on TopVia2 or TopMetal2. A tool that reads SIZE
+alone sees the full rectangle, so the chip floorplan must take the outline
+from the polygon. The abstract writer merges the TopMetal1 obstruction over
+the gaps between the supply straps, and the chip cannot route on TopMetal1
+over the block.
+
+The timing models are written with no driving cell on ``core_clk`` and
+``reg_clk``, because the model would otherwise count the boundary's
+``sg13g2_buf_4`` into every arc (0.40 ns on ``capture_flag`` at the slow
+corner). The chip's own clock drive applies instead. The SRAM Liberty has no
+-40 C corner, so the fast model uses the SRAMs' -55 C data. In ``wdb.sdc`` the
+input and output delays name the clock pin of the register nearest the mean
+clock arrival at the slow corner (see Clocks and budgets), so they apply
+together with the block's netlist and parasitics.
+
+``scripts/check_lef.tcl`` fails unless the LEF parses line by line, its
+OVERLAP polygon has the six corners of the die polygon of the floorplan
+script and SIZE is their bounding box, no obstruction or pin shape lies inside
+the notch, every port of ``wdb.v`` has a pin, and no shape lies on TopVia2 or
+TopMetal2. On the R3 layout it passes with 296 ports and the two supply pins.
+``make check_lef_fails`` shows it failing on the abstract as OpenROAD writes
+it (no polygon, 42 shapes in the notch, one on TopMetal2), on a copy without
+the ``record_start`` pin, and on a copy with a malformed line.

@@ -62,12 +62,20 @@ wdb_place_edge capture_flag Metal3 $notch_east_edge [expr {$notch_height - 120}]
 wdb_place_edge [concat reg_clk reg_rst_n reg_req reg_we [wdb_bus reg_addr] [wdb_bus reg_wdata] \
   reg_ack [wdb_bus reg_rdata]] Metal2 $north_edge 60 [expr {$middle - 80}]
 
-# Core clock and reset, north middle
-wdb_place_edge {core_rst_n core_clk} Metal2 $north_edge [expr {$middle - 40}] [expr {$middle + 40}]
+# Core clock and reset, north middle, over the vertical channel between the record buffers and the
+# image banks. The SRAMs block Metal1 to Metal4, so a clock pin above the buffer column sent the
+# clock's first wire around the column; from the channel it runs straight down to the tree.
+# The channel's centre follows macros.tcl: the bank column stands a routing channel in from the
+# east core edge and the buffer column a column channel west of it.
+source [file join [file dirname [info script]] floorplan_plan.tcl]
+set bank_width [expr {[[[ord::get_db] findMaster RM_IHPSG13_1P_512x64_c2_bm_bist] getWidth] / 1000.0}]
+set bank_x [expr {floor($die_width - $core_margin - $routing_channel - $bank_width - 0.5)}]
+set clock_channel [expr {$bank_x - $column_channel / 2.0}]
+wdb_place_edge {core_rst_n core_clk} Metal2 $north_edge [expr {$clock_channel - 30}] [expr {$clock_channel + 15}]
 
-# Readout stream, north edge east half
+# Readout stream, north edge east half, east of the clock channel
 wdb_place_edge [concat rd_ready rd_valid rd_last [wdb_bus rd_data]] Metal2 $north_edge \
-  [expr {$middle + 80}] [expr {$die_width - 60}]
+  [expr {$bank_x + 20}] [expr {$die_width - 60}]
 
 # Test ports, east edge
 wdb_place_edge [concat test_mode scan_en [wdb_bus scan_in] [wdb_bus scan_out]] Metal3 $east_edge \

@@ -1,21 +1,29 @@
 # Repair on the routed layout: hold, slew and capacitance, timed on extracted parasitics
 #
-# Runs through ORFS's "run" target between detailed routing and fill, in two sessions. With
-# ECO_STEP=extract it extracts 5_2_route_pre_eco.odb with the platform's rules and writes its SPEF.
-# With ECO_STEP=repair it reads that SPEF, repairs what it shows at both corners, legalizes only the
-# cells that were added or resized, reroutes only the nets whose pins changed, and writes
-# 5_2_route.odb for the fill stage. Extraction reorders the wires of the database that it reads, and
-# the detailed router then rejects them (DRT-1010), so the repair session does not extract.
+# Runs through ORFS's "run" target between detailed routing and fill, in rounds of two sessions.
+# With ECO_STEP=extract it extracts ECO_INPUT with the platform's rules and writes its SPEF. With
+# ECO_STEP=repair it reads ECO_INPUT and that SPEF, repairs what they show at both corners, legalizes
+# only the cells that were added or resized, reroutes only the nets whose pins changed, and writes
+# ECO_OUTPUT. Extraction reorders the wires of the database that it reads, and the detailed router
+# then rejects them (DRT-1010), so the repair session does not extract. A second round sees what the
+# first one's new wires did: cells added without wires are timed on wire-load estimates, so a hold
+# buffer that then drives a long wire shows its slew only in the next extraction.
 # Placement estimates before routing do not see the detours around the SRAMs, so hold into the SRAM
 # data pins and the slew of nets that pass the SRAM stack are judged here on the routed wires.
 utl::set_metrics_stage "routeeco__{}"
 source $::env(SCRIPTS_DIR)/load.tcl
 erase_non_stage_variables route
-load_design 5_2_route_pre_eco.odb 5_1_grt.sdc
+foreach name {ECO_STEP ECO_INPUT ECO_OUTPUT} {
+  if {![info exists ::env($name)]} { error "ECO: $name is not set." }
+}
+set spef $::env(RESULTS_DIR)/[file rootname $::env(ECO_INPUT)].spef
+load_design $::env(ECO_INPUT) 5_1_grt.sdc
 set_propagated_clock [all_clocks]
 
 set hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 0.1}]
-set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 0.0}]
+# Sign-off times the slow corner at maximum RC, 12% over the nominal extraction used here; the
+# layout of c7297d4 read +0.063 ns here and -0.118 ns at sign-off.
+set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 0.2}]
 
 proc ::wdb_eco_report {label} {
   puts "ECO $label: worst slack over the corners"
@@ -62,11 +70,11 @@ proc ::wdb_skewed_nets {} {
 if {$::env(ECO_STEP) eq "extract"} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $::env(RESULTS_DIR)/5_2_route_pre_eco.spef
+  write_spef $spef
   file delete $::env(DESIGN_NAME).totCap
   exit
 }
-read_spef $::env(RESULTS_DIR)/5_2_route_pre_eco.spef
+read_spef $spef
 ::wdb_eco_report before
 
 # Instances and their places before the repair
@@ -76,10 +84,96 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
 }
 
+# Slew on the extracted wires
+# repair_design times a net that it has changed on estimates, which do not see a detour round the
+# SRAMs, so it leaves some long nets over the limit. Here the driver of each such net is made
+# stronger while the extraction is still in force: a buffer or inverter is upsized, and any other
+# driver gets a strong buffer beside it.
+set slew_report $::env(RESULTS_DIR)/[file rootname $::env(ECO_INPUT)]_slew.rpt
+# Sign-off times the slow corner at 12% more wire capacitance, so nets are taken from 0.9 of the limit.
+set_max_transition 0.9 [current_design]
+sta::redirect_file_begin $slew_report
+report_check_types -max_slew -violators -digits 3
+sta::redirect_file_end
+set_max_transition 1.0 [current_design]
+set slew_nets [dict create]
+set file [open $slew_report]
+foreach line [split [read $file] "\n"] {
+  if {![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin]} continue
+  if {[string first / $pin] < 0} {
+    set net [[$block findBTerm $pin] getNet]
+  } else {
+    set found [get_pins -quiet $pin]
+    if {[llength $found] != 1} { error "ECO: the slew pin $pin matches [llength $found] pins." }
+    set net [[sta::sta_to_db_pin $found] getNet]
+  }
+  if {$net ne "NULL" && ![$net isSpecial]} { dict set slew_nets [$net getName] $net }
+}
+close $file
+set strengthened 0
+dict for {name net} $slew_nets {
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { set driver $iterm }
+  }
+  if {$driver eq ""} continue
+  set inst [$driver getInst]
+  set master [[$inst getMaster] getName]
+  if {[regexp {^sg13g2_(buf|inv)_(1|2|4|8)$} $master -> kind size]} {
+    replace_cell [get_cells [$inst getName]] sg13g2_${kind}_[expr {$size < 8 ? 8 : 16}]
+  } else {
+    lassign [$inst getLocation] x y
+    insert_buffer -buffer_cell sg13g2_buf_8 -net [get_nets $name] -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
+      -buffer_name slew_buffer_[$net getId] -net_name slew_net_[$net getId]
+  }
+  incr strengthened
+}
+puts "ECO nets over the slew limit on extracted wires: [dict size $slew_nets], drivers strengthened: $strengthened"
+
+# A buffer at each port that switches. Scan stitching wires the scan inputs after the flow has
+# buffered the ports, and a repair that removes a buffer can leave a port driving logic.
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net isSpecial] || [$bterm getName] in {core_clk reg_clk}} continue
+  set buffered 0
+  foreach iterm [$net getITerms] {
+    set master [[[$iterm getInst] getMaster] getName]
+    if {[regexp {^sg13g2_(buf|dlygate)} $master] && ![$iterm isOutputSignal] == ([$bterm getIoType] eq "INPUT")} {
+      set buffered 1
+    }
+  }
+  if {$buffered} continue
+  set box [$bterm getBBox]
+  set id [$bterm getId]
+  insert_buffer -buffer_cell sg13g2_buf_2 -net [get_nets [$net getName]] \
+    -location [list [expr {[$box xMin] / 1000.0}] [expr {[$box yMin] / 1000.0}]] \
+    -buffer_name port_buffer_$id -net_name port_net_$id
+  puts "ECO buffer added at port [$bterm getName]"
+}
+
+# Port nets stay as they are, so that the repair works behind the port buffers.
+set port_nets {}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net isSpecial] || [$net isDoNotTouch]} continue
+  $net setDoNotTouch 1
+  lappend port_nets $net
+}
+puts "ECO port nets held: [llength $port_nets]"
+
+source $::env(WDB_ROOT)/flow/global_route.tcl
 global_route -start_incremental
 repair_design -slew_margin 25 -cap_margin 20
+repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal
 repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
-repair_timing -setup -setup_margin $setup_margin
+# Hold buffers are weak: mend the slew that they leave on long wires. This pass can stop on a net
+# whose incremental global route it cannot rebuild (RSZ-0074, seen once on the third round of R4);
+# the round then goes on, and the next extraction shows what is left.
+if {[catch {repair_design -slew_margin 25 -cap_margin 20} message]} {
+  puts "ECO: repair_design after hold repair stopped: $message"
+}
+
+foreach net $port_nets { $net setDoNotTouch 0 }
 
 # Legalize only what the repair added, moved or resized
 set changed {}
@@ -137,4 +231,4 @@ if {![design_is_routed]} {
   error "ECO: the design has unrouted nets."
 }
 
-orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb
+orfs_write_db $::env(RESULTS_DIR)/$::env(ECO_OUTPUT)

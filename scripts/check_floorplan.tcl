@@ -237,7 +237,7 @@ foreach bterm [$block getBTerms] {
     east         { expr {$x1 == $die_high_x} }
     north_west   { expr {$y1 == $die_high_y && $x1 < $middle} }
     north_east   { expr {$y1 == $die_high_y && $x0 > $middle} }
-    north_middle { expr {$y1 == $die_high_y && abs(($x0 + $x1) / 2.0 - $middle) < 0.1 * ($die_high_x - $die_low_x)} }
+    north_middle { expr {$y1 == $die_high_y && abs(($x0 + $x1) / 2.0 - $middle) < 0.15 * ($die_high_x - $die_low_x)} }
     notch_top    { expr {$y0 == $notch_y && $x1 <= $notch_x} }
     notch_east   { expr {$x0 == $notch_x && $y1 <= $notch_y} }
   }]
