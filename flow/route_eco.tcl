@@ -84,6 +84,10 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
 }
 
+# Every net that the edits below create or change is routed again at the end
+source $::env(WDB_ROOT)/flow/global_route.tcl
+global_route -start_incremental
+
 # Slew on the extracted wires
 # repair_design times a net that it has changed on estimates, which do not see a detour round the
 # SRAMs, so it leaves some long nets over the limit. Here the driver of each such net is made
@@ -161,8 +165,6 @@ foreach bterm [$block getBTerms] {
 }
 puts "ECO port nets held: [llength $port_nets]"
 
-source $::env(WDB_ROOT)/flow/global_route.tcl
-global_route -start_incremental
 repair_design -slew_margin 25 -cap_margin 20
 repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal
 repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
@@ -227,7 +229,8 @@ while {[check_antennas] && $rounds < 3} {
   incr rounds
 }
 check_antennas -report_file $::env(REPORTS_DIR)/drt_eco_antennas.log
-if {![design_is_routed]} {
+if {![design_is_routed -verbose]} {
+  orfs_write_db $::env(RESULTS_DIR)/[file rootname $::env(ECO_OUTPUT)]-failed.odb
   error "ECO: the design has unrouted nets."
 }
 

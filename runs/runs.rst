@@ -83,6 +83,41 @@ standard-cell area without the SRAMs (1,050,747 um2).
      - 0
      - 450,583
 
+RTL freeze
+----------
+
+The RTL is frozen at commit ``493a919``. Later changes to ``rtl/`` need a
+reason from a report, a review finding or a failing test, and each keeps the
+port trace against the trial RTL (``make trace-compare``). The two changes
+after the trial RTL (``c7297d4``, ``493a919``) each removed a register that
+duplicated another, because synthesis merged the pair and sign-off's rtl check
+could not pair the RTL register (runs R1 to R3).
+
+Measured at the freeze, in run R5 (RTL of ``493a919``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Item
+     - Value
+   * - Standard-cell area after synthesis
+     - 282,756 um2 (16,824 cells, 3,266 flip-flops)
+   * - Standard-cell area after placement
+     - 365,638 um2 (21,244 cells, scan flip-flops, port and repair buffers)
+   * - SRAM area
+     - 1,050,747 um2 (ten macros)
+   * - Die
+     - 2,220 x 1,480 um less a south-west notch of 777 x 592 um
+   * - Core
+     - the die polygon less a 10 um margin, from (10.08, 11.34) to
+       (2,209.92, 1,466.64) um, notched core area 2,740,238 um2
+   * - Utilization after placement
+     - 51.7% over the notched core (target 52%)
+
+The outline is the one of ``flow/outline.tcl`` (core width 2,200 um), which
+the first placement of the full RTL set for 52% (``doc/floorplan.rst``).
+
 Bench, mutants and coverage
 ---------------------------
 
