@@ -123,7 +123,7 @@ $(FLOW_STAMPS)/route.done: $(FLOW_STAMPS)/route.inputs
 	cp $(FLOW_RESULTS)/5_2_route.odb $(FLOW_RESULTS)/5_2_route_pre_eco.odb
 	touch $@
 
-# Repair on the routed layout (flow/route_eco.tcl), in two rounds of extraction in one session and
+# Repair on the routed layout (flow/route_eco.tcl), in three rounds of extraction in one session and
 # repair and incremental routing in a second, then fill
 $(FLOW_STAMPS)/eco.inputs: FORCE | $(FLOW_STAMPS)/route.done
 	$(call content_stamp,$(FLOW_RESULTS)/5_2_route_pre_eco.odb $(FLOW_RESULTS)/5_1_grt.sdc flow/route_eco.tcl,Finish)
@@ -139,7 +139,8 @@ endef
 
 $(FLOW_STAMPS)/eco.done: $(FLOW_STAMPS)/eco.inputs
 	$(call eco_round,1,5_2_route_pre_eco.odb,5_2_route_eco1.odb)
-	$(call eco_round,2,5_2_route_eco1.odb,5_2_route.odb)
+	$(call eco_round,2,5_2_route_eco1.odb,5_2_route_eco2.odb)
+	$(call eco_round,3,5_2_route_eco2.odb,5_2_route.odb)
 	$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
 	touch $@
 

@@ -6,8 +6,8 @@
 # only the cells that were added or resized, reroutes only the nets whose pins changed, and writes
 # ECO_OUTPUT. Extraction reorders the wires of the database that it reads, and the detailed router
 # then rejects them (DRT-1010), so the repair session does not extract. A second round sees what the
-# first one's new wires did: cells added without wires are timed on wire-load estimates, so a hold
-# buffer that then drives a long wire shows its slew only in the next extraction.
+# previous one's new wires did: cells added without wires are timed on wire-load estimates, so a
+# hold buffer that then drives a long wire shows its slew only in the next extraction.
 # Placement estimates before routing do not see the detours around the SRAMs, so hold into the SRAM
 # data pins and the slew of nets that pass the SRAM stack are judged here on the routed wires.
 utl::set_metrics_stage "routeeco__{}"
@@ -83,6 +83,10 @@ set before [dict create]
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
 }
+
+# No repair buffer of the smallest size: its wire is estimated without the detour round an SRAM,
+# and in R5 a fanout buffer of that size then drove 1.49 ns of slew across buffer B high.
+set_dont_use [get_lib_cells */sg13g2_buf_1]
 
 # Every net that the edits below create or change is routed again at the end
 source $::env(WDB_ROOT)/flow/global_route.tcl
