@@ -237,7 +237,7 @@ flow_clean:
 
 SIGNOFF_JOBS ?= 8
 
-.PHONY: capture-loop capture-loop-fails clock-report-fails ci model-test bench trace-compare trace-compare-fails four-state four-state-fails signoff-function signoff-early
+.PHONY: capture-loop capture-loop-fails clock-report-fails ci model-test bench trace-compare trace-compare-fails four-state four-state-final four-state-fails signoff-function signoff-early
 
 model-test:
 	$(PYTHON) -m pytest -q tests/test_model.py
@@ -262,6 +262,10 @@ trace-compare-fails:
 # Four-state simulation of the synthesized netlist, and of a copy whose flops have lost their resets
 four-state: synth
 	scripts/four_state_reset.sh $(FLOW_RESULTS)/1_2_yosys.v build/four_state
+
+# The same on the final netlist, clock tree, repair buffers and scan included
+four-state-final: finish
+	scripts/four_state_reset.sh $(FLOW_RESULTS)/6_final.v build/four_state_final
 
 four-state-fails: synth
 	mkdir -p build/four_state_bad
@@ -311,7 +315,7 @@ ci: model-test signoff-function trace-compare trace-compare-fails ci-place check
 
 signoff: finish
 	signoff run signoff/wdb.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)
-	$(MAKE) scan_shift_sim scan_shift_sim_fails four-state four-state-fails capture-loop capture-loop-fails \
+	$(MAKE) scan_shift_sim scan_shift_sim_fails four-state four-state-final four-state-fails capture-loop capture-loop-fails \
 	  clock-report-fails views check_lef_fails
 
 # Hand-off views for chip integration

@@ -188,5 +188,5 @@ script and SIZE is their bounding box, no obstruction or pin shape lies inside
 the notch, every port of ``wdb.v`` has a pin, and no shape lies on TopVia2 or
 TopMetal2. On the R3 layout it passes with 296 ports and the two supply pins.
 ``make check_lef_fails`` shows it failing on the abstract as OpenROAD writes
-it (no polygon, 42 shapes in the notch, one on TopMetal2), on a copy without
+it (no polygon, shapes in the notch, one on TopMetal2), on a copy without
 the ``record_start`` pin, and on a copy with a malformed line.

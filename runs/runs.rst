@@ -82,6 +82,33 @@ standard-cell area without the SRAMs (1,050,747 um2).
      - 0
      - 0
      - 450,583
+   * - R3
+     - c7297d4
+     - GDS, full sign-off (extracted)
+     - -0.118
+     - -0.179
+     - +0.090
+     - 0
+     - 0
+     - 472,600
+   * - R4
+     - c7297d4
+     - routed, repair rounds (trial)
+     -
+     -
+     -
+     - 0
+     - 0
+     -
+   * - R5
+     - 493a919
+     - GDS, full sign-off (extracted)
+     - +0.691
+     - 0
+     - +0.082
+     - 0
+     - 0
+     - 446,892
 
 RTL freeze
 ----------
@@ -149,3 +176,6 @@ Records
 - ``P1.rst``, ``G1.rst``: the first placement and the column channel.
 - ``R1.rst``: the first routed layout and the first complete sign-off run.
 - ``R2.rst``: the second routed layout, with the clock buffers moved back across the SRAMs.
+- ``R3.rst``: repair on the routed layout, and the cause of the rtl miss.
+- ``R5.rst``: the clock pin over the column channel, clock nets on Metal4 and Metal5, and the
+  frozen RTL.
