@@ -218,7 +218,7 @@ Pins
    * - north, west half
      - Metal2
      - ``reg_clk``, ``reg_rst_n``, register port
-   * - north, middle
+   * - north, over the column channel
      - Metal2
      - ``core_rst_n``, ``core_clk``
    * - north, east half
@@ -307,50 +307,106 @@ Clock trees
 Both trees start at their pins and are built by the tree builder with leaves of
 at most 6 sinks, under the library's fanout limit of 8, so that the functional
 change can add flops to existing leaves. Level balancing keeps the 24 gated
-branches of core_clk within 0.25 ns of the ungated registers. The SRAM clock
-pins are held out of the tree while it is built. Each SRAM is then hung on the
-trunk net nearest its clock pin that is early enough, through a buffer at the
-tap, a buffer at the SRAM and delay cells between them, until it leads the
-register mean by 0.5 ns at the slow corner. Leaf nets are never tapped.
+branches of core_clk within 0.25 ns of the ungated registers after the tree.
+The SRAM clock pins are held out of the tree while it is built. Each SRAM is
+then hung on the trunk net nearest its clock pin that is early enough, through
+a buffer at the tap, a buffer at the SRAM and delay cells between them, until
+it leads the register mean by 0.5 ns at the slow corner. Leaf nets are never
+tapped.
 
-The tree builder pushes a clock buffer that lands on an SRAM to the nearest free
-side, which can be the far side from its loads. After routing, one such branch
-under buffer B high drove registers in the pin channel above it around the SRAM,
-and four register clock pins saw 415 ps of slew at the typical corner, against
-the 150 ps that sign-off allows. Every clock buffer whose loads all lie across an
-SRAM from it is now moved to its loads before the SRAM branches are built
-(three buffers in the last run).
+The SRAMs block Metal1 to Metal4, so a clock wire that crosses one goes round
+it, and the tree builder, which times on placement estimates, does not see the
+detour. Three rules keep such detours off the tree:
+
+* The ``core_clk`` pin stands over the channel between the buffer and bank
+  columns. Above the buffer column its first wire went round the column's
+  west end (2.3 mm), and the branch to the clock gates and SRAMs started
+  0.6 ns late (run R3).
+* Clock nets are routed on Metal4 and Metal5, which carry little signal wire,
+  so that a congested Metal2 does not push them round an SRAM.
+* A clock buffer whose loads all lie across an SRAM from it is moved to their
+  side, and a register or clock-gate pin that lies across an SRAM from its
+  driver gets a buffer of its own on its side (R2 had six register clock pins
+  at 368 ps of slew at the typical corner).
 
 .. list-table::
    :header-rows: 1
    :widths: 28 24 24 24
 
-   * - core_clk, slow corner
+   * - core_clk, slow corner (R6)
      - After the tree
      - After routing
      - Note
    * - Register insertion delay
-     - 1.91 to 2.36 ns
-     - 2.28 to 2.99 ns
-     - mean 2.12 and 2.48 ns
+     - 2.11 to 2.59 ns
+     - 2.25 to 3.33 ns
+     - mean 2.29 and 2.46 ns
    * - Register skew
-     - 0.45 ns
-     - 0.70 ns
-     - detours around buffer B high
+     - 0.48 ns
+     - 1.09 ns
+     - extrema column branch
+   * - Gated branches, worst mean offset
+     - +0.23 ns
+     - +0.60 ns
+     - from the ungated registers
    * - SRAM lead
-     - 0.48 to 0.56 ns
-     - 0.46 to 0.72 ns
+     - 0.45 to 0.54 ns
+     - 0.41 to 0.73 ns
      - planned about 0.5 ns
    * - Free space around the capture control
-     - 40%
+     - 37%
      - 34%
      - planned about 40%
 
+The skew after routing comes from the extrema tracker's column clock branch,
+whose registers sit around the extrema SRAM and reach 3.3 ns. Timing closes
+over it in the repair on the routed layout (see Timing closure).
+
 After the tree the constraints are read again with the tree built, so that the
 port budgets count from the mean clock arrival, and setup and hold are repaired
-at the slow and fast corners. At the fast corner the SRAM lead is 0.27 to 0.48 ns
-after routing. reg_clk has 83 registers and a skew of 0.02 ns at the slow
-corner. The free space is measured over the box of the middle 80% of the
+at the slow and fast corners. At the fast corner the SRAM lead is smaller
+after routing (0.23 to 0.48 ns in R6). reg_clk has 83 registers and a skew
+of 0.02 ns at the slow corner. The free space is measured over the box of the middle 80% of the
 capture control's registers, widened by 20 um, and placement runs at a target
 density of 0.55 to leave it. The figures after the tree rest on placement estimates and those after
 routing on the flow's own extraction.
+
+Timing closure
+--------------
+
+The flow repairs setup and hold after the tree on placement estimates and
+again after global routing on global-route parasitics, with margins of
+0.05 ns. Neither sees the detailed router's detours round the SRAMs, and in R3
+the extracted layout showed hold at -0.16 ns on the record buffers' data
+inputs. ``flow/route_eco.tcl`` therefore repairs the routed layout in three
+rounds. Each round extracts the layout in one session and, in a second,
+strengthens the driver of every net whose extracted slew is over 0.9 of the
+limit, puts a buffer on any port left without one, repairs slew, setup (0.2 ns
+margin, for sign-off's maximum RC) and hold (0.1 ns), legalizes only the
+changed cells and routes their nets again. A repair buffer of the smallest
+size is not used, because its wire is estimated without its detour.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - Round (R6)
+     - Hold before
+     - Slew pins over before
+     - Cells added or changed
+   * - 1
+     - -0.127 ns
+     - 62
+     - 336
+   * - 2
+     - +0.087 ns
+     - 0
+     - 15
+   * - 3
+     - +0.099 ns
+     - 0
+     - 1
+
+The flow also holds the capture loop to about 4.5 ns with a maximum delay in
+its own SDC (``flow/wdb_flow.sdc``), against the plan's budget of 4.75 ns. On
+the routed layout of R6 the loop arrives at 4.41 ns.

@@ -341,7 +341,8 @@ IMAGE_ROWS sets the size most. It stays at 64, the top of its accepted range
 of 32 to 64, because the estimated 29,000 cells lie above what the design
 needs even at 64 rows. The first synthesis of the full RTL gave 16,683 cells,
 of which 15,468 are logic cells without buffers and ties (3,265 flops, 25
-clock gates), and 281,600 um2 of standard-cell area. The planned size is
-therefore 15,500 logic cells, and the counter tree and the 32 lanes of the
-accumulator take about half of it. Placement with scan flops and repair
+clock gates), and 281,600 um2 of standard-cell area. At RTL freeze
+synthesis gave 16,824 cells, of which 15,586 are logic cells, and 282,756 um2.
+The planned size is therefore about 15,600 logic cells, and the counter tree
+and the 32 lanes of the accumulator take about half of it. Placement with scan flops and repair
 buffers holds 22,398 cells.

@@ -109,6 +109,15 @@ standard-cell area without the SRAMs (1,050,747 um2).
      - 0
      - 0
      - 446,892
+   * - R6
+     - 493a919
+     - GDS, full sign-off (extracted), SIGNOFF PASS
+     - +0.690
+     - 0
+     - +0.083
+     - 0
+     - 0
+     - 446,860
 
 RTL freeze
 ----------
@@ -179,3 +188,4 @@ Records
 - ``R3.rst``: repair on the routed layout, and the cause of the rtl miss.
 - ``R5.rst``: the clock pin over the column channel, clock nets on Metal4 and Metal5, and the
   frozen RTL.
+- ``R6.rst``: three repair rounds, and the first sign-off pass of the base revision.

@@ -8,48 +8,69 @@ adds their samples to a density image of 256 columns by 64 rows with
 per-column extrema, which the display processor reads out over a 64-bit
 stream. It is one flat block in IHP SG13G2 at 115 MHz with ten SRAMs.
 
-![Routed layout of run R1: record buffers top middle, image banks on the east, mask SRAM top west, extrema SRAM south of the accumulator, the notch at the south-west](doc/images/layout.png)
+![Routed layout of run R6 (make route_image): record buffers in the middle column, image banks on the east, mask SRAM top west, extrema SRAM on the south edge east of the notch, the notch at the south-west](doc/images/layout.png)
 
-The block is **not signed off**. The trial RTL is complete and passes its
-testbench, mutants and coverage. The second routed layout (run R2, RTL of
-commit `fda40f4`) passes DRC, LVS, routing, antennas, equivalence, gate-level
-simulation, crossings, power, IR drop and setup in every mode and corner, and
-misses on hold by 106 ps, on clock-pin slew, on data slew and on the proof
-against the RTL. Each miss stands in
-`signoff/pending` with its cause. The functional ECO has not been started.
+The base revision is **signed off** at the specification's targets: run R6
+gave `SIGNOFF PASS wdb` in both modes (`func`, `shift`) at every corner, with
+an empty pending list. The design as a whole is not yet signed off, because
+the ECO revision (level `wdb_eco`) has not been started. R6 is the flow of
+commit `bd5fa58` on the frozen RTL of commit `493a919`; its sign-off run
+(`build/signoff_r6`) wrote `runs/signoff.csv`. In a fresh clone, `make
+signoff` built every stage from an empty `build/` at commit `bd5fa58`, to the
+same layout as R6 (identical final netlist, DEF and routed database), and,
+once the clone was at `7b6aa1d` (pending list, record and one more check
+target, no flow input), ran the sign-off and the project's checks: `SIGNOFF
+PASS wdb`, every figure of the record within its tolerance, and every own
+check passed.
 
 ## Targets and results
 
-Figures are from run R2 (sign-off's run on the routed layout of the RTL of
-commit `fda40f4`, extracted parasitics) unless the row names another run; the runs
-are described in [runs/](runs/runs.rst).
+Figures are from sign-off's run on R6 (extracted parasitics, slow corner at
+maximum RC) unless the row names another source. The runs are described in
+[runs/](runs/runs.rst).
 
-| Target | Specification | Measured | Run | State |
+| Target | Specification | Measured | Source | State |
 |---|---|---|---|---|
-| Core clock 115 MHz, slow corner, 5% OCV, 0.26 ns uncertainty | setup slack >= 0 | +0.212 ns | R2 | met |
-| Register clock 50 MHz | setup slack >= 0 | met | R2 | met |
-| Scan shift 25 MHz | setup slack >= 0 | met | R2 | met |
-| Hold, slow and fast corners, 0.05 ns uncertainty | slack >= 0 | -0.106 ns slow (10 endpoints), -0.010 ns fast (1) | R2 | open |
-| Port budgets (4.8, 3.1, 4.3, 8 ns) | as stated | constrained and timed; no port among the misses | R2 | met |
-| Capture loop arrival (plan's budget) | 4.75 ns | 4.26 ns at placement, 4.79 ns routed | P2, R2 | open |
-| Utilization over the notched core | 52% | 51.6% at placement (46.9% over the bounding box after routing) | P2, R2 | met |
-| Signals on Metal1 to Metal5, grid on Metal5 and TopMetal1, nothing on TopMetal2 | as stated | 0 signal wire above Metal5; no TopMetal2 shape in the placed database (floorplan check) | R2, P2 | met |
-| Static IR drop per rail, sustained workload, slow corner | 3% (32.4 mV) | 0.13% (1.39 mV), fed at the integration notes' crossings | R2 | met |
-| DRC, LVS, antennas, router | clean | 0, clean, 0, 0 | R2 | met |
-| Clock-pin slew at typical | 150 ps | 367.8 ps on 6 pins | R2 | open |
-| Slew, capacitance, fanout | Liberty's limits | 82 slew misses at the slow corner | R2 | open |
-| Full scan, eight chains, no domain crossing | every chain shifts | 8 chains, 3,266 flops shift on the final netlist of R1 (`make scan_shift_sim`) | R1 | met |
+| Core clock 115 MHz, slow corner, 5% OCV, 0.26 ns uncertainty | setup slack >= 0 | +0.690 ns | R6 | met |
+| Register clock 50 MHz | setup slack >= 0 | met | R6 | met |
+| Scan shift 25 MHz | setup slack >= 0 | +22.96 ns | R6 | met |
+| Hold, every corner, both modes, 0.05 ns uncertainty | slack >= 0 | +0.083 ns (fast corner), +0.202 ns (slow) | R6 | met |
+| Port budgets (4.8, 3.1, 4.3, 8 ns) | as stated | met; port registers within 0.185 ns of the mean clock arrival | R6 | met |
+| Capture loop arrival (plan's budget) | 4.75 ns | 4.41 ns (`make capture-loop`) | R6 | met |
+| Utilization over the notched core | 52% | 51.7% at placement; 54.7% after routing (46.8% over the bounding box, as sign-off counts) | R6 | met |
+| Signals on Metal1 to Metal5, grid on Metal5 and TopMetal1, nothing on TopMetal2 | as stated | no net above Metal5, no supply above TopMetal1, no TopMetal2 shape | R6 | met |
+| Static IR drop per rail, sustained workload, slow corner | 3% (32.4 mV) | 0.12% (1.32 mV) on VDD, 0.07% (0.78 mV) on VSS, fed at the integration notes' crossings | R6 | met |
+| DRC, LVS, antennas, router | clean | 0, clean, 0, 0 | R6 | met |
+| Clock-pin slew at typical | 150 ps | 111.9 ps | R6 | met |
+| Slew, capacitance, fanout | Liberty's and the SDC's limits | no miss | R6 | met |
+| Full scan, eight chains, no domain crossing | every chain shifts | 8 chains, 3,266 flops shift on the final netlist (`make scan_shift_sim`) | R6 | met |
+| No unknown control output after reset | as stated | 667 cycles checked, none unknown, on the final netlist (`make four-state-final`) | R6 | met |
 | Sustained capture interval | at most 1,024 cycles | 1,024 | bench workload | met |
 | Capture flag latency | at most 4 cycles | 4 | bench workload | met |
-| Planned size | about 29,000 cells | 15,202 logic cells in synthesis (IMAGE_ROWS at its maximum of 64) | R1 | see doc/plan.rst |
+| Planned size | about 29,000 cells | 15,586 logic cells in synthesis, buffers and ties aside (IMAGE_ROWS at its maximum of 64) | R6 | see doc/plan.rst |
 | ECO disturbance | at most 300 instances | not started | | open |
+
+The register skew after routing is 1.15 ns at the slow corner. The latest
+registers sit behind the extrema tracker's column clock gate, whose branch runs
+round the extrema SRAM (`runs/R5.rst`). Timing closes over it through three
+rounds of repair on the routed layout (`flow/route_eco.tcl`).
+
+## RTL freeze
+
+The RTL is frozen at commit `493a919`. Later changes need a reason from a
+report, a review finding or a failing test. At the freeze the standard cells
+take 282,756 um2 after synthesis and 365,638 um2 after placement (scan
+flip-flops, port and repair buffers), beside 1,050,747 um2 of SRAMs. The die
+is 2,220 x 1,480 um less a south-west notch of 777 x 592 um, the core is the
+die polygon less 10 um (2,740,238 um2 notched), and placement fills it to
+51.7% against the 52% target. Details are in `runs/runs.rst`.
 
 ## Using the repository
 
 The project needs the machine's installed tools: the `signoff` command
 (the project's sign-off, which judges everything it builds), OpenROAD and
 OpenROAD-flow-scripts (`$FLOW_HOME`) with the IHP SG13G2 kit (`$PDK_ROOT`),
-Yosys with its built-in slang front end, Verilator, OpenSTA and KLayout.
+Yosys with its built-in slang front end, Verilator, Icarus Verilog, OpenSTA and KLayout.
 `build/` holds every result and is not committed.
 
 | Command | What it does |
@@ -59,7 +80,8 @@ Yosys with its built-in slang front end, Verilator, OpenSTA and KLayout.
 | `make trace-compare` | Compares the port trace of the current RTL with the trial RTL's, cycle for cycle. |
 | `make place` | Synthesis, floorplan and placement into `build/flow/`. |
 | `make signoff-function` | Sign-off's function checks alone. |
-| `make signoff` | Every stage to GDS, the whole sign-off run, then the scan shift simulation, the four-state simulation and the capture-loop check, each with its failing demonstration where it has one. Takes over an hour on 8 cores (the sign-off run of R1 alone took about 20 minutes). |
+| `make signoff` | Every stage to GDS (synthesis, floorplan, placement, clock tree, global route, detailed route, three rounds of repair on the routed layout, fill, finish), the whole sign-off run, then the scan shift simulation, the four-state simulations, the capture-loop check, the clock report's and the LEF check's failing demonstrations, and the hand-off views. About 65 minutes on 8 cores from an empty `build/`: 41 minutes to GDS, about 20 for the sign-off run. |
+| `make views` | The hand-off views in `build/views/` (LEF with the outline polygon, Liberty per corner, netlist, SPEF, GDS, SDC) and the LEF check; see `doc/integration.rst`. |
 
 ## Layout of the repository
 
@@ -70,18 +92,17 @@ Yosys with its built-in slang front end, Verilator, OpenSTA and KLayout.
 | `tb/` | Self-checking testbench |
 | `model/`, `tests/` | Python reference model, its tests, generated cases (`tests/cases/`) and the port-trace recorder |
 | `constraints/` | SDC by mode (`func`, `shift`) |
-| `flow/` | ORFS settings and the project's own floorplan, pin, macro, grid, scan and clock-tree hooks |
-| `scripts/` | The project's own checks (floorplan, placement, clock report, scan shift, trace comparison) |
+| `flow/` | ORFS settings and the project's own floorplan, pin, macro, grid, scan, clock-tree and routed-layout repair hooks |
+| `scripts/` | The project's own checks (floorplan, placement, clock report, scan shift, trace comparison, four-state reset, capture loop, LEF) and the view writers |
 | `signoff/` | Sign-off configuration and the locked limits |
 | `runs/` | Table of runs and a record of each run that decided something |
 
 ## Open items
 
-- The misses of run R2 listed in `signoff/pending`: hold slack, clock and
-  data slew, the proof against the RTL, and the capture loop's 4.75 ns
-  budget.
-- RTL freeze, `make signoff` from a clean checkout, and the hand-off views
-  (the LEF must describe the notch as a polygon, see `doc/integration.rst`).
-- The four-state reset simulation has run on the synthesized netlist, not
-  yet on the final one.
-- The functional ECO (fail tolerance) and its sign-off configuration.
+- The functional ECO (fail tolerance), its patch under `eco/` and its
+  sign-off configuration for the level `wdb_eco`.
+- The register skew of 1.15 ns after routing (see above) is closed by repair
+  and not by the tree. A tree that keeps the extrema column branch off the
+  SRAM would give the ECO more room.
+- One mutant survives (the readout's credit constant, `runs/runs.rst`); the
+  port-trace comparison sees it, the bench cannot.
