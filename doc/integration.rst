@@ -4,8 +4,8 @@ Integration notes
 Subotica-WDB is delivered as a hard block with a notched outline. The trigger
 block sits in the notch, against the ADC capture block on the west. This note
 gives what the chip needs to place, clock, reset and feed the block. The
-figures are those of the current floorplan script (``flow/outline.tcl``); the
-outline is fixed at RTL freeze.
+figures are those of the floorplan script (``flow/outline.tcl``), fixed at RTL
+freeze, and of the signed-off base layout.
 
 Outline
 -------
@@ -31,9 +31,9 @@ Outline
 
 The outline is a six-sided polygon in the block's DEF. OpenROAD's abstract
 writer gives the bounding box as the LEF size and obstructs the notch on
-every layer. The LEF that is handed over must describe the outline as a
-polygon on the OVERLAP layer and drop those obstructions, or the trigger
-block cannot be placed in the notch.
+every layer. The LEF that ``make views`` hands over describes the outline as a
+polygon on the OVERLAP layer and drops those obstructions, so that the
+trigger block can be placed in the notch (see Views).
 
 Pins
 ----
@@ -61,12 +61,13 @@ for exact coordinates.
    * - north, west half
      - Metal2
      - ``reg_clk``, ``reg_rst_n``, then the register port
-   * - north, middle
+   * - north, over the channel between the buffer and bank columns
      - Metal2
-     - ``core_rst_n``, ``core_clk``
-   * - north, east half
+     - ``core_rst_n`` (x = 1,320.0 um), ``core_clk`` (x = 1,334.9 um)
+   * - north, east of that channel
      - Metal2
-     - ``rd_ready``, ``rd_valid``, ``rd_last``, ``rd_data[63:0]``
+     - ``rd_ready``, ``rd_valid``, ``rd_last``, ``rd_data[63:0]``, from
+       x = 1,416.0 to 2,149.0 um
    * - east
      - Metal3
      - ``test_mode``, ``scan_en``, ``scan_in[7:0]``, ``scan_out[7:0]``
