@@ -305,7 +305,8 @@ signoff-early: ci-place
 	signoff run signoff/wdb.toml --early $(FLOW_RESULTS)/3_place.odb -j $(SIGNOFF_JOBS) --out build/signoff_early
 
 # The README's test command
-ci: model-test signoff-function trace-compare trace-compare-fails ci-place check_floorplan check_floorplan_fails four-state four-state-fails signoff-early
+ci: model-test signoff-function trace-compare trace-compare-fails ci-place check_floorplan check_floorplan_fails \
+  check_place_fails four-state four-state-fails signoff-early
 
 # ---------------------------------------------------------------------------
 # Sign-off of the base revision: every stage to GDS, the command, and the project's own checks
