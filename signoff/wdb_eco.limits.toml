@@ -78,3 +78,9 @@ max = 1024
 [[goal]]
 figure = "bench_capture_latency_cycles"
 max = 4
+
+# Outline, fixed at RTL freeze: 2,220 x 1,480 um (1.5:1) less the 777 x 592 um south-west notch,
+# which places the standard cells at 52% of the notched core. The figure is the bounding box.
+[[goal]]
+figure = "die_area_um2"
+max = 3285600
