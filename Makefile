@@ -251,7 +251,7 @@ trace-compare:
 	$(PYTHON) scripts/trace_compare.py
 
 # The same comparison on a copy whose readout issues reads against five places, not six:
-# the bench still passes, and the trace must not.
+# the trace must differ.
 trace-compare-fails:
 	rm -rf build/trace/slower_readout && mkdir -p build/trace/slower_readout
 	cp -r rtl designs build/trace/slower_readout/

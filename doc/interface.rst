@@ -197,9 +197,12 @@ Readout
 -------
 
 A frame is requested by a write to ``COMMAND`` (see below). The request is
-pending until the accumulator is idle; from then the accumulator takes no
-buffer until the frame has ended. The frame's first bank read follows 16
-cycles after the accumulator went idle, which is after the last bank and
+pending until the accumulator is idle, and the frame starts in the first
+cycle in which both hold, called S below. A request that waits for a buffer
+taken in cycle t starts its frame in cycle S = t + 1024. A request made while
+the accumulator is idle starts it in a cycle within the ``COMMAND`` write
+access. From S the accumulator takes no buffer until the frame has ended. The
+frame's first bank read is in cycle S + 16, which is after the last bank and
 extrema writes of the previous buffer. Capture goes on during a frame, so
 buffers fill, and kept records that find none are dropped.
 
@@ -224,11 +227,65 @@ while ``rd_valid`` is low. Every word is cleared after it is
 read: image cells to 0, extrema to the empty column. The accumulator may take
 a buffer again in the cycle after the last clear is written.
 
-``rd_valid`` may be low between words of a frame, but not for long: once a
-frame's first word has appeared, and while ``rd_ready`` stays high, ``rd_valid``
-is low for at most 1 cycle between two image words and at most 7 cycles
-between two extrema words (or between the last image word and the first
-extrema word).
+Readout timing
+~~~~~~~~~~~~~~
+
+The word timing is exact and is part of the port behaviour. With ``rd_ready``
+held high, a frame runs as in the table below. The image streams at one word
+a cycle, ``rd_valid`` is low for 3 cycles between words 2047 and 2048, and
+for 7 cycles between two extrema words.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 55 45
+
+   * - Event
+     - Cycle
+   * - Frame starts
+     - S
+   * - Image word k valid and taken, k = 0..2047
+     - S + 19 + k
+   * - Extrema word 2048 + j valid and taken, j = 0..63
+     - S + 2070 + 8j
+   * - Word 2111, with ``rd_last``, taken
+     - S + 2574
+
+Stalls follow from how the readout fetches words. It fetches ahead of the
+stream and holds at most six words that it has fetched and the display
+processor has not taken. Below, T(k) is the cycle in which word k is taken
+(``rd_valid`` and ``rd_ready`` high). A fetch that brings in word k is made no
+earlier than cycle T(k - 6) + 1, and the fetches are made in these cycles.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Fetch
+     - Cycle
+   * - Image words 0 and 1
+     - F(0) = S + 15
+   * - Image words 2i and 2i + 1, i = 1..1023
+     - F(i) = the later of F(i - 1) + 2 and, for i >= 3, T(2i - 5) + 1
+   * - Extrema word 2048
+     - G(0) = the later of F(1023) + 2 and T(2042) + 1
+   * - Extrema word 2048 + j, j = 1..63
+     - G(j) = the later of G(j - 1) + 8 and T(2042 + j) + 1
+
+A fetched word can be valid 4 cycles after its fetch as the first word of a
+pair, 5 cycles after as the second, and 7 cycles after as an extrema word.
+``rd_valid`` rises with the word in that cycle, or in the cycle after the
+previous word is taken if that is later, and stays high until the word is
+taken. ``rd_ready`` has no effect while ``rd_valid`` is low.
+
+Two consequences help when reading a trace. In the image, ``rd_valid`` is
+never low between words: after a stall of any length, word k is valid in
+cycle T(k - 1) + 1. In the extrema, fetches go on during a stall until six
+words are held, so up to five words follow the stalled one at one a cycle
+before the spacing of 8 cycles returns. For example, with word 2060 valid in
+cycle c and ``rd_ready`` low from c to c + 23, words 2060 to 2065 are taken
+in cycles c + 24, c + 25, c + 26, c + 27, c + 32 and c + 40. A stall late in
+the image shortens the step into the extrema: with word 2047 held for 8
+cycles, word 2048 is valid in the cycle after it is taken.
 
 Register port
 -------------

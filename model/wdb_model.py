@@ -10,12 +10,20 @@ ROWS_PER_WORD = 8
 CELL_LIMIT = 255
 EMPTY_MINIMUM = 0xFF
 EMPTY_MAXIMUM = 0x00
-FRAME_WORDS = COLUMNS * IMAGE_ROWS // ROWS_PER_WORD + COLUMNS // 4
+IMAGE_WORDS = COLUMNS * IMAGE_ROWS // ROWS_PER_WORD
+FRAME_WORDS = IMAGE_WORDS + COLUMNS // 4
 
 CHOICE_LATENCY = 2
 OUTCOME_LATENCY = 3
 FLAG_LATENCY = 4
 ACCUMULATE_CYCLES = 1024
+
+FIRST_FETCH_CYCLES = 15
+PAIR_FETCH_CYCLES = 2
+EXTREMA_FETCH_CYCLES = 8
+FETCH_AHEAD_WORDS = 6
+IMAGE_WORD_LATENCY = 4
+EXTREMA_WORD_LATENCY = 7
 
 RUN = 0x1
 KEEP_ALL = 0x2
@@ -299,3 +307,44 @@ def simulate(masks, control, bus, frames=()):
     }
     flags = sorted(record.flag for record in records if record.flag is not None)
     return Result(records, flags, counters, image, minimum, maximum, accumulation_order, frame_images)
+
+
+def readout_timing(start, ready, words=FRAME_WORDS):
+    """Cycles in which each frame word turns valid and is taken.
+
+    start is the cycle in which the frame starts, and ready(cycle) gives rd_ready.
+    """
+    fetched = []
+    valid = []
+    taken = []
+    for word in range(words):
+        # A fetch waits until it leaves at most FETCH_AHEAD_WORDS words fetched and not taken.
+        last_fetched = word | 1 if word < IMAGE_WORDS else word
+        if last_fetched >= FETCH_AHEAD_WORDS:
+            free_from = taken[last_fetched - FETCH_AHEAD_WORDS] + 1
+        else:
+            free_from = 0
+
+        if word == 0:
+            fetch = start + FIRST_FETCH_CYCLES
+        elif word < IMAGE_WORDS and word % 2:
+            fetch = fetched[-1]
+        elif word <= IMAGE_WORDS:
+            fetch = max(fetched[-1] + PAIR_FETCH_CYCLES, free_from)
+        else:
+            fetch = max(fetched[-1] + EXTREMA_FETCH_CYCLES, free_from)
+        fetched.append(fetch)
+
+        if word >= IMAGE_WORDS:
+            earliest = fetch + EXTREMA_WORD_LATENCY
+        else:
+            earliest = fetch + IMAGE_WORD_LATENCY + word % 2
+        cycle = max(earliest, taken[-1] + 1) if taken else earliest
+        valid.append(cycle)
+
+        while not ready(cycle):
+            cycle += 1
+        taken.append(cycle)
+
+    return valid, taken
+

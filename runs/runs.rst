@@ -169,10 +169,34 @@ Sign-off's function checks on commit fda40f4 (``make signoff-function``):
            note: survivor 30 (all): rtl/wdb_readout.sv:140: bit 2 of a constant
            inverted in 'credit <= 4'(CREDITS - 1)'
 
-The survivor issues the first extrema words later after a stall, but stays
-inside the readout gap limits of the specification, so no test written from
-the specification can fail on it. The port-trace comparison with the trial
-RTL does see it. It stays listed here as a known weakness of the bench.
+The survivor issues the first extrema words later after a stall, but stayed
+inside the readout gap limits that the specification then gave, so no test
+written from it could fail on it. The port-trace comparison with the trial
+RTL did see it.
+
+The specification now gives the readout word timing exactly (Readout timing
+in the interface document), and the bench checks every frame start and every
+word's first valid cycle against it. The same function checks, rerun with
+that bench (``signoff run signoff/wdb.toml --only lock,design,bench,coverage,mutants -j 4``):
+
+.. code-block:: text
+
+   PASS  design       14 of 14 items passed, 1 s
+   PASS  bench        14 of 14 items passed, 56 s
+   PASS  coverage     3 of 3 items passed, 57 s
+   PASS  mutants      2 of 2 items passed, 140 s
+
+   30,all,caught,"test=run_clear,seed=3","rtl/wdb_readout.sv:139: bit 2 of a constant inverted in 'credit <= 4'(CREDITS - 1)', ..."
+
+Every drawn mutant is caught now (all 30 of 30, control 20 of 20), with lines
+at 100% and branches at 98.6%. The lock check was not compared in that run.
+Applied by hand to a copy of the RTL, the same mutation fails all ten bench
+runs, and in each the first error is the step into the extrema. In
+``keep_all``, for example:
+
+.. code-block:: text
+
+   ERROR at 164035.523 ns, core cycle 18866: rd_valid low in cycle 18866, frame word 2048 was due in cycle 18866 (2070 cycles after the frame start)
 
 The testbench's first build took 19 minutes, because Verilator copies a
 task's body into every caller and the register master was called from many

@@ -6,9 +6,15 @@ localparam int  INIT_CYCLES = 512;
 localparam int  ACCUMULATE_CYCLES = 1024;
 localparam int  FRAME_WORDS = 2112;
 localparam int  IMAGE_WORDS = 2048;
-localparam int  FIRST_READ_DRAIN = 16;
-localparam int  IMAGE_GAP_LIMIT = 1;
-localparam int  EXTREMA_GAP_LIMIT = 7;
+
+// Readout word timing
+localparam int  FIRST_FETCH_CYCLES = 15;
+localparam int  PAIR_FETCH_CYCLES = 2;
+localparam int  EXTREMA_FETCH_CYCLES = 8;
+localparam int  FETCH_AHEAD_WORDS = 6;
+localparam int  IMAGE_WORD_LATENCY = 4;
+localparam int  EXTREMA_WORD_LATENCY = 7;
+localparam int  FIRST_WORD_CYCLES = FIRST_FETCH_CYCLES + IMAGE_WORD_LATENCY;
 
 localparam bit [8:0] CONTROL = 9'h000;
 localparam bit [8:0] COMMAND = 9'h001;

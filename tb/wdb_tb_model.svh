@@ -17,7 +17,6 @@ typedef struct packed {
   bit [1:0]       event_done;
   bit             frame_pending;
   bit             frame_running;
-  bit             frame_waited;
   bit [31:0]      frame_start;
   bit [31:0]      frame_low;
   bit [31:0]      frame_high;
@@ -125,12 +124,17 @@ int unsigned      frames_received = 0;
 int unsigned      frame_end_cycle = 0;
 logic [63:0]      frame_words[FRAME_WORDS];
 
-// Gaps between words of a frame, by phase (0 image, 1 extrema)
-bit               gap_open = 1'b0;
-bit               gap_judged = 1'b0;
-int unsigned      gap_length = 0;
-int unsigned      gaps_judged[2] = '{0, 0};
-int unsigned      gap_longest[2] = '{0, 0};
+// Word timing of the running frame: its start, the cycle in which each word
+// was taken, the last fetches, and the cycle from which the next word is due
+int unsigned      rx_start = 0;
+int unsigned      rx_taken[FRAME_WORDS];
+int unsigned      pair_fetch = 0;
+int unsigned      extrema_fetch = 0;
+int unsigned      word_due = 0;
+bit               word_late = 1'b0;
+int unsigned      words_timed = 0;
+int unsigned      words_held = 0;
+int unsigned      frame_starts_timed = 0;
 
 // Bus replay bookkeeping
 int               bus_line = -1;
@@ -238,9 +242,7 @@ function automatic void advance(inout model_state_t state, input int unsigned c,
 
   // Frame start, else take a full buffer
   if (state.frame_pending) begin
-    if (state.acc_busy) begin
-      state.frame_waited = 1'b1;
-    end else begin
+    if (!state.acc_busy) begin
       state.frame_pending = 1'b0;
       state.frame_running = 1'b1;
       state.frame_start = c;
@@ -356,7 +358,6 @@ function automatic void advance(inout model_state_t state, input int unsigned c,
     if (state.buffer_state[buffer] != 2'd2 || state.full_from[buffer] <= c + 1)
       state.full_from[buffer] = '0;
   if (!state.frame_pending && !state.frame_running) begin
-    state.frame_waited = 1'b0;
     state.frame_start = '0;
     if (!rx_active) begin
       state.frame_low = '0;
@@ -452,7 +453,6 @@ function automatic void branch_apply(branch_t kind, inout model_state_t state);
     end
     default: begin
       state.frame_running = 1'b0;
-      state.frame_waited = 1'b0;
     end
   endcase
 endfunction
@@ -600,27 +600,95 @@ function automatic logic [63:0] expected_word(int unsigned low, int unsigned hig
   return word;
 endfunction
 
+// Frame start. Every case whose frame started FIRST_WORD_CYCLES ago must see
+// the first word now, so a case that does not is dropped.
+function automatic void frame_start_check(int unsigned c);
+  model_state_t waiting[$];
+  int unsigned  missed_start;
+  bit           missed;
+  missed = 1'b0;
+  missed_start = 0;
+  foreach (cases[i])
+    if (cases[i].frame_running && cases[i].frame_start != 0 && cases[i].frame_start + FIRST_WORD_CYCLES == c) begin
+      missed = 1'b1;
+      missed_start = cases[i].frame_start;
+    end else begin
+      waiting.push_back(cases[i]);
+    end
+  if (!missed)
+    return;
+  if (waiting.size() == 0) begin
+    error($sformatf("rd_valid low in cycle %0d, expected the first word of the frame that started in cycle %0d",
+                    c, missed_start));
+    return;
+  end
+  cases = waiting;
+  dedupe_due = 1'b1;
+endfunction
+
+// Cycle from which word index is due, by the fetch rules of the readout
+function automatic void plan_word(int unsigned index);
+  int unsigned ready;
+  int unsigned ahead;
+  ahead = (index < IMAGE_WORDS) ? (index | 1) : index;
+  if (index < IMAGE_WORDS && index % 2 == 1) begin
+    ready = pair_fetch + IMAGE_WORD_LATENCY + 1;
+  end else begin
+    if (index == 0)
+      pair_fetch = rx_start + FIRST_FETCH_CYCLES;
+    else if (index < IMAGE_WORDS)
+      pair_fetch = pair_fetch + PAIR_FETCH_CYCLES;
+    else if (index == IMAGE_WORDS)
+      extrema_fetch = pair_fetch + PAIR_FETCH_CYCLES;
+    else
+      extrema_fetch = extrema_fetch + EXTREMA_FETCH_CYCLES;
+
+    // At most FETCH_AHEAD_WORDS words are fetched and not yet taken
+    if (ahead >= FETCH_AHEAD_WORDS) begin
+      if (index < IMAGE_WORDS && rx_taken[ahead - FETCH_AHEAD_WORDS] + 1 > pair_fetch)
+        pair_fetch = rx_taken[ahead - FETCH_AHEAD_WORDS] + 1;
+      if (index >= IMAGE_WORDS && rx_taken[ahead - FETCH_AHEAD_WORDS] + 1 > extrema_fetch)
+        extrema_fetch = rx_taken[ahead - FETCH_AHEAD_WORDS] + 1;
+    end
+    ready = (index < IMAGE_WORDS) ? pair_fetch + IMAGE_WORD_LATENCY : extrema_fetch + EXTREMA_WORD_LATENCY;
+  end
+  word_due = ready;
+  if (index > 0 && rx_taken[index - 1] + 1 > word_due)
+    word_due = rx_taken[index - 1] + 1;
+  word_late = 1'b0;
+endfunction
+
 function automatic void start_frame(int unsigned c);
   model_state_t running[$];
+  model_state_t started[$];
   bit           seen;
   frame_candidate_t candidate;
   rx_active = 1'b1;
   rx_index = 0;
   rx_first_cycle = c;
-  gap_open = 1'b0;
+  rx_start = c - FIRST_WORD_CYCLES;
+  plan_word(0);
   rx_candidates.delete();
   foreach (cases[i])
-    if (cases[i].frame_running && cases[i].frame_start != 0 &&
-        (!cases[i].frame_waited || cases[i].frame_start + FIRST_READ_DRAIN <= c))
+    if (cases[i].frame_running && cases[i].frame_start != 0) begin
       running.push_back(cases[i]);
+      if (cases[i].frame_start == rx_start)
+        started.push_back(cases[i]);
+    end
   if (running.size() == 0) begin
     rx_checked = 1'b0;
-    error($sformatf("rd_valid high in cycle %0d with no frame requested and started (frames need a COMMAND write, and %0d cycles of drain after a busy accumulator)",
-                    c, FIRST_READ_DRAIN));
+    error($sformatf("rd_valid high in cycle %0d with no frame requested and started", c));
     return;
   end
+  if (started.size() == 0) begin
+    error($sformatf("first frame word in cycle %0d, expected in cycle %0d, %0d cycles after the frame start",
+                    c, running[0].frame_start + FIRST_WORD_CYCLES, FIRST_WORD_CYCLES));
+    started = running;
+  end else begin
+    frame_starts_timed++;
+  end
   rx_checked = 1'b1;
-  cases = running;
+  cases = started;
   foreach (cases[i]) begin
     cases[i].frame_start = '0;
     seen = 1'b0;
@@ -695,19 +763,10 @@ function automatic void finish_frame(int unsigned c);
   dedupe_due = 1'b1;
 endfunction
 
-function automatic int unsigned gap_limit(int unsigned index);
-  return (index < IMAGE_WORDS) ? IMAGE_GAP_LIMIT : EXTREMA_GAP_LIMIT;
-endfunction
-
-function automatic string phase_name(int unsigned index);
-  if (index < IMAGE_WORDS)
-    return "an image";
-  return "an extrema";
-endfunction
-
 function automatic void readout_check(int unsigned c);
   bit cut_window;
   bit quiet_window;
+  bit held;
   cut_window = reset_fall_time >= 0.0 && $realtime <= entry_deadline;
   quiet_window = reset_fall_time >= 0.0 && $realtime > entry_deadline && c < quiet_until;
 
@@ -722,9 +781,9 @@ function automatic void readout_check(int unsigned c);
   if (cut_window || quiet_window) begin
     rx_previous_stall = 1'b0;
     rx_active = 1'b0;
-    gap_open = 1'b0;
     return;
   end
+  held = rx_previous_stall;
   if (rx_previous_stall && !(rd_valid && rd_data == rx_previous_data && rd_last == rx_previous_last))
     error($sformatf("readout word changed while stalled: rd_valid %b, rd_data %016h, rd_last %b; held word %016h, rd_last %b",
                     rd_valid, rd_data, rd_last, rx_previous_data, rx_previous_last));
@@ -732,29 +791,25 @@ function automatic void readout_check(int unsigned c);
   rx_previous_data = rd_data;
   rx_previous_last = rd_last;
 
-  // Gaps inside a frame, judged while rd_ready stays high. The error comes
-  // in the first rd_valid low cycle past the limit, so a frame that stops
-  // for good is caught as well.
+  // Word timing. The word at the head of the stream turns valid exactly in
+  // the cycle that the fetch rules give, and holds until it is taken.
   if (!rd_valid) begin
-    if (gap_open) begin
-      gap_length++;
-      if (!rd_ready)
-        gap_judged = 1'b0;
-      if (gap_judged && gap_length == gap_limit(rx_index) + 1)
-        error($sformatf("readout gap: rd_valid low for %0d cycles with rd_ready high between frame words %0d and %0d, at most %0d before %s word",
-                        gap_length, rx_index - 1, rx_index, gap_limit(rx_index), phase_name(rx_index)));
+    if (rx_active && c >= word_due && !word_late) begin
+      word_late = 1'b1;
+      error($sformatf("rd_valid low in cycle %0d, frame word %0d was due in cycle %0d (%0d cycles after the frame start)",
+                      c, rx_index, word_due, word_due - rx_start));
     end
+    if (!rx_active)
+      frame_start_check(c);
     return;
   end
-  if (gap_open && gap_judged) begin
-    gaps_judged[rx_index >= IMAGE_WORDS]++;
-    if (gap_length > gap_longest[rx_index >= IMAGE_WORDS])
-      gap_longest[rx_index >= IMAGE_WORDS] = gap_length;
-  end
-  gap_open = 1'b0;
-
-  if (!rx_active)
+  if (!rx_active) begin
     start_frame(c);
+  end else if (!held && c != word_due && !word_late) begin
+    error($sformatf("frame word %0d valid in cycle %0d, due in cycle %0d (%0d cycles after the frame start)",
+                    rx_index, c, word_due, word_due - rx_start));
+  end
+
   if (rx_index >= FRAME_WORDS - FRAME_END_LEAD - 1 && !frame_end_open) begin
     frame_end_open = 1'b1;
     frame_end_has_deadline = 1'b0;
@@ -763,14 +818,15 @@ function automatic void readout_check(int unsigned c);
     if (rd_last != (rx_index == FRAME_WORDS - 1))
       error($sformatf("rd_last %b on frame word %0d", rd_last, rx_index));
     check_frame_word(rx_index, rd_data);
+    rx_taken[rx_index] = c;
+    words_timed++;
+    if (c > word_due)
+      words_held++;
     rx_index++;
-    if (rx_index == FRAME_WORDS) begin
+    if (rx_index == FRAME_WORDS)
       finish_frame(c);
-    end else begin
-      gap_open = 1'b1;
-      gap_judged = 1'b1;
-      gap_length = 0;
-    end
+    else
+      plan_word(rx_index);
   end
 endfunction
 
@@ -1052,7 +1108,6 @@ function automatic void model_core_fall();
   frame_end_open = 1'b0;
   rx_active = 1'b0;
   rx_previous_stall = 1'b0;
-  gap_open = 1'b0;
   tracked_open = 1'b0;
 endfunction
 

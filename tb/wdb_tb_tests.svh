@@ -889,8 +889,8 @@ task automatic finish_test();
     error("model: no case left");
   $display("wdb_tb: %0d core cycles, %0d capture flags, %0d frames, %0d register accesses, %0d core resets, %0d open cases (at most %0d), ack latency up to %0d reg_clk cycles",
            cycle, flag_cycles.size(), frames_received, accesses_done, reset_count, cases.size(), max_cases, ack_latency_max);
-  $display("wdb_tb: readout gaps judged with rd_ready high: %0d in the image (longest %0d cycles), %0d in the extrema (longest %0d cycles)",
-           gaps_judged[0], gap_longest[0], gaps_judged[1], gap_longest[1]);
+  $display("wdb_tb: readout timing checked for %0d frame starts and %0d words, %0d of them held by rd_ready low",
+           frame_starts_timed, words_timed, words_held);
   if (error_count == 0)
     $display("BENCH PASS");
   else begin

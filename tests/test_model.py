@@ -189,3 +189,59 @@ def test_frame_hold_takes_older_full_buffer_first():
         (0, "A", 259), (1, "B", 3000), (6, "A", 4024)]
     assert result.frame_images[0][0][0][0x40 >> 2] == 15
     assert result.image[0][0x40 >> 2] == 30
+
+
+# Readout word timing
+
+def always(cycle):
+    return True
+
+
+def stall(first, length):
+    return lambda cycle: not first <= cycle < first + length
+
+
+def test_readout_with_ready_held_high():
+    valid, taken = model.readout_timing(100, always)
+    assert valid == taken
+    assert valid[:3] == [119, 120, 121]
+    assert valid[2047] == 100 + 19 + 2047
+    assert valid[2048] == 100 + 2070
+    assert valid[2048] - valid[2047] - 1 == 3
+    assert {valid[word] - valid[word - 1] for word in range(1, 2048)} == {1}
+    assert {valid[word] - valid[word - 1] for word in range(2049, 2112)} == {8}
+    assert taken[2111] == 100 + 2574
+
+
+def test_image_resumes_without_gap_after_a_stall():
+    for length in (1, 5, 6, 40):
+        valid, taken = model.readout_timing(0, stall(119, length))
+        assert valid[100] == 119
+        assert taken[100] == 119 + length
+        assert all(valid[word] == taken[word - 1] + 1 for word in range(1, 2048))
+
+
+def test_extrema_after_a_stall():
+    # Word 2060 turns valid in 2070 + 8 * 12 = 2166 and is held for 24 cycles.
+    valid, taken = model.readout_timing(0, stall(2166, 24))
+    assert valid[2060] == 2166
+    assert [taken[word] - 2166 for word in range(2060, 2066)] == [24, 25, 26, 27, 32, 40]
+
+    # Held for 60 cycles, the five words fetched meanwhile follow one a cycle.
+    valid, taken = model.readout_timing(0, stall(2166, 60))
+    assert [taken[word] - 2166 for word in range(2060, 2068)] == [60, 61, 62, 63, 64, 65, 68, 76]
+
+
+def test_step_into_the_extrema_after_a_late_image_stall():
+    # Word 2047 turns valid in 2066.
+    steps = {}
+    for length in (1, 3, 5, 8, 20):
+        valid, taken = model.readout_timing(0, stall(2066, length))
+        steps[length] = (taken[2047] - 2066, valid[2048] - 2066, valid[2049] - 2066)
+    assert steps == {1: (1, 4, 12), 3: (3, 4, 12), 5: (5, 6, 12), 8: (8, 9, 12), 20: (20, 21, 22)}
+
+
+def test_ready_low_before_the_first_word_changes_nothing():
+    steady, _ = model.readout_timing(0, always)
+    valid, _ = model.readout_timing(0, stall(0, 19))
+    assert valid == steady

@@ -104,5 +104,3 @@ Yosys with its built-in slang front end, Verilator, Icarus Verilog, OpenSTA and 
 - The register skew of 1.15 ns after routing (see above) is closed by repair
   and not by the tree. A tree that keeps the extrema column branch off the
   SRAM would give the ECO more room.
-- One mutant survives (the readout's credit constant, `runs/runs.rst`); the
-  port-trace comparison sees it, the bench cannot.
