@@ -12,7 +12,7 @@ comma := ,
 # Physical flow (OpenROAD-flow-scripts)
 # ---------------------------------------------------------------------------
 
-NUM_CORES ?= 8
+NUM_CORES ?= 7
 FLOW_VARIANT ?= base
 FLOW_WORK := $(CURDIR)/build/flow
 FLOW_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/wdb/$(FLOW_VARIANT)
