@@ -138,6 +138,39 @@ outer minimum above the outer maximum makes every sample of the column fail. A r
 when any of its 4,096 samples fails. It is kept when it fails or when the
 control bit ``keep_all`` is set, as read when its column 255 is compared.
 
+Fail tolerance
+~~~~~~~~~~~~~~
+
+The ECO revision lets a record fail a few samples and still pass. Each record
+keeps a count of its failing samples, and the record is kept when the count
+exceeds the 4-bit ``tolerance`` field of ``CONTROL``, or when ``keep_all`` is
+set as above. This rule replaces "kept when it fails" of the base revision.
+With a tolerance of 0 the two rules agree, and the ECO revision then behaves
+exactly as the base, cycle for cycle, at every port and register (``CONTROL``
+reads back bits 11:8 as written, and reads 0 there after 0 was written). The
+base revision has no tolerance and reads bits 11:8 of ``CONTROL`` as 0.
+
+A sample counts when it fails as in Envelope compare, so one word adds 0 to
+16 to the count. The count is 5 bits wide and saturates at 16, which exceeds
+every tolerance. For example, with a tolerance of 3 a record with two failing
+samples in column 10 and two in column 200 has a count of 4 and is kept, and a
+record with three failing samples anywhere is not. With a tolerance of 15 a
+record needs 16 failing samples, which a single word can supply.
+
+A record takes its tolerance once, from ``CONTROL`` as it stands in cycle
+S + 3, where S is the cycle in which its column 0 is on the bus (the cycle in
+which that word is compared). A later write to ``tolerance`` leaves the open
+record's outcome as it is and applies from the next record. Seen from the
+register port, a ``CONTROL`` write that was acknowledged before a record's
+column 0 is on the bus applies to that record, and one whose ``reg_req`` rises
+after that column is on the bus applies from the following record. For a write
+between the two, either record may be the first to use it.
+
+Abandoned records are never kept, whatever their count. The tolerance changes
+neither the buffer rules, the counters nor any latency below. A record with a
+count at or below its tolerance is passed like a record without failures in
+the base revision, and its buffer is free again for the next record's choice.
+
 Record buffers
 ~~~~~~~~~~~~~~
 
@@ -174,6 +207,8 @@ These latencies are exact and are part of the port behaviour.
    * - Buffer states that the record's buffer choice sees
      - as they stand in cycle S + 2, with the previous record's outcome
        already applied
+   * - ``tolerance`` that the record uses (ECO revision)
+     - as ``CONTROL`` holds it in cycle S + 3
 
 Accumulation
 ------------
@@ -266,8 +301,9 @@ cleared by a core reset, except the mask table.
    * - 0x000
      - ``CONTROL``
      - rw
-     - bit 0 ``run``, bit 1 ``keep_all``. Bits 11:8 are kept for the fail
-       tolerance of a later revision and read 0 here.
+     - bit 0 ``run``, bit 1 ``keep_all``, bits 11:8 ``tolerance`` (ECO
+       revision only, see Fail tolerance). The base revision ignores writes
+       to bits 11:8 and reads them as 0.
    * - 0x001
      - ``COMMAND``
      - w
@@ -338,6 +374,9 @@ Requests on one resource
        of the accesses, since the port serves one access at a time.
    * - ``CONTROL`` write clearing ``run`` in mid-record
      - The record is abandoned at once and counted in ``SHORT``.
+   * - ``CONTROL`` write changing ``tolerance`` in mid-record (ECO revision)
+     - The open record keeps the tolerance that it took in cycle S + 3. The
+       new value applies from the next record, as in Fail tolerance.
    * - Frame request while a frame is pending or running
      - Ignored. ``STATUS`` shows frame busy.
    * - Frame request while a buffer is accumulating
