@@ -14,11 +14,15 @@ FRAME_WORDS = COLUMNS * IMAGE_ROWS // ROWS_PER_WORD + COLUMNS // 4
 
 CHOICE_LATENCY = 2
 OUTCOME_LATENCY = 3
+TOLERANCE_LATENCY = 3
 FLAG_LATENCY = 4
 ACCUMULATE_CYCLES = 1024
 
 RUN = 0x1
 KEEP_ALL = 0x2
+TOLERANCE_SHIFT = 8
+TOLERANCE_MASK = 0xF
+COUNT_LIMIT = 16
 
 FREE = "free"
 FILLING = "filling"
@@ -55,6 +59,14 @@ def word_fails(data, mask):
     return any(sample_fails(sample, mask) for sample in word_samples(data))
 
 
+def word_fail_count(data, mask):
+    return sum(1 for sample in word_samples(data) if sample_fails(sample, mask))
+
+
+def control_tolerance(control):
+    return (control >> TOLERANCE_SHIFT) & TOLERANCE_MASK
+
+
 @dataclass
 class BusCycle:
     valid: int
@@ -70,6 +82,8 @@ class Record:
     word_cycles: list = field(default_factory=list)
     last: int = None
     abandoned: int = None
+    fail_count: int = 0
+    tolerance: int = 0
     failed: bool = False
     kept: bool = False
     buffer: str = None
@@ -112,7 +126,16 @@ class Result:
         return frame_words(*self.frame_images[number])
 
 
-def parse_records(bus, masks, control):
+def tolerance_at(cycle, control, tolerance_writes):
+    """The tolerance that CONTROL holds in a cycle, after the writes that landed by then."""
+    tolerance = control_tolerance(control)
+    for landed, value in tolerance_writes:
+        if landed <= cycle:
+            tolerance = value
+    return tolerance
+
+
+def parse_records(bus, masks, control, tolerance_writes=()):
     """Split the bus into records by the acceptance and abandon rules."""
     records = []
     current = None
@@ -128,6 +151,7 @@ def parse_records(bus, masks, control):
                 current.abandoned = cycle
                 current.outcome = SHORT
             current = Record(index=len(records), start=cycle)
+            current.tolerance = tolerance_at(cycle + TOLERANCE_LATENCY, control, tolerance_writes)
             records.append(current)
         elif current is None or current.complete:
             continue
@@ -135,8 +159,9 @@ def parse_records(bus, masks, control):
         column = len(current.words)
         current.words.append(word.data)
         current.word_cycles.append(cycle)
-        if word_fails(word.data, masks[column]):
-            current.failed = True
+        count = current.fail_count + word_fail_count(word.data, masks[column])
+        current.fail_count = min(COUNT_LIMIT, count)
+        current.failed = current.fail_count > current.tolerance
         if column == COLUMNS - 1:
             current.last = cycle
             current.kept = current.failed or keep_all
@@ -270,20 +295,23 @@ def frame_words(image, minimum, maximum):
     return words
 
 
-def simulate(masks, control, bus, frames=()):
+def simulate(masks, control, bus, frames=(), tolerance_writes=()):
     """Run a bus trace from the first cycle after initialization to the idle accumulator.
 
     Each frame is given as the cycle from which its request is pending in the core
     and the cycle in which the accumulator may take a buffer again, because neither
     the register-port crossing nor the length of a frame is fixed in cycles. The
     last of the returned frame images is the one requested after the bus has ended.
+
+    CONTROL bits 11:8 give the fail tolerance of the ECO revision, 0 in the base. A
+    tolerance write is given as the cycle from which CONTROL holds it and its value.
     """
     if len(masks) != COLUMNS:
         raise ValueError("need 256 mask words")
     bus = [word if isinstance(word, BusCycle) else BusCycle(*word) for word in bus]
     frames = sorted(frames)
 
-    records = parse_records(bus, masks, control)
+    records = parse_records(bus, masks, control, sorted(tolerance_writes))
     accumulation_order = schedule_buffers(records, frames)
 
     frame_images = [empty_image() for _ in range(len(frames) + 1)]

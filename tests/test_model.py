@@ -31,8 +31,8 @@ def failing():
     return record(first=FAIL_WORD)
 
 
-def run(bus, control=model.RUN, masks=None, frames=()):
-    return model.simulate(masks or [EYE_MASK] * 256, control, bus, frames)
+def run(bus, control=model.RUN, masks=None, frames=(), tolerance_writes=()):
+    return model.simulate(masks or [EYE_MASK] * 256, control, bus, frames, tolerance_writes)
 
 
 # Envelope compare
@@ -189,3 +189,87 @@ def test_frame_hold_takes_older_full_buffer_first():
         (0, "A", 259), (1, "B", 3000), (6, "A", 4024)]
     assert result.frame_images[0][0][0][0x40 >> 2] == 15
     assert result.image[0][0x40 >> 2] == 30
+
+
+# Fail tolerance of the ECO revision
+
+def tolerance(value):
+    return model.RUN | (value << model.TOLERANCE_SHIFT)
+
+
+def failing_samples(count, per_word=1, first_column=0):
+    """A record whose failing samples sit per_word to a word from first_column on."""
+    columns = [list(PASS_WORD) for _ in range(256)]
+    column = first_column
+    while count > 0:
+        taken = min(per_word, count)
+        columns[column][:taken] = [0xF1] * taken
+        count -= taken
+        column += 1
+    return [model.BusCycle(1, int(index == 0), pack(samples)) for index, samples in enumerate(columns)]
+
+
+@pytest.mark.parametrize("value", [1, 3, 7, 14])
+def test_count_at_and_above_the_tolerance(value):
+    result = run(failing_samples(value) + idle(1024) + failing_samples(value + 1, per_word=2), control=tolerance(value))
+    assert [item.fail_count for item in result.records] == [value, value + 1]
+    assert [item.outcome for item in result.records] == [model.PASSED, model.STORED]
+    assert result.flags == [256 + 1024 + 255 + 4]
+
+
+def test_tolerance_fifteen_needs_sixteen_samples():
+    bus = failing_samples(15) + failing_samples(16, per_word=3) + failing_samples(16, per_word=16, first_column=9)
+    result = run(bus, control=tolerance(15))
+    assert [item.fail_count for item in result.records] == [15, 16, 16]
+    assert [item.outcome for item in result.records] == [model.PASSED, model.STORED, model.STORED]
+    assert result.flags == [256 + 255 + 4, 512 + 255 + 4]
+
+
+def test_count_saturates_at_sixteen():
+    every_sample = [model.BusCycle(1, int(index == 0), pack([0xF1] * 16)) for index in range(256)]
+    result = run(every_sample, control=tolerance(15))
+    assert result.records[0].fail_count == model.COUNT_LIMIT
+    assert result.flags == [259]
+
+
+def test_failures_in_column_255_only():
+    bus = failing_samples(3, per_word=16, first_column=255)
+    assert run(bus, control=tolerance(2)).flags == [255 + 4]
+    assert run(bus, control=tolerance(3)).flags == []
+
+
+def test_tolerance_zero_is_the_base():
+    bus = failing() + record() + failing_samples(1, first_column=255) + failing_samples(16, per_word=16)
+    base = run(bus)
+    zero = run(bus, control=tolerance(0), tolerance_writes=[(300, 0)])
+    assert zero.flags == base.flags == [259, 771]
+    assert zero.counters["DROPPED"] == 1
+    assert zero.counters == base.counters
+    assert zero.frame() == base.frame()
+
+
+def test_tolerance_taken_with_the_first_compare():
+    # The record starting in 0 takes its tolerance in cycle 3, the next one in 259
+    bus = failing_samples(2) + failing_samples(2) + failing_samples(2)
+    writes = [(3, 1), (100, 2), (259, 1)]
+    result = run(bus, control=tolerance(0), tolerance_writes=writes)
+    assert [item.tolerance for item in result.records] == [1, 1, 1]
+    assert result.flags == [259, 515]
+
+    late = run(bus, control=tolerance(0), tolerance_writes=[(4, 1), (100, 2), (260, 1)])
+    assert [item.tolerance for item in late.records] == [0, 2, 1]
+    assert late.flags == [259, 771]
+
+
+def test_keep_all_with_a_tolerance():
+    result = run(record() + failing_samples(5), control=tolerance(9) | model.KEEP_ALL)
+    assert [item.failed for item in result.records] == [False, False]
+    assert result.flags == [259, 515]
+
+
+def test_abandoned_record_over_its_tolerance_is_not_kept():
+    bus = failing_samples(12, per_word=4)[:200] + failing_samples(4)
+    result = run(bus, control=tolerance(4))
+    assert [item.outcome for item in result.records] == [model.SHORT, model.PASSED]
+    assert result.records[0].failed
+    assert result.counters == {"RECORDS": 1, "KEPT": 0, "DROPPED": 0, "SHORT": 1}
