@@ -321,3 +321,4 @@ signoff: finish
 
 # Hand-off views for chip integration
 include flow/views.mk
+include eco/eco.mk

@@ -404,9 +404,69 @@ def keep_all_case():
     return masks, control, bus, result
 
 
+# Fail tolerance of the ECO revision
+
+TOLERANCE = 5
+
+
+def failing_code(rng, mask):
+    outer_minimum, outer_maximum, _, _ = model.mask_fields(mask)
+    if outer_maximum < 255 and (outer_minimum == 0 or rng.random() < 0.5):
+        return rng.randint(outer_maximum + 1, 255)
+    return rng.randint(0, outer_minimum - 1)
+
+
+def tolerance_record(rng, masks, count, place="spread"):
+    """A passing eye record with count failing samples, spread, in one word or in column 255."""
+    columns = passing_eye_record(rng, masks)
+    if place == "spread":
+        spots = rng.sample([(column, lane) for column in range(model.COLUMNS) for lane in range(16)], count)
+    else:
+        column = rng.randrange(model.COLUMNS) if place == "word" else model.COLUMNS - 1
+        spots = [(column, lane) for lane in rng.sample(range(16), count)]
+    for column, lane in spots:
+        columns[column][lane] = failing_code(rng, masks[column])
+    failures = sum(model.word_fail_count(pack(samples), masks[column]) for column, samples in enumerate(columns))
+    assert failures == count
+    return columns
+
+
+def tolerance_case():
+    rng = random.Random(0x7011)
+    masks = eye_masks(rng)
+    bus = Bus(rng)
+    plan = [
+        # Counts at and one above the tolerance, back to back and with the buffers free
+        (TOLERANCE, "spread", 0), (TOLERANCE + 1, "spread", 1100),
+        (TOLERANCE, "word", 0), (TOLERANCE + 1, "word", 1100),
+        (TOLERANCE, "last", 0), (TOLERANCE + 1, "last", 1100),
+        # Three kept records back to back, so the third finds no buffer
+        (0, "spread", 0), (16, "word", 0), (15, "spread", 0), (TOLERANCE + 1, "last", 0),
+        (TOLERANCE - 1, "spread", 1100), (1, "word", 3), (TOLERANCE + 1, "spread", 0), (TOLERANCE, "spread", 1100),
+    ]
+    for count, place, idle in plan:
+        bus.record(tolerance_record(rng, masks, count, place), gap_chance=0.05)
+        bus.idle(idle, junk=True)
+
+    # An abandoned record over the tolerance, then one at it
+    bus.record(tolerance_record(rng, masks, 12)[:180])
+    bus.record(tolerance_record(rng, masks, TOLERANCE))
+    bus.idle(8)
+
+    control = model.RUN | TOLERANCE << model.TOLERANCE_SHIFT
+    result = model.simulate(masks, control, bus.cycles)
+    records = result.records
+    assert [record.fail_count for record in records] == [count for count, _, _ in plan] + [records[-2].fail_count, TOLERANCE]
+    assert [record.failed for record in records[:6]] == [False, True] * 3
+    assert records[-2].outcome == model.SHORT and records[-2].failed
+    assert {model.STORED, model.DROPPED, model.PASSED, model.SHORT} <= set(outcomes(result))
+    return masks, control, bus, result
+
+
 def main():
     for name, build in (("workload", workload_case), ("masks", masks_case),
-                        ("records", records_case), ("keep_all", keep_all_case)):
+                        ("records", records_case), ("keep_all", keep_all_case),
+                        ("tolerance", tolerance_case)):
         masks, control, bus, result = build()
         write_case(name, masks, control, bus, result)
 
