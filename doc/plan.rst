@@ -355,3 +355,83 @@ synthesis gave 16,824 cells, of which 15,586 are logic cells, and 282,756 um2.
 The planned size is therefore about 15,600 logic cells, and the counter tree
 and the 32 lanes of the accumulator take about half of it. Placement with scan flops and repair
 buffers holds 22,398 cells.
+
+ECO revision
+------------
+
+The ECO revision adds the fail tolerance (``interface.rst``, Fail tolerance)
+and nothing else. Its RTL is the base RTL with ``eco/rtl.patch`` applied, so
+the base stays as it was signed off. Three modules change:
+
+- The envelope compare hands its 16 lane results (``lane_fail``) to the capture
+  control in place of their OR.
+- The register file holds the 4-bit ``tolerance`` in ``CONTROL`` bits 11:8,
+  beside ``run`` and ``keep_all``, with the same core reset.
+- The capture control keeps a 4-bit ``fail_allowance`` next to the running
+  fail flag, which now means "over the tolerance".
+
+The specification describes a count of failing samples that saturates at 16.
+We do not store that count. The allowance is the number of failing samples the
+record may still take, that is the tolerance less the count, and the running
+fail flag covers every count above the tolerance. Since the tolerance is at
+most 15, a saturated count and this form give the same outcome for every
+record. The record's first word (``s3_start``) compares against the tolerance
+register, and every later word against the allowance, so a record reads the
+tolerance only in cycle S + 3 and a write in mid-record reaches only the next
+record.
+
+On the capture loop the word's lane count is added to 15 less the allowance.
+Bit 4 of that 5-bit sum is set when the word takes the record over its
+tolerance, and it replaces ``s3_fail`` as the late select of the existing
+outcome choice, so the choice itself is unchanged. The low four bits, inverted,
+are the allowance left for the next word. One adder tree thus gives both the
+decision and the new allowance, with no compare after the count. At a
+tolerance of 0 the sum's bit 4 is the OR of the lanes, so the ECO revision
+behaves as the base.
+
+The figures below are from ``make eco-estimate``, which synthesizes each
+changed module alone against the slow-corner Liberty and times it with no
+wires. They are estimates: the physical ECO's own timing is the measure.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Module
+     - Base cells
+     - ECO cells
+     - Change
+   * - Envelope compare
+     - 1,553
+     - 1,523
+     - -30 (lane OR)
+   * - Capture control
+     - 484
+     - 574
+     - +90, 4 flops
+   * - Register file
+     - 276
+     - 293
+     - +17, 4 flops
+
+About 107 cells are added and 30 removed, well inside the limit of 300
+instances added, moved or resized. The loop from the compare registers through
+the capture control to its flops grows from 2.98 ns to 5.01 ns in this
+estimate. Added to the 4.22 ns that the loop reaches in the signed-off base
+layout, the 2.03 ns give about 6.3 ns, against the budget of 4.75 ns plus the
+3 ns kept for this change.
+
+The eight new flops are ``core_clk`` flops with the core reset and no clock
+gate, as are their neighbours ``run``, ``keep_all`` and ``running_fail``. They
+are placed in the free space beside those neighbours and hang on the same
+clock leaves. Their scan twins join the ``core_clk`` chain that holds the
+neighbours, next to them in its order, so chain 7 and the chain ends stay as
+they are.
+
+The ECO bench is the base bench with ``eco/tb.patch``. Its base runs keep the
+tolerance at 0, so ``make eco-trace-compare`` holds the patched RTL to the
+trial RTL's port trace over them. Two runs are added: a case file at a
+tolerance of 5 from the reference model, and a directed run through every
+tolerance, 16 failing samples in one word, failures in column 255 alone,
+writes in mid-record, ``keep_all`` with a tolerance, random traffic with
+random tolerance writes, and a core reset.
