@@ -312,7 +312,17 @@ Fail tolerance of the ECO revision, testbench: apply with patch -p1 from the pro
      3: return state.kept;
 --- a/tb/wdb_tb_tests.svh
 +++ b/tb/wdb_tb_tests.svh
-@@ -448,9 +448,9 @@
+@@ -105,6 +105,9 @@
+ 
+ task automatic check_zero_registers(string label);
+   bit [31:0] value;
++  reg_read(CONTROL, value);
++  if (value != 0)
++    error($sformatf("%s: CONTROL %08h, expected 0", label, value));
+   reg_read(STATUS, value);
+   if (value != 0)
+     error($sformatf("%s: STATUS %08h, expected 0", label, value));
+@@ -448,9 +451,9 @@
      reg_read(MASK + random_below(256), value);
    end
  
@@ -324,7 +334,7 @@ Fail tolerance of the ECO revision, testbench: apply with patch -p1 from the pro
      reg_gap();
      reg_read(CONTROL, value);
    end
-@@ -520,7 +520,7 @@
+@@ -520,7 +523,7 @@
    while (!rx_active)
      @(posedge core_clk);
    reg_read(CONTROL, saved);
@@ -333,7 +343,7 @@ Fail tolerance of the ECO revision, testbench: apply with patch -p1 from the pro
    reg_read(COMMAND, value);
    reg_write(COMMAND, value);
    reg_read(STATUS, value);
-@@ -883,6 +883,132 @@
+@@ -883,6 +886,132 @@
    wait_frame_closed();
  endtask
  
