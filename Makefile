@@ -322,3 +322,4 @@ signoff: finish
 # Hand-off views for chip integration
 include flow/views.mk
 include eco/eco.mk
+include flow/eco.mk
