@@ -89,9 +89,15 @@ result [expr {$unplaced == 0}] placed "$unplaced instances unplaced"
 # Utilization over the notched core
 set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
 set box_utilization [expr {100.0 * ($cell_area + $macro_area) / $core_box_area}]
-result [expr {abs($utilization - $utilization_target) <= $utilization_tolerance}] utilization \
-  [format "%.1f%% over the notched core of %.0f um2 (target %.0f%% +- %.0f), %.1f%% over its bounding box; cells %.0f um2, macros %.0f um2" \
+# The target is set on the placed layout. A routed layout (CHECK_ROUTED=1) has the tree and the
+# repair buffers too, and its figure is reported beside the target without a verdict.
+set utilization_text [format "%.1f%% over the notched core of %.0f um2 (target %.0f%% +- %.0f), %.1f%% over its bounding box; cells %.0f um2, macros %.0f um2" \
     $utilization $core_area $utilization_target $utilization_tolerance $box_utilization $cell_area $macro_area]
+if {[info exists ::env(CHECK_ROUTED)] && $::env(CHECK_ROUTED)} {
+  puts "NOTE utilization of the routed layout, not judged: $utilization_text"
+} else {
+  result [expr {abs($utilization - $utilization_target) <= $utilization_tolerance}] utilization $utilization_text
+}
 
 # Macros: roles, orientation, legality
 set boxes [dict create]
@@ -262,7 +268,7 @@ proc source_port {net {through {}}} {
       if {![$iterm isOutputSignal]} continue
       set inst [$iterm getInst]
       set master [[$inst getMaster] getName]
-      if {[regexp {^sg13g2_(buf|inv)_} $master]} { set next [[$inst findITerm A] getNet] }
+      if {[regexp {^sg13g2_(buf|inv|dlygate4sd[13])_} $master]} { set next [[$inst findITerm A] getNet] }
       if {[string match sg13g2_slgcp* $master] && "gates" in $through} { set next [[$inst findITerm CLK] getNet] }
     }
     set net $next
