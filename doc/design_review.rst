@@ -162,3 +162,72 @@ Second review
        differs from the last accepted one; after a core reset either tag
        starts one.
      - ``reg_reset`` (30 us reset)
+
+Review of the ECO revision
+--------------------------
+
+The fail tolerance was reviewed before its RTL was written, on the
+requirements, the plan and the new sections of the specification and plan
+alone. Findings E1 to E3 concern the change on the routed base, E4 to E6 the
+specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 30 23
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - The new count and tolerance flops need clock pins, but the base tree
+       has no spare buffer. A leaf that already drives eight sinks breaks the
+       kit's fanout limit when a flop joins it.
+     - medium
+     - The base tree caps its leaves at six sinks. Each new flop joins the
+       nearest leaf of its own clock source that still has a free load, so
+       no clock buffer is added.
+     - ECO apply report (leaf of each new flop and its loads); sign-off's
+       ``frozen`` clock tree and fanout and clock slew in ``slack``
+   * - E2
+     - The per-sample fail bits are not signals of the base netlist. Synthesis
+       keeps the in-band terms of all 16 lanes and merges the rest into the
+       record's fail term, so the ECO must rebuild the lane compares and
+       cannot reuse them.
+     - medium
+     - None within the frozen base: the base's RTL and netlist stay as they
+       are. The ECO's disturbance is measured and, where it exceeds 300
+       cells, listed as open with its cause.
+     - ``disturbance`` goal of ``wdb_eco``; ECO runs in ``runs/``
+   * - E3
+     - The plan gave the tolerance's logic but not how it reaches the routed
+       database, nor where the new cells and flops go.
+     - medium
+     - The plan's ECO section gives the structure on the capture loop, the
+       estimates, the free space around the capture control and register
+       file, and the cone patch from the resynthesized netlist.
+     - Plan, ECO revision; ECO runs in ``runs/``
+   * - E4
+     - A 5-bit count that adds up to 16 a word wraps past 31 on a record
+       whose every sample fails, and such a record would then pass.
+     - low
+     - The count saturates at 16. The RTL holds the remaining allowance,
+       which counts down and stops, and a sticky fail bit.
+     - ``tolerance`` (16 failing samples in one word, every sample failing,
+       tolerance 15 with 15 and 16 failing samples)
+   * - E5
+     - "A tolerance of 0 behaves exactly as the base" leaves open what holds
+       for a record when the tolerance changes while records are open.
+     - low
+     - The text states it per record: a record that took a tolerance of 0 is
+       kept exactly when the base would keep it.
+     - ``eco-trace-compare`` (tolerance 0 against the base's port trace);
+       ``tolerance_control`` (writes in mid-record)
+   * - E6
+     - "Cycle S + 3" with S given as the cycle in which column 0 is compared
+       can be read two ways, three cycles apart.
+     - low
+     - S is the cycle in which column 0 is on the bus, and S + 3 the cycle in
+       which it is compared.
+     - ``tolerance_control`` (tolerance raised and lowered in mid-record)

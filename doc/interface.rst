@@ -145,9 +145,11 @@ The ECO revision lets a record fail a few samples and still pass. Each record
 keeps a count of its failing samples, and the record is kept when the count
 exceeds the 4-bit ``tolerance`` field of ``CONTROL``, or when ``keep_all`` is
 set as above. This rule replaces "kept when it fails" of the base revision.
-With a tolerance of 0 the two rules agree, and the ECO revision then behaves
-exactly as the base, cycle for cycle, at every port and register (``CONTROL``
-reads back bits 11:8 as written, and reads 0 there after 0 was written). The
+A record that took a tolerance of 0 is kept exactly when the base revision
+would keep it. While every record takes a tolerance of 0, the ECO revision
+behaves exactly as the base, cycle for cycle, at every port and register
+(``CONTROL`` reads back bits 11:8 as written, and reads 0 there after 0 was
+written). The
 base revision has no tolerance and reads bits 11:8 of ``CONTROL`` as 0.
 
 A sample counts when it fails as in Envelope compare, so one word adds 0 to
@@ -158,8 +160,8 @@ record with three failing samples anywhere is not. With a tolerance of 15 a
 record needs 16 failing samples, which a single word can supply.
 
 A record takes its tolerance once, from ``CONTROL`` as it stands in cycle
-S + 3, where S is the cycle in which its column 0 is on the bus (the cycle in
-which that word is compared). A later write to ``tolerance`` leaves the open
+S + 3, in which its column 0 is compared, where S is the cycle in which that
+word is on the bus. A later write to ``tolerance`` leaves the open
 record's outcome as it is and applies from the next record. Seen from the
 register port, a ``CONTROL`` write that was acknowledged before a record's
 column 0 is on the bus applies to that record, and one whose ``reg_req`` rises
