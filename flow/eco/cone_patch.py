@@ -396,6 +396,8 @@ def main():
     parser.add_argument("--liberty", nargs="+", required=True)
     parser.add_argument("--out", required=True)
     parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--no-resubstitute", dest="resubstitute", action="store_false",
+                        help="copy whole cones only")
     arguments = parser.parse_args()
 
     random.seed(arguments.seed)
@@ -462,10 +464,61 @@ def main():
                 kind = "logic"
         by_value[signature].append((rank[kind], len(base.loads.get(net, [])), net))
 
+    # One-gate resubstitution
+    # A new net that no base net carries may still be a two-input AND or OR of base nets, either
+    # inverted, such as a lane's fail term next to the in-band and outside terms that the base
+    # keeps. Such a net costs one cell in place of its whole cone. Sign-off's equivalence check
+    # proves the result, since random patterns alone do not.
+    literals = []
+    for signature in by_value:
+        literals.append((signature, signature, False))
+        literals.append((~signature & mask, signature, True))
+    gates_or = {(False, False): "sg13g2_or2_1", (True, True): "sg13g2_nand2_1", (False, True): "sg13g2_nand2b_1"}
+    gates_and = {(False, False): "sg13g2_and2_1", (True, True): "sg13g2_nor2_1", (True, False): "sg13g2_nor2b_1"}
+
+    def resubstitute(signature):
+        ones = bin(signature).count("1")
+        if ones < PATTERN_BITS // 256 or ones > PATTERN_BITS - PATTERN_BITS // 256:
+            return None
+        inside = [literal for literal in literals if literal[0] & ~signature == 0]
+        for first in inside:
+            rest = signature & ~first[0]
+            for second in inside:
+                if rest & ~second[0] == 0:
+                    return "or", first, second
+        around = [literal for literal in literals if signature & ~literal[0] == 0]
+        for first in around:
+            rest = first[0] & ~signature
+            for second in around:
+                if second[0] & rest == 0:
+                    return "and", first, second
+        return None
+
+    def resubstitution_cell(kind, first, second):
+        def base_net(literal):
+            candidates = sorted(by_value[literal[1]])
+            return ("base", candidates[0][2], [candidate[2] for candidate in candidates])
+        if kind == "or":
+            table = gates_or
+        else:
+            table = gates_and
+        polarity = (first[2], second[2])
+        if polarity not in table:
+            first, second = second, first
+            polarity = (first[2], second[2])
+        cell_type = table[polarity]
+        output = "X" if cell_type in ("sg13g2_or2_1", "sg13g2_and2_1") else "Y"
+        if cell_type == "sg13g2_nand2b_1":
+            return cell_type, output, {"A_N": base_net(first), "B": base_net(second)}
+        if cell_type == "sg13g2_nor2b_1":
+            return cell_type, output, {"A": base_net(first), "B_N": base_net(second)}
+        return cell_type, output, {"A": base_net(first), "B": base_net(second)}
+
     # Cone copy
     patch_cells = {}
     patch_nets = {}
     new_flops = {}
+    resubstituted = []
     counter = [0]
 
     def new_net_name(net):
@@ -512,6 +565,14 @@ def main():
         # A buffer of the new netlist is not copied: its load takes the buffer's input
         if re.match(r"sg13g2_buf_\d+$", cell_type):
             return map_net(pins["A"][0], depth + 1)
+        found = resubstitute(signature) if arguments.resubstitute else None
+        if found:
+            cell_type, output, connections = resubstitution_cell(*found)
+            gate = f"eco_resub_{len(patch_cells)}"
+            connections[output] = new_net_name(net)
+            patch_cells[gate] = (cell_type, connections)
+            resubstituted.append(net)
+            return new_net_name(net)
         if name not in patch_cells:
             patch_cells[name] = None
             connections = {}
@@ -613,6 +674,7 @@ def main():
     if kept_registers:
         print(f"ECO registers of the base that the new netlist lacks, kept because they still have loads: {kept_registers}")
 
+    print(f"ECO nets resubstituted by one gate: {len(resubstituted)}")
     print(f"ECO cells copied: {len(patch_cells)}; registers added: {len(new_flops)}; inputs rewired: {len(reconnect)};"
           f" base cells removed: {len(removed)}")
 
