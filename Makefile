@@ -306,7 +306,8 @@ signoff-early: ci-place
 
 # The README's test command
 ci: model-test signoff-function trace-compare trace-compare-fails ci-place check_floorplan check_floorplan_fails \
-  check_place_fails four-state four-state-fails signoff-early
+  check_place_fails four-state four-state-fails signoff-early \
+  eco-signoff-function eco-trace-compare eco-trace-compare-fails eco-signoff-early
 
 # ---------------------------------------------------------------------------
 # Sign-off of the base revision: every stage to GDS, the command, and the project's own checks

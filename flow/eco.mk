@@ -24,6 +24,11 @@ eco-finish: $(ECO_STAMPS)/finish.done
 eco-synth: eco-src
 	$(MAKE) --no-print-directory synth FLOW_VARIANT=eco RTL_FILES="$(ECO_RTL_FILES)"
 
+# Constraints of the ECO revision on its synthesized netlist, for CI
+.PHONY: eco-signoff-early
+eco-signoff-early: eco-synth
+	signoff run signoff/wdb_eco.toml --early $(ECO_RESULTS)/1_2_yosys.v -j $(SIGNOFF_JOBS) --out build/signoff_eco_early
+
 # Functional patch: the cones of every register, SRAM pin or output whose function changed
 $(ECO_STAMPS)/patch.inputs: FORCE | eco-synth finish
 	$(call content_stamp,$(BASE_RESULTS)/6_final.v $(BASE_RESULTS)/6_final.def $(ECO_RESULTS)/1_2_yosys.v \
