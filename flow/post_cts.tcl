@@ -123,6 +123,194 @@ proc ::wdb_trunk {net} {
   return $found
 }
 
+# Branch balance on global-route parasitics
+# The placement estimates miss the detours that clock wires take round the SRAMs. Registers behind
+# such a wire arrived up to 0.45 ns later after routing than the estimates said (R6). The tree is
+# routed globally once here, and each register's detour (its global-route latency less its estimate)
+# is added to its estimate. Clock gates, and then leaf buffers, whose registers are early by that
+# measure get delay cells at their input, up to a window under the latest registers. The latest
+# percent are left out of that bound, so that a few late registers do not pull the whole tree up.
+set window 0.30
+proc ::wdb_latencies {registers} {
+  set latencies [dict create]
+  foreach register $registers { dict set latencies $register [wdb_arrival $register core_clk slow] }
+  return $latencies
+}
+
+# Registers of core_clk, with their clock gate and the buffer or gate that drives their clock pin
+proc ::wdb_registers {net gate} {
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if {[regexp {^sg13g2_(buf|inv|dlygate)} [$master getName]]} {
+      foreach term [$inst getITerms] {
+        if {[$term isOutputSignal] && [$term getNet] ne "NULL"} { wdb_registers [$term getNet] $gate }
+      }
+    } elseif {[string match sg13g2_slgcp* [$master getName]] && [[$iterm getMTerm] getName] eq "CLK"} {
+      wdb_registers [[$inst findITerm GCLK] getNet] [$inst getName]
+    } elseif {[$master isSequential] && ![$master isBlock]} {
+      set driver ""
+      foreach term [$net getITerms] {
+        if {[$term isOutputSignal]} { set driver [[$term getInst] getName]/[[$term getMTerm] getName] }
+      }
+      lappend ::clock_registers [list [$inst getName]/[[$iterm getMTerm] getName] $gate $driver]
+    }
+  }
+}
+set ::clock_registers {}
+wdb_registers [[$block findBTerm core_clk] getNet] ""
+set registers [lmap entry $::clock_registers {lindex $entry 0}]
+set estimates [wdb_latencies $registers]
+
+source $::env(WDB_ROOT)/flow/routing_layers.tcl
+source $::env(WDB_ROOT)/flow/global_route.tcl
+global_route -congestion_iterations 30
+estimate_parasitics -global_routing
+set routed [wdb_latencies $registers]
+set detours [dict create]
+dict for {register latency} $routed {
+  dict set detours $register [expr {$latency - [dict get $estimates $register]}]
+}
+estimate_parasitics -placement
+
+# Late gated branches
+# The tree builder evens out each clock gate against the free registers with a chain of delay
+# buffers in front of it, and the extrema column gate, whose branch has two levels, got about 0.3 ns
+# too much. Where a gate's registers are late by the measure above, the delay buffers that serve that
+# gate alone are taken out one at a time, from the gate back, until its registers are within 0.1 ns
+# of the tree's median.
+set middle [lindex [lsort -real [dict values $routed]] [expr {[dict size $routed] / 2}]]
+set gate_registers [dict create]
+foreach entry $::clock_registers {
+  lassign $entry register gate
+  if {$gate ne ""} { dict lappend gate_registers $gate $register }
+}
+proc ::wdb_branch_mean {registers} {
+  set sum 0.0
+  foreach register $registers {
+    set sum [expr {$sum + [wdb_arrival $register core_clk slow] + [dict get $::balance_detours $register]}]
+  }
+  return [expr {$sum / [llength $registers]}]
+}
+set ::balance_detours $detours
+set trimmed {}
+dict for {gate members} $gate_registers {
+  set clock_pin [[$block findInst $gate] findITerm CLK]
+  while {[wdb_branch_mean $members] > $middle + 0.1} {
+    set net [$clock_pin getNet]
+    set driver ""
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+      if {[$iterm isInputSignal]} { incr loads }
+    }
+    if {$driver eq "" || $loads != 1 || ![string match delaybuf_* [$driver getName]]} break
+    lappend trimmed [$driver getName]
+    set input_net [[$driver findITerm A] getNet]
+    $clock_pin disconnect
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+    $clock_pin connect $input_net
+    estimate_parasitics -placement
+  }
+}
+
+# Delay cells in front of a group of clock pins until a register among them is later by the given
+# amount on the estimates. A buffer at the pins comes first, then delay cells in front of it: a delay
+# gate while far off, then small buffers.
+proc ::wdb_delay {pin_names register raise} {
+  set block [ord::get_db_block]
+  set start [wdb_arrival $register core_clk slow]
+  set first [$block findInst [lindex [split [lindex $pin_names 0] /] 0]]
+  set at_registers [expr {![string match sg13g2_slgcp* [[$first getMaster] getName]]}]
+  set box [$first getBBox]
+  set location [list [expr {[$box xMin] / 1000.0}] [expr {[$box yMin] / 1000.0}]]
+  set register_pin [$block findITerm $register]
+  set cells {}
+  set gained 0.0
+  while {$gained < $raise - 0.03 && [llength $cells] < 8} {
+    set remaining [expr {$raise - $gained}]
+    if {![llength $cells] && $at_registers} {
+      set cell sg13g2_buf_4
+    } elseif {$remaining > 0.25} {
+      set cell sg13g2_dlygate4sd1_1
+    } elseif {$remaining > 0.1} {
+      set cell sg13g2_buf_1
+    } else {
+      set cell sg13g2_buf_4
+    }
+    insert_buffer -buffer_cell $cell -load_pins [lmap pin $pin_names {get_pins $pin}] -location $location \
+      -buffer_name clock_balance_[incr ::balance_cells]
+    lappend cells [string map {sg13g2_ ""} $cell]
+    if {[llength $cells] == 1 && $at_registers} {
+      foreach iterm [[$register_pin getNet] getITerms] {
+        if {[$iterm isOutputSignal]} { set pin_names [list [[$iterm getInst] getName]/A] }
+      }
+    }
+    estimate_parasitics -placement
+    set gained [expr {[wdb_arrival $register core_clk slow] - $start}]
+  }
+  return [list $gained $cells]
+}
+
+# Raise each group whose earliest register lies under the window, as far as its latest allows
+proc ::wdb_balance {groups key_label report} {
+  set corrected [dict create]
+  foreach register [dict keys $::balance_detours] {
+    dict set corrected $register [expr {[wdb_arrival $register core_clk slow] + [dict get $::balance_detours $register]}]
+  }
+  set sorted [lsort -real [dict values $corrected]]
+  set latest [lindex $sorted [expr {int(0.99 * [llength $sorted])}]]
+  set floor [expr {$latest - $::balance_window}]
+  set raised 0
+  dict for {pin members} $groups {
+    set values [lmap register $members {dict get $corrected $register}]
+    set low [tcl::mathfunc::min {*}$values]
+    set high [tcl::mathfunc::max {*}$values]
+    set raise [expr {min($floor - $low, $latest - $high)}]
+    if {$raise < 0.05} continue
+    set pins [expr {$key_label eq "gate" ? [list $pin] : $members}]
+    lassign [wdb_delay $pins [lindex $members 0] $raise] gained cells
+    puts $report [format "%-6s %-60s %4d registers, %.3f to %.3f ns, raised %.3f of %.3f ns by %s" \
+      $key_label $pin [llength $members] $low $high $gained $raise [join $cells " "]]
+    incr raised
+  }
+  return $raised
+}
+set ::balance_window $window
+set ::balance_cells 0
+set report [open $::env(REPORTS_DIR)/4_clock_balance.rpt w]
+set values [dict values $routed]
+puts $report [format "global-route latency %.3f to %.3f ns, placement estimate %.3f to %.3f ns, window %.2f ns" \
+  [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] \
+  [tcl::mathfunc::min {*}[dict values $estimates]] [tcl::mathfunc::max {*}[dict values $estimates]] $window]
+puts $report "delay buffers taken out in front of late clock gates: [llength $trimmed] ([join $trimmed " "])"
+
+set gates [dict create]
+foreach entry $::clock_registers {
+  lassign $entry register gate driver
+  if {$gate ne ""} { dict lappend gates $gate/CLK $register }
+}
+set raised [wdb_balance $gates gate $report]
+
+# Registers by the buffer that drives them, raised together through a buffer of their own, so that
+# other loads of the same net, which can be whole subtrees, keep their arrival
+set leaves [dict create]
+foreach entry $::clock_registers {
+  lassign $entry register gate driver
+  if {[regexp {/[XY]$} $driver]} { dict lappend leaves $driver $register }
+}
+incr raised [wdb_balance $leaves leaf $report]
+
+set corrected [lmap register $registers {expr {[wdb_arrival $register core_clk slow] + [dict get $detours $register]}}]
+puts $report [format "after: %d groups raised by %d cells, latency with detours %.3f to %.3f ns" $raised $::balance_cells \
+  [tcl::mathfunc::min {*}$corrected] [tcl::mathfunc::max {*}$corrected]]
+close $report
+puts "Clock groups raised to balance the tree: $raised, with $::balance_cells cells"
+detailed_placement
+estimate_parasitics -placement
+
 # SRAM clocks on an earlier branch
 # Each SRAM hangs on the trunk net nearest its clock pin whose arrival leaves room for the branch:
 # a buffer at the tap, which drives the wire, and a buffer at the SRAM, which drives its pin. Delay
@@ -136,6 +324,7 @@ set register_mean [expr {[dict get $means slow] * 1e9}]
 set target [expr {$register_mean - $lead}]
 set candidates {}
 foreach candidate [wdb_trunk [[$block findBTerm core_clk] getNet]] {
+  if {[string match clock_balance_* [lindex $candidate 0]]} continue
   lappend candidates [linsert $candidate 1 [wdb_arrival [lindex $candidate 0]/X core_clk slow]]
 }
 set report [open $::env(REPORTS_DIR)/4_sram_clocks.rpt w]
