@@ -169,15 +169,19 @@ foreach bterm [$block getBTerms] {
 }
 puts "ECO port nets held: [llength $port_nets]"
 
+# Nets that a repair changes are timed on placement estimates until the next extraction. The
+# source must be set before each repair_design: repair_timing switches to routed parasitics whenever
+# no net lacks a wire, and repair_design then builds its buffer trees from global routes, which this
+# session holds only for the nets that it has routed itself (RSZ-0074 on net10027 in the third
+# round of R6, after a first pass that had changed nothing).
+est::set_parasitics_src placement
 repair_design -slew_margin 25 -cap_margin 20
 repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal
 repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
-# Hold buffers are weak: mend the slew that they leave on long wires. This pass can stop on a net
-# whose incremental global route it cannot rebuild (RSZ-0074, seen once on the third round of R4);
-# the round then goes on, and the next extraction shows what is left.
-if {[catch {repair_design -slew_margin 25 -cap_margin 20} message]} {
-  puts "ECO: repair_design after hold repair stopped: $message"
-}
+
+# Hold buffers are weak: mend the slew that they leave on long wires
+est::set_parasitics_src placement
+repair_design -slew_margin 25 -cap_margin 20
 
 foreach net $port_nets { $net setDoNotTouch 0 }
 
