@@ -396,11 +396,14 @@ foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND}} continue
   set wire [$net getWire]
   if {$wire eq "NULL"} continue
-  foreach layer_name [lmap shape [$wire getShapes] {expr {[$shape isVia] ? "" : [[$shape getTechLayer] getName]}}] {
-    if {$layer_name ne "" && [[$tech findLayer $layer_name] getRoutingLevel] > $high_level} { incr high_signal }
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+    if {$opcode ni [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT]} continue
+    if {[[$decoder getLayer] getRoutingLevel] > $high_level} { incr high_signal }
   }
 }
-result [expr {$high_signal == 0}] signal_layers "$high_signal signal pin or wire shapes outside $lowest to $highest"
+result [expr {$high_signal == 0}] signal_layers "$high_signal signal pin shapes outside $lowest to $highest or wire shapes above $highest"
 
 # No shape on the chip's layers
 set forbidden 0
