@@ -40,6 +40,14 @@ $(ECO_STAMPS)/patch.done: $(ECO_STAMPS)/patch.inputs
 	  --out $(ECO_RESULTS)/eco_patch.tcl | tee $(ECO_REPORTS)/eco_patch.rpt
 	touch $@
 
+# The patch's self-check on a patch without its first rewired input
+.PHONY: eco-patch-fails
+eco-patch-fails: $(ECO_STAMPS)/patch.done
+	! $(PYTHON) flow/eco/cone_patch.py --base $(BASE_RESULTS)/6_final.v --def $(BASE_RESULTS)/6_final.def \
+	  --new $(ECO_RESULTS)/1_2_yosys.v --liberty $(STDCELL_LIB_DIR)/sg13g2_stdcell_slow_1p08V_125C.lib \
+	  --out $(ECO_STAMPS)/eco_patch_dropped.tcl --drop-rewire > $(ECO_REPORTS)/eco_patch_fails.rpt
+	grep 'ECO PATCH FAIL: patch self-check: 1 compared inputs still differ' $(ECO_REPORTS)/eco_patch_fails.rpt
+
 # The patch on the base's final database: new cells placed, clock leaves and scan chains joined
 $(ECO_STAMPS)/apply.inputs: FORCE | $(ECO_STAMPS)/patch.done
 	$(call content_stamp,$(BASE_RESULTS)/6_final.odb $(BASE_RESULTS)/6_final.spef $(ECO_RESULTS)/eco_patch.tcl \
@@ -104,7 +112,7 @@ signoff-eco: eco-finish
 	signoff run signoff/wdb_eco.toml -j $(SIGNOFF_JOBS) --out $(ECO_SIGNOFF_OUT)
 	$(MAKE) --no-print-directory eco-checks
 
-eco-checks: eco-scan-shift-sim eco-four-state eco-capture-loop eco-check-floorplan eco-grid eco-grid-fails
+eco-checks: eco-patch-fails eco-scan-shift-sim eco-four-state eco-capture-loop eco-check-floorplan eco-grid eco-grid-fails
 
 eco-scan-shift-sim: eco-finish
 	$(SCAN_SIM) $(ECO_RESULTS)/6_final.v $(FLOW_WORK)/scan_shift_sim/eco

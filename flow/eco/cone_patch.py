@@ -396,6 +396,8 @@ def main():
     parser.add_argument("--liberty", nargs="+", required=True)
     parser.add_argument("--out", required=True)
     parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--drop-rewire", action="store_true",
+                        help="leave the first rewired input out, to show the self-check failing")
     parser.add_argument("--no-resubstitute", dest="resubstitute", action="store_false",
                         help="copy whole cones only")
     arguments = parser.parse_args()
@@ -528,8 +530,15 @@ def main():
             patch_nets[net] = net if public else f"eco_net_{counter[0]}"
         return ("new", patch_nets[net])
 
+    mapped_nets = {}
+
     def map_net(net, depth=0):
-        """Base net or new net that carries the new netlist's net."""
+        """Base net or new net that carries the new netlist's net, each made once."""
+        if net not in mapped_nets:
+            mapped_nets[net] = build_net(net, depth)
+        return mapped_nets[net]
+
+    def build_net(net, depth):
         if net.startswith("1'b"):
             return ("const", net[-1])
         signature = new_value.get(net)
@@ -677,6 +686,58 @@ def main():
     print(f"ECO nets resubstituted by one gate: {len(resubstituted)}")
     print(f"ECO cells copied: {len(patch_cells)}; registers added: {len(new_flops)}; inputs rewired: {len(reconnect)};"
           f" base cells removed: {len(removed)}")
+
+    if arguments.drop_rewire:
+        reconnect = reconnect[1:]
+
+    # Self-check
+    # The patch is applied to a copy of the base netlist, which must then match the new netlist at
+    # every compared input, with one driver on each net.
+    def patched_net(mapped):
+        if mapped[0] == "const":
+            return f"1'b{mapped[1]}"
+        if mapped[0] == "base":
+            return mapped[1]
+        if mapped[0] == "clock":
+            return "eco_clock:" + mapped[1]
+        return "eco:" + mapped[1]
+
+    patched = object.__new__(Netlist)
+    patched.path = "patched base netlist"
+    patched.widths = base.widths
+    patched.inputs = base.inputs
+    patched.outputs = base.outputs
+    patched.aliases = dict(base.aliases)
+    patched.instances = {name: (cell_type, {pin: list(nets) for pin, nets in pins.items()})
+                         for name, (cell_type, pins) in base.instances.items() if name not in removed}
+    drivers = defaultdict(int)
+    # Copied cells take the prefix that the layout script gives them
+    added = [("eco_" + name, entry) for name, entry in patch_cells.items()] + list(new_flops.items())
+    for name, (cell_type, connections) in added:
+        if name in patched.instances:
+            fail(f"patch cell {name} has the name of a base cell")
+        patched.instances[name] = (cell_type, {pin: [patched_net(mapped)] for pin, mapped in connections.items()})
+        for pin, mapped in connections.items():
+            if pin in cells[cell_type]["outputs"]:
+                drivers[patched_net(mapped)] += 1
+    for instance, pin, mapped in reconnect:
+        if instance == "port":
+            patched.aliases[pin] = patched_net(mapped)
+            continue
+        pin_name = pin.split("[")[0]
+        index = int(pin.split("[")[1][:-1]) if "[" in pin else 0
+        patched.instances[instance][1][pin_name][index] = patched_net(mapped)
+    doubled = sorted(net for net, count in drivers.items() if count > 1)
+    if doubled:
+        fail(f"patch self-check: {len(doubled)} nets with more than one driver, e.g. {doubled[:5]}")
+    patched.link(cells)
+    patched_value = simulate(patched, cells, seeds)
+    patched_ends = endpoints(patched, cells)
+    differ = [key for key, net in new_ends.items()
+              if key not in patched_ends or patched_value.get(patched_ends[key]) != new_value.get(net)]
+    if differ:
+        fail(f"patch self-check: {len(differ)} compared inputs still differ from the new netlist, e.g. {differ[:3]}")
+    print(f"ECO patch self-check: the patched base netlist matches the new netlist at all {len(new_ends)} compared inputs")
 
     # Patch script
     def tcl_net(mapped):
