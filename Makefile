@@ -317,9 +317,9 @@ ci: model-test signoff-function trace-compare trace-compare-fails ci-place check
 signoff: finish
 	signoff run signoff/wdb.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)
 	$(MAKE) scan_shift_sim scan_shift_sim_fails four-state four-state-final four-state-fails capture-loop capture-loop-fails \
-	  clock-report-fails views check_lef_fails
+	  clock-report-fails views-wdb check_lef_fails pin-order-check-fails
 
-# Hand-off views for chip integration
+# Hand-off views of both revisions and the pin order
 include flow/views.mk
 include eco/eco.mk
 include flow/eco.mk

@@ -1,6 +1,6 @@
 # Liberty timing model of the routed block at one corner, functional mode
 
-foreach name {VIEWS_ODB VIEWS_SPEF VIEWS_SDC VIEWS_LIBERTY VIEWS_CORNER VIEWS_LIB} {
+foreach name {VIEWS_ODB VIEWS_SPEF VIEWS_SDC VIEWS_LIBERTY VIEWS_LIBRARY VIEWS_LIB} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     puts "Error: $name is not set"
     exit 1
@@ -48,5 +48,9 @@ if {![info exists ::clock_ports_undriven] || [llength $::clock_ports_undriven] =
 puts "Clock ports without a driving cell: $::clock_ports_undriven"
 set_propagated_clock [all_clocks]
 
-write_timing_model -library_name wdb_$::env(VIEWS_CORNER) -cell_name wdb $::env(VIEWS_LIB)
+# OpenSTA times a port load that is set after the parasitics wrongly until they are read again, and
+# the constraints set the output loads.
+read_spef $::env(VIEWS_SPEF)
+
+write_timing_model -library_name $::env(VIEWS_LIBRARY) -cell_name wdb $::env(VIEWS_LIB)
 puts "Wrote $::env(VIEWS_LIB)"
