@@ -80,20 +80,21 @@ Yosys with its built-in slang front end, Verilator, Icarus Verilog, OpenSTA and 
 | `make trace-compare` | Compares the port trace of the current RTL with the trial RTL's, cycle for cycle. |
 | `make place` | Synthesis, floorplan and placement into `build/flow/`. |
 | `make signoff-function` | Sign-off's function checks alone. |
-| `make signoff` | Every stage to GDS (synthesis, floorplan, placement, clock tree, global route, detailed route, three rounds of repair on the routed layout, fill, finish), the whole sign-off run, then the scan shift simulation, the four-state simulations, the capture-loop check, the clock report's and the LEF check's failing demonstrations, and the hand-off views. About 65 minutes on 8 cores from an empty `build/`: 41 minutes to GDS, about 20 for the sign-off run. |
-| `make views` | The hand-off views in `build/views/` (LEF with the outline polygon, Liberty per corner, netlist, SPEF, GDS, SDC) and the LEF check; see `doc/integration.rst`. |
+| `make signoff` | Every stage to GDS (synthesis, floorplan, placement, clock tree, global route, detailed route, three rounds of repair on the routed layout, fill, finish), the whole sign-off run, then the scan shift simulation, the four-state simulations, the capture-loop check, the failing demonstrations of the clock report, the LEF check and the pin order comparison, and the base revision's hand-off views. About 65 minutes on 8 cores from an empty `build/`: 41 minutes to GDS, about 20 for the sign-off run. |
+| `make views` | The hand-off views of both revisions in `build/views/wdb/` and `build/views/wdb_eco/` (GDS, routed database and DEF, LEF with the outline polygon, Liberty and SPEF per corner, netlist, SDC per mode) and the LEF check on each; `make views-wdb` or `make views-wdb_eco` makes one. See `doc/integration.rst`. |
+| `make pin-order-check` | Compares the pin order of each revision's routed database with `doc/pin_order.csv`, which `make pin-order` regenerates into `build/pin_order/`. |
 
 ## Layout of the repository
 
 | Path | Contents |
 |---|---|
-| `doc/` | The plan (`plan.rst`) and its floorplan derivation (`floorplan.rst`), the port and register specification (`interface.rst`), the design review (`design_review.rst`) and the integration notes (`integration.rst`) |
+| `doc/` | The plan (`plan.rst`) and its floorplan derivation (`floorplan.rst`), the port and register specification (`interface.rst`), the design review (`design_review.rst`), the integration notes (`integration.rst`) and the pin order (`pin_order.csv`) |
 | `rtl/` | SystemVerilog, one module per file |
 | `tb/` | Self-checking testbench |
 | `model/`, `tests/` | Python reference model, its tests, generated cases (`tests/cases/`) and the port-trace recorder |
 | `constraints/` | SDC by mode (`func`, `shift`) |
 | `flow/` | ORFS settings and the project's own floorplan, pin, macro, grid, scan, clock-tree and routed-layout repair hooks |
-| `scripts/` | The project's own checks (floorplan, placement, clock report, scan shift, trace comparison, four-state reset, capture loop, LEF) and the view writers |
+| `scripts/` | The project's own checks (floorplan, placement, clock report, scan shift, trace comparison, four-state reset, capture loop, LEF, pin order) and the view and pin order writers |
 | `signoff/` | Sign-off configuration and the locked limits |
 | `runs/` | Table of runs and a record of each run that decided something |
 
