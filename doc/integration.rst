@@ -2,9 +2,12 @@ Integration notes
 =================
 
 Subotica-WDB is delivered as a hard block with a notched outline. The trigger
-block sits in the notch, against the ADC capture block on the west. This note
-gives what the chip needs to place, clock, reset and feed the block. The
-figures are those of the floorplan script (``flow/outline.tcl``), fixed at RTL
+block sits in the notch, against the ADC capture block on the west. The block
+is delivered in two revisions. The base revision (level ``wdb``) keeps every
+record with a failing sample. The ECO revision (level ``wdb_eco``) adds the
+fail tolerance and is built as a functional ECO on the base's routed layout,
+so the chip sees the same outline, pins, clocks and grid in both and can take
+either one. The figures below are those of the floorplan script (``flow/outline.tcl``), fixed at RTL
 freeze, and of the signed-off base layout.
 
 Outline
@@ -33,14 +36,13 @@ The outline is a six-sided polygon in the block's DEF. OpenROAD's abstract
 writer gives the bounding box as the LEF size and obstructs the notch on
 every layer. The LEF that ``make views`` hands over describes the outline as a
 polygon on the OVERLAP layer and drops those obstructions, so that the
-trigger block can be placed in the notch (see Views).
+trigger block can be placed in the notch (see LEF below).
 
 Pins
 ----
 
 Pins sit on their edges in the order below, spread evenly over the edge
-segment in bus order. ``flow/floorplan.tcl`` places them and is the reference
-for exact coordinates.
+segment in bus order. The south edge east of the notch has no pin.
 
 .. list-table::
    :header-rows: 1
@@ -52,7 +54,7 @@ for exact coordinates.
    * - west, above the notch
      - Metal3
      - ``sample_valid``, ``sample_data[127:0]`` (bit 0 lowest)
-   * - notch top edge
+   * - notch north edge
      - Metal2
      - ``record_start``
    * - notch east edge
@@ -71,6 +73,33 @@ for exact coordinates.
    * - east
      - Metal3
      - ``test_mode``, ``scan_en``, ``scan_in[7:0]``, ``scan_out[7:0]``
+
+The exact places are in ``doc/pin_order.csv``, one line per signal pin. Its
+first line says which script and make target wrote it, and its columns are
+below. It is written from the base's routed database, and both revisions must
+match it line for line (see Pin order check).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Column
+     - Contents
+   * - ``pin``
+     - port bit, as in the netlist (``sample_data[0]``)
+   * - ``direction``
+     - ``input`` or ``output``
+   * - ``edge``
+     - ``west``, ``notch_north``, ``notch_east``, ``east`` or ``north``. The
+       two notch edges are named as sides of the notch, so ``notch_north`` is
+       the edge above the notch, which faces south.
+   * - ``order``
+     - 1 for the first pin on the edge, counted from the west on horizontal
+       edges and from the south on vertical ones
+   * - ``x_um``, ``y_um``
+     - centre of the pin shape, in um from the die's lower left corner
+   * - ``layer``
+     - routing layer of the pin shape
 
 Clocks and budgets
 ------------------
@@ -111,7 +140,7 @@ Resets
 
 Both resets are active low and asynchronous to their clocks. Each must be
 held low for at least 8 ``reg_clk`` cycles (160 ns) with both clocks running.
-``interface.rst`` gives what each does.
+The interface specification (Resets) gives what each does.
 
 Power
 -----
@@ -123,12 +152,91 @@ x, at a TopMetal2 pitch of 200 um or less in y, and sign-off takes those
 crossings as the block's power sources. The static drop budget is 3% of the
 slow corner's 1.08 V per rail.
 
+Revisions
+---------
+
+The ECO revision changes the capture control's keep rule and nothing at the
+boundary. Each record counts its failing samples, and it is kept when the
+count exceeds the 4-bit ``tolerance`` in bits 11:8 of ``CONTROL``. A tolerance
+of 0 behaves as the base revision, cycle for cycle. The interface
+specification (Fail tolerance) gives the rule in full. The change is applied
+to the base's routed database, whose SRAMs, pins, clock tree and power grid
+stay frozen, and the ECO's sign-off holds its ports, pins, pin order, outline
+and clock tree to the base's.
+
+These are the same in both revisions, so a chip floorplan and power plan made
+for one serves the other:
+
+- outline, notch and LEF size
+- pin names, directions, places and layers, and so the pin order file
+- clocks, resets and port budgets
+- power grid, supply pins and feed points
+- the constraint files of both modes (``constraints/wdb_func.sdc`` and
+  ``constraints/wdb_shift.sdc``)
+
+These differ:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 39 39
+
+   * - Item
+     - Base (``wdb``)
+     - ECO (``wdb_eco``)
+   * - Keep rule
+     - a record is kept when any of its samples fails
+     - a record is kept when its count of failing samples exceeds the
+       tolerance
+   * - ``CONTROL`` bits 11:8
+     - writes ignored, read as 0
+     - ``tolerance``, read back as written, 0 after a core reset
+   * - Netlist
+     - base
+     - base plus the tolerance and allowance flops and their logic
+       ((figure from run ...) cells added, moved or resized)
+   * - Scan chains
+     - 8 chains, 3,266 flops (R6)
+     - the eight new flops join the ``core_clk`` chain of their neighbours
+       ((figure from run ...) flops in all)
+   * - Liberty timing
+     - from the base layout
+     - from the ECO layout, in which the capture loop carries the new count
+   * - SPEF
+     - base extraction
+     - ECO extraction
+   * - Written SDC
+     - reference pins found on the base layout
+     - reference pins found on the ECO layout
+
+The written SDC files differ only where the port delays name the register
+nearest the mean clock arrival, which each layout has of its own. Each SDC
+must therefore be used with its own revision's netlist and parasitics.
+
 Views
 -----
 
-``make views`` writes the hand-off views into ``build/views/`` from the flow's
-final database, GDS and netlist and from sign-off's extracted parasitics, and
-then runs the LEF check. They were first built from the R3 layout.
+``make views`` writes the views of both revisions, each from its flow's final
+database, GDS and netlist and from its sign-off's extracted parasitics, and
+runs the LEF check on each. ``make views-wdb`` and ``make views-wdb_eco`` write
+one revision each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 38 44
+
+   * - Revision
+     - Written to
+     - Read from
+   * - base
+     - ``build/views/wdb/``
+     - ``build/flow/results/ihp-sg13g2/wdb/base/`` and ``build/signoff_full/``
+       (make variables ``VIEWS_FLOW_wdb`` and ``VIEWS_SIGNOFF_wdb``)
+   * - ECO
+     - ``build/views/wdb_eco/``
+     - ``build/flow/results/ihp-sg13g2/wdb/eco/`` and ``build/signoff_eco/``
+       (``VIEWS_FLOW_wdb_eco`` and ``VIEWS_SIGNOFF_wdb_eco``)
+
+Each folder holds the same files:
 
 .. list-table::
    :header-rows: 1
@@ -137,6 +245,12 @@ then runs the LEF check. They were first built from the R3 layout.
    * - File
      - Contents
      - Made by
+   * - ``wdb.gds``
+     - Final layout
+     - Copy of the flow's GDS
+   * - ``wdb.odb``, ``wdb.def``
+     - Routed database and its DEF
+     - Copies of the flow's final database and DEF
    * - ``wdb.lef``
      - Abstract of the block: pins, obstructions by layer, and the outline
        polygon
@@ -144,25 +258,25 @@ then runs the LEF check. They were first built from the R3 layout.
        (``scripts/write_views_lef.tcl``)
    * - ``wdb_slow_1p08V_125C.lib``, ``wdb_typ_1p20V_25C.lib``,
        ``wdb_fast_1p32V_m40C.lib``
-     - Timing model of the functional mode at each corner
+     - Timing model of the functional mode at each corner, cell ``wdb`` in
+       library ``wdb_CORNER`` or ``wdb_eco_CORNER``
      - ``write_timing_model`` with that corner's Liberty and parasitics
        alone (``scripts/write_views_timing.tcl``)
    * - ``wdb.v``
      - Final netlist without fill, decap and antenna cells
      - ``scripts/write_views_netlist.tcl``
-   * - ``wdb.gds``
-     - Final layout
-     - Copy of the flow's GDS
    * - ``wdb_slow_1p08V_125C.spef``, ``wdb_typ_1p20V_25C.spef``,
        ``wdb_fast_1p32V_m40C.spef``
-     - Extracted parasitics, one extraction whose capacitance unit is scaled
-       per corner (1.12, 1 and 0.88 pF)
+     - Extracted parasitics of each corner
      - Copies of sign-off's files
-   * - ``wdb.sdc``
-     - Functional constraints as plain SDC: clocks, port delays, drive and
-       load, derates and the clock crossings
-     - ``write_sdc`` after the functional constraints are read at the slow
+   * - ``wdb_func.sdc``, ``wdb_shift.sdc``
+     - Constraints of each mode as plain SDC: clocks, port delays, drive and
+       load, derates, case analysis and the clock crossings
+     - ``write_sdc`` after the mode's constraints are read at the slow
        corner (``scripts/write_views_sdc.tcl``)
+
+LEF
+~~~
 
 The LEF gives the bounding box (2,220 x 1,480 um) as SIZE and the six-point
 die polygon as an obstruction on the OVERLAP layer, which the PDK's
@@ -174,20 +288,68 @@ from the polygon. The abstract writer merges the TopMetal1 obstruction over
 the gaps between the supply straps, and the chip cannot route on TopMetal1
 over the block.
 
-The timing models are written with no driving cell on ``core_clk`` and
-``reg_clk``, because the model would otherwise count the boundary's
-``sg13g2_buf_4`` into every arc (0.40 ns on ``capture_flag`` at the slow
-corner). The chip's own clock drive applies instead. The SRAM Liberty has no
--40 C corner, so the fast model uses the SRAMs' -55 C data. In ``wdb.sdc`` the
-input and output delays name the clock pin of the register nearest the mean
-clock arrival at the slow corner (see Clocks and budgets), so they apply
-together with the block's netlist and parasitics.
-
 ``scripts/check_lef.tcl`` fails unless the LEF parses line by line, its
 OVERLAP polygon has the six corners of the die polygon of the floorplan
 script and SIZE is their bounding box, no obstruction or pin shape lies inside
 the notch, every port of ``wdb.v`` has a pin, and no shape lies on TopVia2 or
-TopMetal2. On the R3 layout it passes with 296 ports and the two supply pins.
-``make check_lef_fails`` shows it failing on the abstract as OpenROAD writes
-it (no polygon, shapes in the notch, one on TopMetal2), on a copy without
-the ``record_start`` pin, and on a copy with a malformed line.
+TopMetal2. ``make views`` runs it on both revisions. On the base layout it
+passes with (figure from run ...) ports and the two supply pins, and on the
+ECO layout with (figure from run ...). ``make check_lef_fails`` shows it failing on the base's abstract
+as OpenROAD writes it (no polygon, shapes in the notch, one on TopMetal2), on
+a copy without the ``record_start`` pin, and on a copy with a malformed line.
+
+Timing models
+~~~~~~~~~~~~~
+
+Each corner's model is written in an OpenROAD session that has loaded that
+corner's Liberty and parasitics and nothing else. With several corners loaded,
+``write_timing_model`` takes the slow clock-to-output for every corner, and a
+fast model would then hide hold misses at the chip's top level.
+
+The models are written with no driving cell on ``core_clk`` and ``reg_clk``,
+because the model would otherwise count the boundary's ``sg13g2_buf_4`` into
+every arc (0.40 ns on ``capture_flag`` at the slow corner in R3). The chip's
+own clock drive applies instead. The SRAM Liberty has no -40 C corner, so the
+fast model uses the SRAMs' -55 C data.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - Arc in the model
+     - Base, slow
+     - Base, fast
+     - ECO, slow
+     - ECO, fast
+   * - ``core_clk`` to ``capture_flag``
+     - (figure from run ...)
+     - (figure from run ...)
+     - (figure from run ...)
+     - (figure from run ...)
+   * - ``sample_data`` setup to ``core_clk``
+     - (figure from run ...)
+     - (figure from run ...)
+     - (figure from run ...)
+     - (figure from run ...)
+
+SDC
+~~~
+
+In ``wdb_func.sdc`` and ``wdb_shift.sdc`` the input and output delays name
+the clock pin of the register nearest the mean clock arrival at the slow
+corner (see Clocks and budgets), so they apply together with the revision's
+netlist and parasitics. ``wdb_shift.sdc`` holds ``test_mode`` and ``scan_en``
+at 1 and both clocks at 25 MHz.
+
+Pin order check
+---------------
+
+``make pin-order`` writes the base's pin order into
+``build/pin_order/wdb.csv`` with ``scripts/write_pin_order.tcl``, and
+``doc/pin_order.csv`` is a copy of it. ``make pin-order-check`` writes the
+order of each revision's final database and compares it with the committed
+file, pin by pin. It fails on a missing or unreadable file, a line that is no
+pin row, and any pin whose edge, order, place or layer differs, and it needs
+both revisions to be built. ``make pin-order-check-fails`` shows the
+comparison failing on a copy of the committed file in which ``core_clk`` and
+``core_rst_n`` are swapped, and on a missing file.
