@@ -48,8 +48,10 @@ if {![info exists ::clock_ports_undriven] || [llength $::clock_ports_undriven] =
 puts "Clock ports without a driving cell: $::clock_ports_undriven"
 set_propagated_clock [all_clocks]
 
-# OpenSTA times a port load that is set after the parasitics wrongly until they are read again, and
-# the constraints set the output loads.
+# Parasitics read again
+# Once OpenSTA has timed the SPEF nets, it keeps their reduced loads when a port load changes. The
+# model sets its own output loads, so without this read it would count the constraints' 10 fF under
+# each of its load points.
 read_spef $::env(VIEWS_SPEF)
 
 write_timing_model -library_name $::env(VIEWS_LIBRARY) -cell_name wdb $::env(VIEWS_LIB)
