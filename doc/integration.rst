@@ -267,7 +267,8 @@ Each folder holds the same files:
      - ``scripts/write_views_netlist.tcl``
    * - ``wdb_slow_1p08V_125C.spef``, ``wdb_typ_1p20V_25C.spef``,
        ``wdb_fast_1p32V_m40C.spef``
-     - Extracted parasitics of each corner
+     - Extracted parasitics, one extraction whose capacitance unit is scaled
+       per corner (1.12, 1 and 0.88 pF)
      - Copies of sign-off's files
    * - ``wdb_func.sdc``, ``wdb_shift.sdc``
      - Constraints of each mode as plain SDC: clocks, port delays, drive and
@@ -312,6 +313,11 @@ every arc (0.40 ns on ``capture_flag`` at the slow corner in R3). The chip's
 own clock drive applies instead. The SRAM Liberty has no -40 C corner, so the
 fast model uses the SRAMs' -55 C data.
 
+The arcs count from the clock edge at the block's pin, so they contain the
+block's own clock tree. Setup at the pins is therefore shorter and hold longer
+than at the registers, and the chip's clock tree must account for the block's
+insertion delay. The table gives a few arcs of each model.
+
 .. list-table::
    :header-rows: 1
    :widths: 40 15 15 15 15
@@ -321,12 +327,17 @@ fast model uses the SRAMs' -55 C data.
      - Base, fast
      - ECO, slow
      - ECO, fast
-   * - ``core_clk`` to ``capture_flag``
+   * - ``core_clk`` to ``capture_flag`` rising, at 1 fF
      - (figure from run ...)
      - (figure from run ...)
      - (figure from run ...)
      - (figure from run ...)
-   * - ``sample_data`` setup to ``core_clk``
+   * - Setup of ``sample_data`` to ``core_clk``, worst bit
+     - (figure from run ...)
+     - (figure from run ...)
+     - (figure from run ...)
+     - (figure from run ...)
+   * - Hold of ``sample_data`` after ``core_clk``, worst bit
      - (figure from run ...)
      - (figure from run ...)
      - (figure from run ...)
