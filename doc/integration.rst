@@ -293,11 +293,12 @@ over the block.
 OVERLAP polygon has the six corners of the die polygon of the floorplan
 script and SIZE is their bounding box, no obstruction or pin shape lies inside
 the notch, every port of ``wdb.v`` has a pin, and no shape lies on TopVia2 or
-TopMetal2. ``make views`` runs it on both revisions. On the base layout it
-passes with (figure from run ...) ports and the two supply pins, and on the
-ECO layout with (figure from run ...). ``make check_lef_fails`` shows it failing on the base's abstract
-as OpenROAD writes it (no polygon, shapes in the notch, one on TopMetal2), on
-a copy without the ``record_start`` pin, and on a copy with a malformed line.
+TopMetal2. ``make views`` runs it on both revisions. On the base layout of R8
+it passes with 296 ports and the two supply pins, and on the ECO layout with
+(figure from run ...). ``make check_lef_fails`` shows it failing on the base's
+abstract as OpenROAD writes it (no polygon, shapes in the notch, one on
+TopMetal2), on a copy without the ``record_start`` pin, and on a copy with a
+malformed line.
 
 Timing models
 ~~~~~~~~~~~~~
@@ -316,7 +317,8 @@ fast model uses the SRAMs' -55 C data.
 The arcs count from the clock edge at the block's pin, so they contain the
 block's own clock tree. Setup at the pins is therefore shorter and hold longer
 than at the registers, and the chip's clock tree must account for the block's
-insertion delay. The table gives a few arcs of each model.
+insertion delay. The table gives a few arcs of each model, for the base as
+``make views-wdb`` wrote them from R8's layout and sign-off parasitics.
 
 .. list-table::
    :header-rows: 1
@@ -328,18 +330,18 @@ insertion delay. The table gives a few arcs of each model.
      - ECO, slow
      - ECO, fast
    * - ``core_clk`` to ``capture_flag`` rising, at 1 fF
+     - 3.355 ns
+     - 1.498 ns
      - (figure from run ...)
      - (figure from run ...)
+   * - Setup of the sample bus to ``core_clk``, worst bit
+     - 0.440 ns
+     - -0.029 ns
      - (figure from run ...)
      - (figure from run ...)
-   * - Setup of ``sample_data`` to ``core_clk``, worst bit
-     - (figure from run ...)
-     - (figure from run ...)
-     - (figure from run ...)
-     - (figure from run ...)
-   * - Hold of ``sample_data`` after ``core_clk``, worst bit
-     - (figure from run ...)
-     - (figure from run ...)
+   * - Hold of the sample bus after ``core_clk``, worst bit
+     - 1.381 ns
+     - 0.724 ns
      - (figure from run ...)
      - (figure from run ...)
 
