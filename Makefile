@@ -313,12 +313,19 @@ ci: model-test signoff-function trace-compare trace-compare-fails ci-place check
 # Sign-off of the base revision: every stage to GDS, the command, and the project's own checks
 # ---------------------------------------------------------------------------
 
-.PHONY: signoff
+.PHONY: signoff check_floorplan_routed
 
 signoff: finish
 	signoff run signoff/wdb.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)
 	$(MAKE) scan_shift_sim scan_shift_sim_fails four-state four-state-final four-state-fails capture-loop capture-loop-fails \
-	  clock-report-fails views-wdb check_lef_fails pin-order-check-fails
+	  clock-report-fails check_floorplan_routed views-wdb check_lef_fails pin-order-check-fails
+	$(MAKE) signoff-eco
+	$(MAKE) views-wdb_eco pin-order-check
+
+# Floorplan check on the routed base layout: utilization is given, not judged
+check_floorplan_routed: finish
+	CHECK_ROUTED=1 CHECK_ODB=$(FLOW_RESULTS)/6_final.odb CHECK_PLAN=flow/floorplan_plan.tcl CHECK_CONFIG=flow/config.mk \
+	  $(OPENROAD) scripts/check_floorplan.tcl | tee $(FLOW_REPORTS)/check_floorplan_routed.rpt
 
 # Hand-off views of both revisions and the pin order
 include flow/views.mk

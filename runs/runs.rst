@@ -118,6 +118,24 @@ standard-cell area without the SRAMs (1,050,747 um2).
      - 0
      - 0
      - 446,860
+   * - R7
+     - 493a919
+     - GDS, R6's tree with the repair of 77f2bac, reference
+     - +0.333
+     - 0
+     - +0.084
+     - 0
+     - 0
+     - 446,809
+   * - R8
+     - 493a919
+     - GDS, tree of ffda6ad, full sign-off (extracted), SIGNOFF PASS
+     - +0.673
+     - 0
+     - +0.078
+     - 0
+     - 0
+     - 448,906
 
 RTL freeze
 ----------
@@ -213,3 +231,4 @@ Records
 - ``R5.rst``: the clock pin over the column channel, clock nets on Metal4 and Metal5, and the
   frozen RTL.
 - ``R6.rst``: three repair rounds, and the first sign-off pass of the base revision.
+- ``R8.rst``: the clock tree at its cause, against R7 on R6's tree scripts; the signed-off base revision.
