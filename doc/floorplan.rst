@@ -333,39 +333,48 @@ detour. Three rules keep such detours off the tree:
    :header-rows: 1
    :widths: 28 24 24 24
 
-   * - core_clk, slow corner (R6)
+   * - core_clk, slow corner (R8)
      - After the tree
      - After routing
      - Note
    * - Register insertion delay
-     - 2.11 to 2.59 ns
-     - 2.25 to 3.33 ns
-     - mean 2.29 and 2.46 ns
-   * - Register skew
-     - 0.48 ns
-     - 1.09 ns
-     - extrema column branch
+     - 2.11 to 2.50 ns
+     - 2.30 to 3.17 ns
+     - mean 2.29 and 2.49 ns
+   * - Register spread
+     - 0.39 ns
+     - 0.86 ns
+     - sign-off's skew 0.93 ns
    * - Gated branches, worst mean offset
-     - +0.23 ns
-     - +0.60 ns
+     - -0.17 ns
+     - +0.25 ns
      - from the ungated registers
    * - SRAM lead
-     - 0.45 to 0.54 ns
-     - 0.41 to 0.73 ns
+     - 0.43 to 0.54 ns
+     - 0.42 to 0.77 ns
      - planned about 0.5 ns
    * - Free space around the capture control
      - 37%
-     - 34%
+     - 32%
      - planned about 40%
 
-The skew after routing comes from the extrema tracker's column clock branch,
-whose registers sit around the extrema SRAM and reach 3.3 ns. Timing closes
-over it in the repair on the routed layout (see Timing closure).
+Two steps keep gated branches in line with the free registers. Before the
+tree is built, a register that lies across an SRAM from the rest of its
+gate's registers is moved to their side, because the builder roots the branch
+at the middle of the registers' box and that root would fall on the SRAM.
+After the tree, the clock nets are routed globally once, and each register's
+detour round the SRAMs is added to its estimate. Delay buffers in front of
+late gates are taken out, and early gates and leaves get a delay cell, up to
+a window of 0.3 ns under the latest registers. The spread after routing is
+still about twice the spread after the tree, because the detailed routes of
+the counter tree's sample branch and the register file's read branch run
+longer than their global routes (``runs/R8.rst``). Timing closes over it in
+the repair on the routed layout (see Timing closure).
 
 After the tree the constraints are read again with the tree built, so that the
 port budgets count from the mean clock arrival, and setup and hold are repaired
 at the slow and fast corners. At the fast corner the SRAM lead is smaller
-after routing (0.23 to 0.48 ns in R6). reg_clk has 83 registers and a skew
+after routing (0.23 to 0.50 ns in R8). reg_clk has 83 registers and a skew
 of 0.02 ns at the slow corner. The free space is measured over the box of the middle 80% of the
 capture control's registers, widened by 20 um, and placement runs at a target
 density of 0.55 to leave it. The figures after the tree rest on placement estimates and those after
@@ -390,23 +399,23 @@ size is not used, because its wire is estimated without its detour.
    :header-rows: 1
    :widths: 16 28 28 28
 
-   * - Round (R6)
+   * - Round (R8)
      - Hold before
      - Slew pins over before
      - Cells added or changed
    * - 1
-     - -0.127 ns
-     - 62
-     - 336
+     - -0.137 ns
+     - 51
+     - 281
    * - 2
-     - +0.087 ns
+     - +0.074 ns
      - 0
-     - 15
+     - 28
    * - 3
-     - +0.099 ns
+     - +0.076 ns
      - 0
-     - 1
+     - 0
 
 The flow also holds the capture loop to about 4.5 ns with a maximum delay in
 its own SDC (``flow/wdb_flow.sdc``), against the plan's budget of 4.75 ns. On
-the routed layout of R6 the loop arrives at 4.41 ns.
+the routed layout of R8 the loop arrives at 4.40 ns.

@@ -130,14 +130,15 @@ kept. That dependence is the design's critical loop. Its budget is 4.75 ns of
 arrival at the slow corner in this revision, so that about 3 ns remain for the
 fail tolerance that a later revision adds to it (see Budgets).
 
-In the signed-off base layout (run R6, slow corner, maximum RC) the loop's
-longest path starts at a mask bit of S3 and passes the compare, the lane OR
-and the running fail flag to buffer B's state register. It arrives at
-4.22 ns, measured from the launching clock pin with setup not counted, against
-the 4.75 ns budget. The record counters that S3 also feeds arrive at 4.41 ns,
-the longest of all paths into the capture control (``make capture-loop``).
-Within the clock period every path of the design keeps at least 0.69 ns of
-setup slack.
+In the signed-off base layout (run R8, slow corner, maximum RC) the longest
+path into the capture control starts at ``s3_last`` and passes the record
+counters' increment to ``count_records``. It arrives at 4.40 ns, measured
+from the launching clock pin with setup not counted, against the 4.75 ns
+budget (``make capture-loop``). The fail path from a mask bit of S3 through
+the compare, the lane OR and the running fail flag to buffer B's state
+register arrived at 4.22 ns in R6 and is shorter than the counters' path in
+R8. Within the clock period every path of the design keeps at least 0.67 ns
+of setup slack.
 
 Accumulation schedule
 ---------------------
