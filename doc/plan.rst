@@ -415,8 +415,9 @@ wires. They are estimates: the physical ECO's own timing is the measure.
      - 293
      - +17, 4 flops
 
-About 107 cells are added and 30 removed, well inside the limit of 300
-instances added, moved or resized. The loop from the compare registers through
+About 107 cells are added and 30 removed in this estimate, inside the limit
+of 300 instances added, moved or resized. The estimate takes the lane results
+as given, and on the routed base they are not (see Physical change). The loop from the compare registers through
 the capture control to its flops grows from 2.98 ns to 5.01 ns in this
 estimate. Added to the 4.22 ns that the loop reaches in the signed-off base
 layout, the 2.03 ns give about 6.3 ns, against the budget of 4.75 ns plus the
@@ -436,3 +437,56 @@ tolerance of 5 from the reference model, and a directed run through every
 tolerance, 16 failing samples in one word, failures in column 255 alone,
 writes in mid-record, ``keep_all`` with a tolerance, random traffic with
 random tolerance writes, and a core reset.
+
+Physical change
+~~~~~~~~~~~~~~~
+
+The ECO starts from the base's routed database, which stays as make builds
+it. The patched RTL is synthesized with the base's settings, and
+``flow/eco/cone_patch.py`` simulates that netlist and the base's final
+netlist from the same random register, port and SRAM values. Every register
+input, clock-gate enable, SRAM input and output whose function differs gets
+the fan-in cone of the new netlist, copied until it reaches a net whose
+function the base already has (or its complement, through one inverter, or a
+two-input gate of two such nets). The patch is checked on a copy of the base
+netlist before it is written. ``flow/eco/apply_patch.tcl`` then adds the
+cells to a copy of the base database, places them beside the logic that they
+join with every other cell locked, hangs each new flop on the nearest clock
+leaf of its clock that has a free load, stitches it into the chain of its
+nearest neighbour, and routes the new nets incrementally. Two rounds of the
+base's routed-layout repair follow, then fill and GDS.
+
+The patch is larger than the estimate above, because the base netlist has no
+lane results. Synthesis of the base kept the in-band term of every lane and
+the upper compare of 12, and merged the lower compares into the OR that fed
+``s3_fail``. The ECO rebuilds 16 lane compares, the lane count and the
+allowance, and review finding E2 expected this. We measured five forms of the
+patch, each as the cells that it adds before repair:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - Patch
+     - Cells
+     - Flops
+   * - Cones of the ECO netlist, base synthesis settings
+     - 443 (459)
+     - 8
+   * - The same with ``lane_fail`` kept as nets in the ECO synthesis
+     - (517)
+     - 8
+   * - The ECO netlist mapped with ABC's default script (``ABC_AREA = 0``)
+     - (1,180)
+     - 8
+   * - Cones with one-gate resubstitution
+     - 431
+     - 8
+   * - The same with ``lane_fail`` kept as nets
+     - 513
+     - 8
+
+The fourth is the flow's. Figures in parentheses were measured against R6's
+layout with an earlier patch script that could make a copied net twice, the
+others against R8's layout. The disturbance on the layout adds the cells of the repair rounds
+(``runs/E1.rst``), and it stays above the limit of 300.
