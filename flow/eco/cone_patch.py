@@ -24,7 +24,10 @@ REGISTER_DATA_PINS = ("D", "RESET_B", "SET_B")
 # Scan outputs are tied low in the RTL and wired to the chains in the layout
 INSERTED_OUTPUTS = ("scan_out",)
 
-PATTERN_BITS = 8192
+# A few functions of the capture control differ on fewer than one pattern in 100,000, so the
+# comparison takes 2**20 patterns. Searches for resubstitution run on the first 8,192.
+PATTERN_BITS = 1 << 20
+SEARCH_BITS = 8192
 
 
 def fail(message):
@@ -471,10 +474,14 @@ def main():
     # inverted, such as a lane's fail term next to the in-band and outside terms that the base
     # keeps. Such a net costs one cell in place of its whole cone. Sign-off's equivalence check
     # proves the result, since random patterns alone do not.
+    search_mask = (1 << SEARCH_BITS) - 1
     literals = []
     for signature in by_value:
-        literals.append((signature, signature, False))
-        literals.append((~signature & mask, signature, True))
+        literals.append((signature & search_mask, signature, False))
+        literals.append((~signature & search_mask, signature, True))
+
+    def full(literal):
+        return (~literal[1] & mask) if literal[2] else literal[1]
     gates_or = {(False, False): "sg13g2_or2_1", (True, True): "sg13g2_nand2_1", (False, True): "sg13g2_nand2b_1"}
     gates_and = {(False, False): "sg13g2_and2_1", (True, True): "sg13g2_nor2_1", (True, False): "sg13g2_nor2b_1"}
 
@@ -482,17 +489,18 @@ def main():
         ones = bin(signature).count("1")
         if ones < PATTERN_BITS // 256 or ones > PATTERN_BITS - PATTERN_BITS // 256:
             return None
-        inside = [literal for literal in literals if literal[0] & ~signature == 0]
+        short = signature & search_mask
+        inside = [literal for literal in literals if literal[0] & ~short == 0]
         for first in inside:
-            rest = signature & ~first[0]
+            rest = short & ~first[0]
             for second in inside:
-                if rest & ~second[0] == 0:
+                if rest & ~second[0] == 0 and full(first) | full(second) == signature:
                     return "or", first, second
-        around = [literal for literal in literals if signature & ~literal[0] == 0]
+        around = [literal for literal in literals if short & ~literal[0] & search_mask == 0]
         for first in around:
-            rest = first[0] & ~signature
+            rest = first[0] & ~short
             for second in around:
-                if second[0] & rest == 0:
+                if second[0] & rest == 0 and full(first) & full(second) == signature:
                     return "and", first, second
         return None
 
