@@ -479,8 +479,8 @@ patch, each as the cells that it adds before repair:
    * - The ECO netlist mapped with ABC's default script (``ABC_AREA = 0``)
      - (1,180)
      - 8
-   * - Cones with one-gate resubstitution
-     - 431
+   * - Cones with one-gate resubstitution, on 2**20 patterns
+     - 435
      - 8
    * - The same with ``lane_fail`` kept as nets
      - 513
@@ -488,5 +488,6 @@ patch, each as the cells that it adds before repair:
 
 The fourth is the flow's. Figures in parentheses were measured against R6's
 layout with an earlier patch script that could make a copied net twice, the
-others against R8's layout. The disturbance on the layout adds the cells of the repair rounds
+others against R8's layout, and all but the fourth on 8,192 patterns (the
+fourth gave 431 cells there, with one wrong match, ``runs/E1.rst``). The disturbance on the layout adds the cells of the repair rounds
 (``runs/E1.rst``), and it stays above the limit of 300.

@@ -1,0 +1,57 @@
+E1 to E3: the ECO revision on R8's layout
+=========================================
+
+The ECO runs start from R8's routed database, which ``make`` rebuilds
+unchanged, and add the fail tolerance as scripted stages (``flow/eco.mk``).
+Each run synthesizes the patched RTL, writes the cone patch, applies it to a
+copy of R8's database, repairs and routes in two rounds, fills and writes the
+GDS, and is then judged by sign-off's full run of ``signoff/wdb_eco.toml``.
+E1 and E2 failed on the patch's function. E3 is the ECO revision as it
+stands.
+
+E1: nets with two drivers
+-------------------------
+
+The patch script made a copied net again each time a second load reached it
+through an inverter or a one-gate resubstitution, so 11 new nets had two
+drivers. The patch held 451 cells and 8 flops, and repair added 42.
+
+.. code-block:: text
+
+   FAIL  structure    5 of 6 items passed, 18 s
+           fail drivers: 11 nets with drivers that can fight not listed under [[allow]] what = "drivers": eco_net_1, eco_net_13, eco_net_163, eco_net_165, eco_net_172 and 6 more
+   FAIL  equiv        5 of 6 items passed, 477 s
+           fail registers: 1 of 3274 registers' next states differ from the synthesised netlist: u_capture_control.buffer_state_a[1]
+   FAIL  goals        3 of 4 items passed, 0 s
+           fail disturbance: 501 (at most 300)
+   SIGNOFF FAIL wdb_eco (not signed off): 23 passed; failed: gatesim, equiv, rtl, structure, power, ir, goals; not applicable: rebuilt, levels, faults, record
+
+The script now makes each new net once, and checks the patch on a copy of the
+base netlist before it writes it: one driver on each net, and every compared
+input equal to the new netlist's on the same random patterns
+(``make eco-patch-fails`` shows the check failing on a patch without its first
+rewired input).
+
+E2: a match that random patterns did not tell apart
+---------------------------------------------------
+
+With one driver on each net and a patch of 431 cells and 8 flops, the same
+register still differed. The patch script had taken a base net for a net of
+the new netlist because their functions agreed on all 8,192 random patterns,
+and the self-check, which used the same patterns, could not see it. The
+routed ECO netlist agreed with the new netlist on those patterns too, but not
+on 2**20 of them. The gate simulation showed the effect in every bench run at
+the first kept record:
+
+.. code-block:: text
+
+   FAIL  gatesim      13 of 24 items passed, 471 s
+           fail final/test=workload: fails from seed1, seed2, seed3, ones: BENCH FAIL, after: ERROR at 64556.028 ns, core cycle 7425: capture_flag low in cycle 7425, expected high for the kept record whose column 255 was on the bus in cycle 7421
+   FAIL  equiv        5 of 6 items passed, 577 s
+           fail registers: 1 of 3274 registers' next states differ from the synthesised netlist: u_capture_control.buffer_state_a[1]
+   PASS  frozen       7 of 7 items passed, 116 s
+   PASS  slack        39 of 39 items passed, 397 s
+
+The run was stopped before its drc check. The patch script now compares on
+2**20 patterns and searches resubstitutions on the first 8,192, confirming
+each on all of them. The patch then holds 435 cells and 8 flops.
