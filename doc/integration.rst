@@ -195,9 +195,9 @@ These differ:
      - base plus the tolerance and allowance flops and their logic
        ((figure from run ...) cells added, moved or resized)
    * - Scan chains
-     - 8 chains, 3,266 flops (R6)
-     - the eight new flops join the ``core_clk`` chain of their neighbours
-       ((figure from run ...) flops in all)
+     - 8 chains, 3,266 flops (R8)
+     - the eight new flops join ``core_clk`` chains 5 and 6 next to their
+       neighbours (8 chains, 3,274 flops, E3)
    * - Liberty timing
      - from the base layout
      - from the ECO layout, in which the capture loop carries the new count

@@ -140,6 +140,16 @@ register arrived at 4.22 ns in R6 and is shorter than the counters' path in
 R8. Within the clock period every path of the design keeps at least 0.67 ns
 of setup slack.
 
+In the ECO revision (run E3) the loop is longer and no longer has its own
+bound. Its longest path starts at a sample bit of S3, passes the base's
+compare cells to about 2.3 ns, then the ECO's lane result, the lane count's
+adder tree and the allowance sum, whose bit 4 selects the outcome, to buffer
+A's state register at 6.73 ns (``make eco-capture-loop``). That is 1.37 ns
+inside its budget of 8.10 ns, the period less the setup uncertainty and a
+flop's setup, and 1.00 ns once the path's timing report takes that
+register's own setup off as well. Sign-off's setup slack over the whole
+design is +0.67 ns in both revisions.
+
 Accumulation schedule
 ---------------------
 

@@ -55,3 +55,66 @@ the first kept record:
 The run was stopped before its drc check. The patch script now compares on
 2**20 patterns and searches resubstitutions on the first 8,192, confirming
 each on all of them. The patch then holds 435 cells and 8 flops.
+
+E3: the ECO revision
+--------------------
+
+The patch of 435 cells and 8 flops was applied to a copy of R8's database
+with every other cell locked. The new flops joined eight clock leaves of
+``core_clk`` that had free loads, 13 to 32 um away, and chains 5 and 6 next to
+their neighbours. The first repair round found 22 fanout misses on the copied
+cells and added or changed 36 cells, the second changed nothing. Compared on
+2**20 fresh patterns (seed 7), the routed ECO netlist equals the ECO's
+synthesized netlist at every compared input.
+
+.. code-block:: text
+
+   ECO patch: 443 cells added, 8 of them registers; 46 base cells removed; 30 inputs changed
+   ECO instances added or changed by the repair: 36
+   PASS  equiv        6 of 6 items passed, 97 s
+   PASS  frozen       7 of 7 items passed, 139 s
+   PASS  gatesim      24 of 24 items passed, 412 s
+   PASS  slack        39 of 39 items passed, 133 s
+   FAIL  goals        3 of 4 items passed
+           fail disturbance: 479 (at most 300)
+   figures: ... cell_area_um2=4.5312e+05 ... power_mw=45.425 period_ns=8.695 setup_slack_ns=0.67197 hold_slack_ns=0.079855 ... disturbance=479
+   SIGNOFF OPEN wdb_eco (not signed off): 29 passed; open: goals; not applicable: rebuilt, levels, faults, record
+
+``frozen`` found no change to ports, pins, pin order, outline, the clock tree
+(the eight new flops excepted) or TopMetal1. The project's checks on the ECO
+layout passed: the patch's self-check and its failing demonstration, the scan
+shift simulation (8 chains, 3,274 flops), the four-state reset simulation
+(667 cycles, no unknown control output), the floorplan, pin, chain and layer
+check (54.9% of the notched core routed, no TopMetal2 shape), the power grid
+against the base (all 32,968 supply shapes unchanged) and its failing
+demonstration, and the clock report.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Figure
+     - Base, R8
+     - ECO, E3
+   * - Capture loop arrival, slow corner
+     - 4.40 ns (budget 4.75 ns)
+     - 6.73 ns (budget 8.10 ns)
+   * - Setup and hold slack (sign-off)
+     - +0.673 ns, +0.078 ns
+     - +0.672 ns, +0.080 ns
+   * - ``core_clk`` spread, slow and fast
+     - 0.862 ns, 0.694 ns
+     - 0.861 ns, 0.694 ns
+   * - Disturbance: added, moved, resized (removed)
+     -
+     - 477, 0, 2 (46)
+   * - Standard-cell area, placed cells
+     - 448,906 um2, 24,338
+     - 453,117 um2, 24,770
+   * - Power, sustained workload
+     - 45.32 mW
+     - 45.42 mW
+
+The disturbance stays open: the base netlist has no per-lane fail result, so
+the patch must rebuild the lane compares (``doc/plan.rst``, Physical change,
+where five forms of the patch are measured).

@@ -136,6 +136,33 @@ standard-cell area without the SRAMs (1,050,747 um2).
      - 0
      - 0
      - 448,906
+   * - E1
+     - 493a919 with eco/rtl.patch
+     - ECO on R8, full sign-off, FAIL (two drivers on 11 nets)
+     - +0.671
+     - 0
+     - +0.079
+     - 0
+     - 0
+     - 453,260
+   * - E2
+     - as E1
+     - ECO on R8, sign-off stopped (equivalence fails on one register)
+     -
+     -
+     -
+     - 0
+     -
+     -
+   * - E3
+     - as E1
+     - ECO on R8, full sign-off, SIGNOFF OPEN (disturbance 479)
+     - +0.672
+     - 0
+     - +0.080
+     - 0
+     - 0
+     - 453,117
 
 RTL freeze
 ----------
@@ -232,3 +259,4 @@ Records
   frozen RTL.
 - ``R6.rst``: three repair rounds, and the first sign-off pass of the base revision.
 - ``R8.rst``: the clock tree at its cause, against R7 on R6's tree scripts; the signed-off base revision.
+- ``E1.rst``: the ECO runs E1 to E3 on R8's layout, and the ECO revision's sign-off.
