@@ -193,7 +193,7 @@ These differ:
    * - Netlist
      - base
      - base plus the tolerance and allowance flops and their logic
-       ((figure from run ...) cells added, moved or resized)
+       (479 cells added, moved or resized in E3, and 46 removed)
    * - Scan chains
      - 8 chains, 3,266 flops (R8)
      - the eight new flops join ``core_clk`` chains 5 and 6 next to their
@@ -294,8 +294,8 @@ OVERLAP polygon has the six corners of the die polygon of the floorplan
 script and SIZE is their bounding box, no obstruction or pin shape lies inside
 the notch, every port of ``wdb.v`` has a pin, and no shape lies on TopVia2 or
 TopMetal2. ``make views`` runs it on both revisions. On the base layout of R8
-it passes with 296 ports and the two supply pins, and on the ECO layout with
-(figure from run ...). ``make check_lef_fails`` shows it failing on the base's
+it passes with 296 ports and the two supply pins, and on the ECO layout of E3
+with the same. ``make check_lef_fails`` shows it failing on the base's
 abstract as OpenROAD writes it (no polygon, shapes in the notch, one on
 TopMetal2), on a copy without the ``record_start`` pin, and on a copy with a
 malformed line.
@@ -317,8 +317,8 @@ fast model uses the SRAMs' -55 C data.
 The arcs count from the clock edge at the block's pin, so they contain the
 block's own clock tree. Setup at the pins is therefore shorter and hold longer
 than at the registers, and the chip's clock tree must account for the block's
-insertion delay. The table gives a few arcs of each model, for the base as
-``make views-wdb`` wrote them from R8's layout and sign-off parasitics.
+insertion delay. The table gives a few arcs of each model, as ``make views``
+wrote them from R8's and E3's layouts and sign-off parasitics.
 
 .. list-table::
    :header-rows: 1
@@ -332,18 +332,18 @@ insertion delay. The table gives a few arcs of each model, for the base as
    * - ``core_clk`` to ``capture_flag`` rising, at 1 fF
      - 3.355 ns
      - 1.498 ns
-     - (figure from run ...)
-     - (figure from run ...)
+     - 3.354 ns
+     - 1.498 ns
    * - Setup of the sample bus to ``core_clk``, worst bit
      - 0.440 ns
      - -0.029 ns
-     - (figure from run ...)
-     - (figure from run ...)
+     - 0.441 ns
+     - -0.029 ns
    * - Hold of the sample bus after ``core_clk``, worst bit
      - 1.381 ns
      - 0.724 ns
-     - (figure from run ...)
-     - (figure from run ...)
+     - 1.384 ns
+     - 0.726 ns
 
 SDC
 ~~~
