@@ -6,64 +6,92 @@ block, checks every sample of a 4,096-sample record against the envelope mask
 of its display column, keeps the records that fail in two record buffers, and
 adds their samples to a density image of 256 columns by 64 rows with
 per-column extrema, which the display processor reads out over a 64-bit
-stream. It is one flat block in IHP SG13G2 at 115 MHz with ten SRAMs.
+stream. It is one flat block in IHP SG13G2 at 115 MHz with ten SRAMs, built in
+two revisions: the base (level `wdb`) and the ECO revision with a per-record
+fail tolerance (level `wdb_eco`), made as a functional ECO on the base's
+routed layout.
 
-![Routed layout of run R6 (make route_image): record buffers in the middle column, image banks on the east, mask SRAM top west, extrema SRAM on the south edge east of the notch, the notch at the south-west](doc/images/layout.png)
+<img src="doc/images/layout.png" width="480" alt="Routed layout of run R8: record buffers in the middle column, image banks on the east, mask SRAM top west, extrema SRAM on the south edge east of the notch, the notch at the south-west">
 
-The base revision is **signed off** at the specification's targets: run R6
-gave `SIGNOFF PASS wdb` in both modes (`func`, `shift`) at every corner, with
-an empty pending list. The design as a whole is not yet signed off, because
-the ECO revision (level `wdb_eco`) has not been started. R6 is the flow of
-commit `bd5fa58` on the frozen RTL of commit `493a919`; its sign-off run
-(`build/signoff_r6`) wrote `runs/signoff.csv`. In a fresh clone, `make
-signoff` built every stage from an empty `build/` at commit `bd5fa58`, to the
-same layout as R6 (identical final netlist, DEF and routed database), and,
-once the clone was at `7b6aa1d` (pending list, record and one more check
-target, no flow input), ran the sign-off and the project's checks: `SIGNOFF
-PASS wdb`, every figure of the record within its tolerance, and every own
-check passed.
+## Status
+
+| Level | Run | Verdict | Open |
+|---|---|---|---|
+| `wdb`, base | R8, flow of commit `77f2bac` | **SIGNOFF PASS** | nothing |
+| `wdb_eco`, ECO revision | E3, flow of commit `42c9105` on R8's layout | **SIGNOFF OPEN** (29 passed, open: goals) | the disturbance goal: 479 cells against at most 300 |
+
+The base revision is signed off. The ECO revision passes every check of
+sign-off but one: its disturbance of the base layout is above the limit,
+because the base netlist keeps no per-lane fail result and the ECO must
+rebuild the lane compares (`doc/plan.rst`, Physical change). That item stands
+in `signoff/pending`, so sign-off gives SIGNOFF OPEN for `wdb_eco`, and
+release 1.0 is **not made**: `signoff run --release` allows nothing open.
+
+A fresh clone at commit `42c9105` ran `make signoff` from an empty
+`build/` on 7 threads. It rebuilt both layouts with the same final netlists,
+DEFs and routed databases as R8 and E3 (their GDS files were not compared),
+gave `SIGNOFF PASS wdb` with every recorded figure within its tolerance, and
+stopped at the record check of `wdb_eco`, because `runs/signoff.csv` had no row
+for it at that commit. After the clone was brought to commit `e943904` (records
+and documents only), `make signoff` there gave `SIGNOFF PASS wdb` and `SIGNOFF
+OPEN wdb_eco` (open: goals), and every check of the project passed on both layouts, each failing demonstration failed as it should, and the views of both revisions were written and passed the LEF and pin order checks (50 minutes, with the layouts up to date). In that clone
+`signoff run signoff/wdb.toml --release` gave `SIGNOFF PASS wdb`, and in this
+checkout `signoff run signoff/wdb_eco.toml --release` gave `SIGNOFF FAIL
+wdb_eco` on the disturbance goal (30 passed). The lock check has nothing to
+compare in a clone outside the project's workspace and reports N/A there; in
+this checkout it passes for both levels.
 
 ## Targets and results
 
-Figures are from sign-off's run on R6 (extracted parasitics, slow corner at
-maximum RC) unless the row names another source. The runs are described in
-[runs/](runs/runs.rst).
+Figures are from sign-off's full runs (extracted parasitics, slow corner at
+maximum RC) of R8 (`build/signoff_r8`) and E3 (`build/signoff_e3`)
+unless the row names another source. Both runs are recorded in
+`runs/signoff.csv`, and the runs are described in [runs/](runs/runs.rst).
 
-| Target | Specification | Measured | Source | State |
+| Target | Specification | Base, R8 | ECO, E3 | State |
 |---|---|---|---|---|
-| Core clock 115 MHz, slow corner, 5% OCV, 0.26 ns uncertainty | setup slack >= 0 | +0.690 ns | R6 | met |
-| Register clock 50 MHz | setup slack >= 0 | met | R6 | met |
-| Scan shift 25 MHz | setup slack >= 0 | +22.96 ns | R6 | met |
-| Hold, every corner, both modes, 0.05 ns uncertainty | slack >= 0 | +0.083 ns (fast corner), +0.202 ns (slow) | R6 | met |
-| Port budgets (4.8, 3.1, 4.3, 8 ns) | as stated | met; port registers within 0.185 ns of the mean clock arrival | R6 | met |
-| Capture loop arrival (plan's budget) | 4.75 ns | 4.41 ns (`make capture-loop`) | R6 | met |
-| Utilization over the notched core | 52% | 51.7% at placement; 54.7% after routing (46.8% over the bounding box, as sign-off counts) | R6 | met |
-| Signals on Metal1 to Metal5, grid on Metal5 and TopMetal1, nothing on TopMetal2 | as stated | no net above Metal5, no supply above TopMetal1, no TopMetal2 shape | R6 | met |
-| Static IR drop per rail, sustained workload, slow corner | 3% (32.4 mV) | 0.12% (1.32 mV) on VDD, 0.07% (0.78 mV) on VSS, fed at the integration notes' crossings | R6 | met |
-| DRC, LVS, antennas, router | clean | 0, clean, 0, 0 | R6 | met |
-| Clock-pin slew at typical | 150 ps | 111.9 ps | R6 | met |
-| Slew, capacitance, fanout | Liberty's and the SDC's limits | no miss | R6 | met |
-| Full scan, eight chains, no domain crossing | every chain shifts | 8 chains, 3,266 flops shift on the final netlist (`make scan_shift_sim`) | R6 | met |
-| No unknown control output after reset | as stated | 667 cycles checked, none unknown, on the final netlist (`make four-state-final`) | R6 | met |
-| Sustained capture interval | at most 1,024 cycles | 1,024 | bench workload | met |
-| Capture flag latency | at most 4 cycles | 4 | bench workload | met |
-| Planned size | about 29,000 cells | 15,586 logic cells in synthesis, buffers and ties aside (IMAGE_ROWS at its maximum of 64) | R6 | see doc/plan.rst |
-| ECO disturbance | at most 300 instances | not started | | open |
+| Core clock 115 MHz, slow corner, 5% OCV, 0.26 ns uncertainty | setup slack >= 0 | +0.673 ns | +0.672 ns | met |
+| Register clock 50 MHz | setup slack >= 0 | met | met | met |
+| Scan shift 25 MHz | setup slack >= 0 | +22.90 ns | +22.83 ns | met |
+| Hold, every corner, both modes, 0.05 ns uncertainty | slack >= 0 | +0.078 ns (fast corner) | +0.080 ns (fast corner) | met |
+| Port budgets (4.8, 3.1, 4.3, 8 ns) | as stated | met, port registers within 0.134 ns of the mean clock arrival | met, port registers within 0.135 ns | met |
+| Capture loop (`make capture-loop`, `make eco-capture-loop`) | base 4.75 ns (plan), ECO within the period | 4.40 ns | 6.73 ns against 8.10 ns (period less uncertainty and setup) | met |
+| Utilization over the notched core | 52% | 51.7% at placement, 54.7% routed (46.8% over the bounding box, as sign-off counts) | 54.9% routed | met |
+| Outline | 2,220 x 1,480 um less the 777 x 592 um notch | 3,285,600 um2 bounding box, goal met | unchanged (`frozen` outline) | met |
+| Signals on Metal1 to Metal5, grid on Metal5 and TopMetal1, nothing on TopMetal2 | as stated | met | met, TopMetal1 unchanged | met |
+| Static IR drop per rail, sustained workload, slow corner | 3% (32.4 mV) | 0.12% (1.33 mV) VDD, 0.10% (1.07 mV) VSS | 0.12% (1.33 mV) VDD, 0.10% (1.12 mV) VSS | met |
+| DRC, LVS, antennas, router | clean | 0, clean, 0, 0 | 0, clean, 0, 0 | met |
+| Clock-pin slew at typical | 150 ps | 73.3 ps | 73.3 ps | met |
+| Slew, capacitance, fanout | Liberty's and the SDC's limits | no miss | no miss | met |
+| Register clock arrival spread, slow corner (`scripts/clock_report.tcl`) | about 0.4 ns (our aim, not a specification limit) | 0.862 ns (sign-off skew 0.933 ns) | 0.861 ns (sign-off skew 0.932 ns) | not reached |
+| Full scan, eight chains, no domain crossing | every chain shifts | 8 chains, 3,266 flops (`make scan_shift_sim`) | 8 chains, 3,274 flops (`make eco-scan-shift-sim`) | met |
+| No unknown control output after reset | as stated | 667 cycles, none unknown (`make four-state-final`) | 667 cycles, none unknown (`make eco-four-state`) | met |
+| Sustained capture interval | at most 1,024 cycles | 1,024 | 1,024 | met |
+| Capture flag latency | at most 4 cycles | 4 | 4 (also 4 at a tolerance passed in column 255) | met |
+| Power, sustained workload, slow corner | recorded | 45.32 mW | 45.42 mW | |
+| Planned size | about 29,000 cells | 15,586 logic cells in synthesis, buffers and ties aside (IMAGE_ROWS at its maximum of 64); 24,338 placed | 15,497 logic cells in synthesis; 24,770 placed | see doc/plan.rst |
+| ECO disturbance (`cells_added + cells_moved + cells_resized`) | at most 300 instances | | 479 (477 added, 0 moved, 2 resized; 46 removed) | **open** |
+| ECO port trace at tolerance 0 against the trial RTL | equal, cycle for cycle | | equal over the base's regression (`make eco-trace-compare`) | met |
 
-The register skew after routing is 1.15 ns at the slow corner. The latest
-registers sit behind the extrema tracker's column clock gate, whose branch runs
-round the extrema SRAM (`runs/R5.rst`). Timing closes over it through three
-rounds of repair on the routed layout (`flow/route_eco.tcl`).
+The register spread after routing is 0.862 ns at the slow corner, from
+1.086 ns with R6's tree scripts (run R7). The tree change moves registers that
+lie across an SRAM from their gate's branch and balances gates and leaves on
+global-route latencies (`runs/R8.rst`). The aim of 0.4 ns was not reached,
+because the detailed routes of two gated branches run longer than their global
+routes.
 
 ## RTL freeze
 
-The RTL is frozen at commit `493a919`. Later changes need a reason from a
+The base RTL is frozen at commit `493a919`. Later changes need a reason from a
 report, a review finding or a failing test. At the freeze the standard cells
 take 282,756 um2 after synthesis and 365,638 um2 after placement (scan
 flip-flops, port and repair buffers), beside 1,050,747 um2 of SRAMs. The die
 is 2,220 x 1,480 um less a south-west notch of 777 x 592 um, the core is the
 die polygon less 10 um (2,740,238 um2 notched), and placement fills it to
-51.7% against the 52% target. Details are in `runs/runs.rst`.
+51.7% against the 52% target. The 52% target is measured on the placed
+database over the notched core, before the clock tree and repair; the routed
+figure (54.7% in R8) is given beside it. The ECO revision's RTL is the frozen
+RTL with `eco/rtl.patch` applied to a copy under `build/eco/src/`.
 
 ## Using the repository
 
@@ -75,12 +103,15 @@ Yosys with its built-in slang front end, Verilator, Icarus Verilog, OpenSTA and 
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: model tests, sign-off's lock, design, bench, coverage and mutant checks, the port-trace comparison with the trial RTL (and its failing demonstration), synthesis through global placement with the placement and floorplan checks and their failing demonstrations, the four-state reset simulation of the synthesized netlist, and sign-off's early run on the placed database. `.ci/run` installs what it needs and calls it. |
-| `make bench` | Builds and runs the ten testbench runs. |
+| `make ci` | The test command: model tests, sign-off's lock, design, bench, coverage and mutant checks, the port-trace comparison with the trial RTL (and its failing demonstration), synthesis through global placement with the placement and floorplan checks and their failing demonstrations, the four-state reset simulation of the synthesized netlist, and sign-off's early run on the placed database. For the ECO revision it adds sign-off's lock, design, bench, coverage and mutant checks on the patched copy, the port-trace comparison at tolerance 0 with its failing demonstration, and sign-off's early run on the ECO's synthesized netlist. `.ci/run` installs what it needs and calls it. In a fresh clone with an empty HOME it passed in 14.6 minutes at commit `c67227d`. |
+| `make bench` | Builds and runs the testbench runs of the base revision. |
 | `make trace-compare` | Compares the port trace of the current RTL with the trial RTL's, cycle for cycle. |
 | `make place` | Synthesis, floorplan and placement into `build/flow/`. |
 | `make signoff-function` | Sign-off's function checks alone. |
-| `make signoff` | Every stage to GDS (synthesis, floorplan, placement, clock tree, global route, detailed route, three rounds of repair on the routed layout, fill, finish), the whole sign-off run, then the scan shift simulation, the four-state simulations, the capture-loop check, the failing demonstrations of the clock report, the LEF check and the pin order comparison, and the base revision's hand-off views. About 65 minutes on 8 cores from an empty `build/`: 41 minutes to GDS, about 20 for the sign-off run. |
+| `make signoff` | Both levels to GDS and sign-off. The base: every stage to GDS (synthesis, floorplan, placement, clock tree, global route, detailed route, three rounds of repair on the routed layout, fill, finish), sign-off's whole run, the scan shift simulation, the four-state simulations, the capture-loop check, the floorplan check on the routed layout, the failing demonstrations of the clock report, the LEF check and the pin order comparison, and the base's views. Then the ECO revision (`make signoff-eco`): synthesis of the patched RTL, the cone patch and its self-check, the patch on a copy of the base's routed database, two rounds of routed-layout repair, fill and GDS, sign-off's whole run of `wdb_eco`, and the project's checks on the ECO layout (scan shift, four-state reset, capture loop, floorplan and layers, power grid against the base, each with its failing demonstration), then its views and the pin order comparison. From an empty `build/` on 7 threads, beside other runs: about 50 minutes to the base's GDS, 23 for its sign-off and checks, 19 for the ECO to GDS and 19 for its sign-off, about 1 hour 50 minutes in all. |
+| `make eco-bench` | The ECO revision's testbench runs on the patched copy (12 runs, the tolerance runs among them). |
+| `make eco-trace-compare` | The port trace of the patched RTL at tolerance 0 against the trial RTL's, over the base's runs; `make eco-trace-compare-fails` shows it failing on a copy whose tolerance resets to 1. |
+| `make eco-finish` | The ECO revision to GDS from the base's routed database, in saved stages (`eco-synth`, `eco-patch`, `eco-apply`, `eco-route`, `eco-finish`). |
 | `make views` | The hand-off views of both revisions in `build/views/wdb/` and `build/views/wdb_eco/` (GDS, routed database and DEF, LEF with the outline polygon, Liberty and SPEF per corner, netlist, SDC per mode) and the LEF check on each; `make views-wdb` or `make views-wdb_eco` makes one. See `doc/integration.rst`. |
 | `make pin-order-check` | Compares the pin order of each revision's routed database with `doc/pin_order.csv`, which `make pin-order` regenerates into `build/pin_order/`. |
 
@@ -93,15 +124,17 @@ Yosys with its built-in slang front end, Verilator, Icarus Verilog, OpenSTA and 
 | `tb/` | Self-checking testbench |
 | `model/`, `tests/` | Python reference model, its tests, generated cases (`tests/cases/`) and the port-trace recorder |
 | `constraints/` | SDC by mode (`func`, `shift`) |
-| `flow/` | ORFS settings and the project's own floorplan, pin, macro, grid, scan, clock-tree and routed-layout repair hooks |
+| `flow/` | ORFS settings and the project's own floorplan, pin, macro, grid, scan, clock-tree and routed-layout repair hooks; `flow/eco/` the ECO's cone patch and layout scripts |
+| `eco/` | The ECO revision as patches of the RTL and testbench, and their make targets |
 | `scripts/` | The project's own checks (floorplan, placement, clock report, scan shift, trace comparison, four-state reset, capture loop, LEF, pin order) and the view and pin order writers |
 | `signoff/` | Sign-off configuration and the locked limits |
 | `runs/` | Table of runs and a record of each run that decided something |
 
 ## Open items
 
-- The functional ECO (fail tolerance), its patch under `eco/` and its
-  sign-off configuration for the level `wdb_eco`.
-- The register skew of 1.15 ns after routing (see above) is closed by repair
-  and not by the tree. A tree that keeps the extrema column branch off the
-  SRAM would give the ECO more room.
+- The ECO's disturbance of the base layout (479 instances, limit 300),
+  listed in `signoff/pending`. Release 1.0 waits on it: `signoff run
+  signoff/wdb_eco.toml --release` fails on it, and passes every other check.
+- The register arrival spread of 0.862 ns at the slow corner is above the
+  0.4 ns aimed for. Timing closes over it, and sign-off passes.
+- The hand-off timing models have not been read by a chip-level tool.
