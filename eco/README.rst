@@ -48,3 +48,9 @@ which rewrites both patches from that copy.
        and mutants
    * - ``eco-estimate``
      - ``estimate.sh`` on ``rtl/`` and the patched copy
+
+The ECO on the routed base database is made by ``flow/eco.mk``: ``eco-synth``,
+``eco-patch``, ``eco-apply``, ``eco-route`` and ``eco-finish`` build it in
+saved stages, ``signoff-eco`` runs sign-off of ``wdb_eco`` and the project's
+checks on the ECO layout, and ``eco-signoff-early`` runs sign-off's early
+checks on the synthesized netlist for CI.
