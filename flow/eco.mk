@@ -37,7 +37,7 @@ $(ECO_STAMPS)/patch.inputs: FORCE | eco-synth finish
 $(ECO_STAMPS)/patch.done: $(ECO_STAMPS)/patch.inputs
 	$(PYTHON) flow/eco/cone_patch.py --base $(BASE_RESULTS)/6_final.v --def $(BASE_RESULTS)/6_final.def \
 	  --new $(ECO_RESULTS)/1_2_yosys.v --liberty $(STDCELL_LIB_DIR)/sg13g2_stdcell_slow_1p08V_125C.lib \
-	  --out $(ECO_RESULTS)/eco_patch.tcl | tee $(ECO_REPORTS)/eco_patch.rpt
+	  --out $(ECO_RESULTS)/eco_patch.tcl --remap $(ECO_RESULTS)/patch_mapping | tee $(ECO_REPORTS)/eco_patch.rpt
 	touch $@
 
 # The patch's self-check on a patch without its first rewired input
@@ -45,7 +45,8 @@ $(ECO_STAMPS)/patch.done: $(ECO_STAMPS)/patch.inputs
 eco-patch-fails: $(ECO_STAMPS)/patch.done
 	! $(PYTHON) flow/eco/cone_patch.py --base $(BASE_RESULTS)/6_final.v --def $(BASE_RESULTS)/6_final.def \
 	  --new $(ECO_RESULTS)/1_2_yosys.v --liberty $(STDCELL_LIB_DIR)/sg13g2_stdcell_slow_1p08V_125C.lib \
-	  --out $(ECO_STAMPS)/eco_patch_dropped.tcl --drop-rewire > $(ECO_REPORTS)/eco_patch_fails.rpt
+	  --out $(ECO_STAMPS)/eco_patch_dropped.tcl --remap $(ECO_STAMPS)/patch_mapping_dropped --drop-rewire \
+	  > $(ECO_REPORTS)/eco_patch_fails.rpt
 	grep 'ECO PATCH FAIL: patch self-check: 1 compared inputs still differ' $(ECO_REPORTS)/eco_patch_fails.rpt
 
 # The patch on the base's final database: new cells placed, clock leaves and scan chains joined

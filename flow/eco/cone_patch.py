@@ -4,14 +4,19 @@
 Both netlists are simulated from the same random register, port and SRAM output values.
 A register, SRAM pin, clock gate or port whose input function differs gets the fan-in cone
 of the new netlist, copied until it reaches a net whose function already exists in the base
-layout. The patch is written as an OpenROAD Tcl script for flow/eco/apply_patch.tcl.
+layout. With --remap, the combinational part of the patch is mapped again for fewer cells, and
+patch nets that a base net already carries are taken from the base. The patch is written as an
+OpenROAD Tcl script for flow/eco/apply_patch.tcl.
 
     cone_patch.py --base 6_final.v --def 6_final.def --new 1_2_yosys.v --liberty A.lib ... --out patch.tcl
+                  [--remap FOLDER]
 """
 
 import argparse
+import os
 import random
 import re
+import subprocess
 import sys
 from collections import defaultdict
 
@@ -391,6 +396,82 @@ def read_places(path):
     return places
 
 
+# Patch logic mapped again
+# The copied cones keep the ECO netlist's mapping, which ABC chose for area. The ECO's limit counts
+# instances, so the combinational patch is mapped again by ABC from a copy of the Liberty in which
+# every cell costs 100 plus its area, with the delay bound relaxed. The layout's repair then holds
+# the capture loop's slack.
+# ABC needs one buffer to map, although the patch uses none.
+DONT_USE = ("sg13g2_lgcp_*", "sg13g2_slgcp_*", "sg13g2_sighold", "sg13g2_dfrbp_2", "sg13g2_buf_2", "sg13g2_buf_4",
+            "sg13g2_buf_8", "sg13g2_buf_16", "sg13g2_dlygate*", "sg13g2_ebufn_*", "sg13g2_einvn_*", "sg13g2_tie*",
+            "sg13g2_antennanp", "sg13g2_fill_*", "sg13g2_decap_*")
+
+
+def unit_liberty(source, target):
+    text = open(source).read()
+    text = re.sub(r"(\n\s*area\s*:\s*)([0-9.eE+-]+)(\s*;)",
+                  lambda match: f"{match.group(1)}{100 + float(match.group(2)):.4f}{match.group(3)}", text)
+    with open(target, "w") as file:
+        file.write(text)
+
+
+def write_remap(patch_cells, cells, used_outside, work, liberty):
+    driven = {}
+    for name, (cell_type, connections) in patch_cells.items():
+        for pin, mapped in connections.items():
+            if pin in cells[cell_type]["outputs"]:
+                driven[mapped[:2]] = name
+    inputs = {}
+    for name, (cell_type, connections) in patch_cells.items():
+        for pin, mapped in connections.items():
+            if pin not in cells[cell_type]["outputs"] and mapped[:2] not in driven and mapped[0] != "const":
+                inputs.setdefault(mapped[:2], mapped)
+    outputs = [ref for ref in driven if ref in used_outside]
+    port = {}
+    for index, ref in enumerate(inputs):
+        port[ref] = f"patch_in_{index}"
+    for index, ref in enumerate(outputs):
+        port[ref] = f"patch_out_{index}"
+    wire = {}
+
+    def verilog_net(mapped):
+        if mapped[0] == "const":
+            return f"1'b{mapped[1]}"
+        ref = mapped[:2]
+        if ref in port:
+            return port[ref]
+        if ref not in wire:
+            wire[ref] = f"patch_wire_{len(wire)}"
+        return wire[ref]
+
+    lines = []
+    for name, (cell_type, connections) in sorted(patch_cells.items()):
+        pins = ", ".join(f".{pin}({verilog_net(mapped)})" for pin, mapped in sorted(connections.items()))
+        lines.append(f"  {cell_type} c_{len(lines)} ({pins});")
+    os.makedirs(work, exist_ok=True)
+    with open(os.path.join(work, "patch.v"), "w") as file:
+        names = [port[ref] for ref in inputs] + [port[ref] for ref in outputs]
+        file.write(f"module eco_patch ({', '.join(names)});\n")
+        for ref in inputs:
+            file.write(f"  input {port[ref]};\n")
+        for ref in outputs:
+            file.write(f"  output {port[ref]};\n")
+        for ref, name in wire.items():
+            file.write(f"  wire {name};\n")
+        file.write("\n".join(lines) + "\nendmodule\n")
+    unit = os.path.join(work, "unit_area.lib")
+    unit_liberty(liberty, unit)
+    dont_use = " ".join(f"-dont_use {pattern}" for pattern in DONT_USE)
+    script = (f"read_liberty -ignore_miss_func {liberty}; read_verilog {work}/patch.v; hierarchy -top eco_patch; "
+              f"flatten; opt -purge; abc -liberty {unit} {dont_use} -script +strash;dc2;&get,-n;&dch,-f;&nf,-R,1000;&put; "
+              f"opt_clean -purge; "
+              f"write_verilog -noattr {work}/patch_mapped.v")
+    result = subprocess.run(["yosys", "-q", "-p", script], capture_output=True, text=True)
+    if result.returncode != 0:
+        fail(f"yosys stopped mapping the patch: {(result.stderr or result.stdout).strip().splitlines()[-1:]}")
+    return os.path.join(work, "patch_mapped.v"), inputs, outputs, port
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--base", required=True, help="netlist of the routed base database")
@@ -401,6 +482,8 @@ def main():
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--drop-rewire", action="store_true",
                         help="leave the first rewired input out, to show the self-check failing")
+    parser.add_argument("--remap", metavar="FOLDER",
+                        help="map the combinational patch again for fewer cells, working in FOLDER")
     parser.add_argument("--no-resubstitute", dest="resubstitute", action="store_false",
                         help="copy whole cones only")
     arguments = parser.parse_args()
@@ -619,6 +702,142 @@ def main():
                 connections[pin] = map_net(nets[0])
         new_flops[name] = (cell_type, connections)
 
+    # Patch mapped again, and patch nets that the base already carries taken from the base
+    # After each mapping, a patch net whose function a base net has (or its complement) is taken
+    # from that net, the cells left without loads are dropped, and the patch is mapped again.
+    def patch_values(patch_cells, new_flops):
+        value = {}
+        new_of_patch = {name: net for net, name in patch_nets.items()}
+
+        def ref_value(mapped):
+            if mapped[0] == "const":
+                return mask if mapped[1] == "1" else 0
+            if mapped[0] == "base":
+                return base_value[mapped[1]]
+            if mapped[:2] in value:
+                return value[mapped[:2]]
+            net = new_of_patch.get(mapped[1])
+            if net is not None and new.driver.get(net, ("",))[0] == "cell" and \
+                    new.driver[net][1] in new_flops:
+                return new_value[net]
+            return None
+        waiting = dict(patch_cells)
+        while waiting:
+            progress = False
+            for name, (cell_type, connections) in list(waiting.items()):
+                cell = cells[cell_type]
+                inputs = {pin: ref_value(mapped) for pin, mapped in connections.items() if pin in cell["inputs"]}
+                if any(v is None for v in inputs.values()):
+                    continue
+                for pin, code in cell["evaluate"].items():
+                    if pin in connections:
+                        value[connections[pin][:2]] = eval(code, {"MASK": mask}, {"p": inputs}) & mask
+                del waiting[name]
+                progress = True
+            if not progress:
+                fail(f"patch simulation: {len(waiting)} cells wait on undriven inputs, e.g. {sorted(waiting)[:3]}")
+        return value
+
+    def remap_rounds(patch_cells, new_flops, reconnect):
+        for round_number in range(1, 5):
+            used_outside = {mapped[:2] for _, connections in new_flops.values() for mapped in connections.values()}
+            used_outside |= {mapped[:2] for _, _, mapped in reconnect}
+            work = os.path.join(arguments.remap, f"round{round_number}")
+            path, inputs, outputs, port = write_remap(
+                patch_cells, cells, used_outside, work, arguments.liberty[0])
+            mapped_netlist = Netlist(path, cells)
+            net_ref = {port[ref]: mapped for ref, mapped in inputs.items()}
+            aliases = {}
+            for ref in outputs:
+                net = mapped_netlist.resolve(port[ref])
+                if net in net_ref:
+                    aliases[ref] = net_ref[net]
+                elif net.startswith("1'b"):
+                    aliases[ref] = ("const", net[-1])
+                else:
+                    net_ref[net] = ("new", ref[1])
+            remapped = {}
+            for instance, (cell_type, pins) in sorted(mapped_netlist.instances.items()):
+                if cell_type not in cells or cells[cell_type]["state"]:
+                    fail(f"the mapped patch holds {instance} ({cell_type}), which is not a combinational cell")
+                connections = {}
+                for pin, nets in pins.items():
+                    net = nets[0]
+                    if net.startswith("1'b"):
+                        connections[pin] = ("const", net[-1])
+                        continue
+                    if net not in net_ref:
+                        counter[0] += 1
+                        net_ref[net] = ("new", f"eco_remap_net_{counter[0]}")
+                    connections[pin] = net_ref[net]
+                remapped[f"remap{round_number}_{len(remapped)}"] = (cell_type, connections)
+            print(f"ECO patch mapping round {round_number}: {len(remapped)} cells in place of {len(patch_cells)}")
+            if len(remapped) >= len(patch_cells):
+                break
+            patch_cells = remapped
+            for name, (cell_type, connections) in new_flops.items():
+                for pin, mapped in connections.items():
+                    if mapped[:2] in aliases:
+                        connections[pin] = aliases[mapped[:2]]
+            reconnect = [(instance, pin, aliases.get(mapped[:2], mapped)) for instance, pin, mapped in reconnect]
+
+            # Patch nets that the base carries
+            value = patch_values(patch_cells, new_flops)
+            substitute = {}
+            inverted = 0
+            for name, (cell_type, connections) in patch_cells.items():
+                for pin in cells[cell_type]["outputs"]:
+                    if pin not in connections:
+                        continue
+                    signature = value[connections[pin][:2]]
+                    if signature in by_value:
+                        candidates = sorted(by_value[signature])
+                        substitute[connections[pin][:2]] = ("base", candidates[0][2],
+                                                            [candidate[2] for candidate in candidates])
+                    elif (~signature & mask) in by_value and cell_type != "sg13g2_inv_1":
+                        candidates = sorted(by_value[~signature & mask])
+                        inverter = f"inverter{round_number}_{inverted}"
+                        inverted += 1
+                        counter[0] += 1
+                        output = ("new", f"eco_remap_net_{counter[0]}")
+                        substitute[connections[pin][:2]] = output
+                        substitute[("inverter", inverter)] = ("sg13g2_inv_1", {
+                            "A": ("base", candidates[0][2], [candidate[2] for candidate in candidates]),
+                            "Y": output})
+            inverters = {key[1]: entry for key, entry in substitute.items() if key[0] == "inverter"}
+            substitute = {key: entry for key, entry in substitute.items() if key[0] != "inverter"}
+            print(f"ECO patch mapping round {round_number}: {len(substitute)} patch nets found in the base"
+                  f" ({len(inverters)} of them inverted)")
+            if not substitute:
+                break
+            updated = {}
+            for name, (cell_type, connections) in patch_cells.items():
+                outputs_here = [connections[pin][:2] for pin in cells[cell_type]["outputs"] if pin in connections]
+                if any(ref in substitute for ref in outputs_here):
+                    continue
+                updated[name] = (cell_type, {pin: substitute.get(mapped[:2], mapped) if pin in cells[cell_type]["inputs"]
+                                             else mapped for pin, mapped in connections.items()})
+            updated.update(inverters)
+            for name, (cell_type, connections) in new_flops.items():
+                for pin, mapped in connections.items():
+                    if mapped[:2] in substitute:
+                        connections[pin] = substitute[mapped[:2]]
+            reconnect = [(instance, pin, substitute.get(mapped[:2], mapped)) for instance, pin, mapped in reconnect]
+            # Cells without loads
+            while True:
+                used = {mapped[:2] for _, connections in new_flops.values() for mapped in connections.values()}
+                used |= {mapped[:2] for _, _, mapped in reconnect}
+                for cell_type, connections in updated.values():
+                    used |= {mapped[:2] for pin, mapped in connections.items() if pin in cells[cell_type]["inputs"]}
+                dead = [name for name, (cell_type, connections) in updated.items()
+                        if not any(connections[pin][:2] in used for pin in cells[cell_type]["outputs"] if pin in connections)]
+                if not dead:
+                    break
+                for name in dead:
+                    del updated[name]
+            patch_cells = updated
+        return patch_cells, reconnect
+
     reconnect = []
     for key in changed:
         kind, name, pin, index = key
@@ -633,6 +852,9 @@ def main():
             reconnect.append((name, f"{pin}" if len(base.instances[name][1][pin]) == 1 else f"{pin}[{index}]", target))
         else:
             reconnect.append(("port", name, target))
+
+    if arguments.remap:
+        patch_cells, reconnect = remap_rounds(patch_cells, new_flops, reconnect)
 
     # Base cells left without loads are swept, registers that the new netlist lacks among them
     rewired = {(instance, pin) for instance, pin, _ in reconnect}
