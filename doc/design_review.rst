@@ -197,8 +197,8 @@ specification.
        cannot reuse them.
      - medium
      - None within the frozen base: the base's RTL and netlist stay as they
-       are. The ECO's disturbance is measured and, where it exceeds 300
-       cells, listed as open with its cause.
+       are. The rebuilt compares are mapped for the fewest cells, and patch
+       nets that the base carries are taken from it (267 instances in E4).
      - ``disturbance`` goal of ``wdb_eco``; ECO runs in ``runs/``
    * - E3
      - The plan gave the tolerance's logic but not how it reaches the routed

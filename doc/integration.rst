@@ -193,11 +193,11 @@ These differ:
    * - Netlist
      - base
      - base plus the tolerance and allowance flops and their logic
-       (479 cells added, moved or resized in E3, and 46 removed)
+       (267 cells added, moved or resized in E4, and 46 removed)
    * - Scan chains
      - 8 chains, 3,266 flops (R8)
-     - the eight new flops join ``core_clk`` chains 5 and 6 next to their
-       neighbours (8 chains, 3,274 flops, E3)
+     - the eight new flops join ``core_clk`` chain 6 next to their
+       neighbours (8 chains, 3,274 flops, E4)
    * - Liberty timing
      - from the base layout
      - from the ECO layout, in which the capture loop carries the new count
@@ -294,7 +294,7 @@ OVERLAP polygon has the six corners of the die polygon of the floorplan
 script and SIZE is their bounding box, no obstruction or pin shape lies inside
 the notch, every port of ``wdb.v`` has a pin, and no shape lies on TopVia2 or
 TopMetal2. ``make views`` runs it on both revisions. On the base layout of R8
-it passes with 296 ports and the two supply pins, and on the ECO layout of E3
+it passes with 296 ports and the two supply pins, and on the ECO layout of E4
 with the same. ``make check_lef_fails`` shows it failing on the base's
 abstract as OpenROAD writes it (no polygon, shapes in the notch, one on
 TopMetal2), on a copy without the ``record_start`` pin, and on a copy with a
@@ -318,7 +318,7 @@ The arcs count from the clock edge at the block's pin, so they contain the
 block's own clock tree. Setup at the pins is therefore shorter and hold longer
 than at the registers, and the chip's clock tree must account for the block's
 insertion delay. The table gives a few arcs of each model, as ``make views``
-wrote them from R8's and E3's layouts and sign-off parasitics.
+wrote them from R8's and E4's layouts and sign-off parasitics.
 
 .. list-table::
    :header-rows: 1
@@ -332,17 +332,17 @@ wrote them from R8's and E3's layouts and sign-off parasitics.
    * - ``core_clk`` to ``capture_flag`` rising, at 1 fF
      - 3.355 ns
      - 1.498 ns
-     - 3.354 ns
-     - 1.498 ns
+     - 3.358 ns
+     - 1.499 ns
    * - Setup of the sample bus to ``core_clk``, worst bit
      - 0.440 ns
      - -0.029 ns
-     - 0.441 ns
+     - 0.443 ns
      - -0.029 ns
    * - Hold of the sample bus after ``core_clk``, worst bit
      - 1.381 ns
      - 0.724 ns
-     - 1.384 ns
+     - 1.385 ns
      - 0.726 ns
 
 SDC

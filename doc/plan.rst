@@ -140,15 +140,16 @@ register arrived at 4.22 ns in R6 and is shorter than the counters' path in
 R8. Within the clock period every path of the design keeps at least 0.67 ns
 of setup slack.
 
-In the ECO revision (run E3) the loop is longer and no longer has its own
-bound. Its longest path starts at a sample bit of S3, passes the base's
-compare cells to about 2.3 ns, then the ECO's lane result, the lane count's
-adder tree and the allowance sum, whose bit 4 selects the outcome, to buffer
-A's state register at 6.73 ns (``make eco-capture-loop``). That is 1.37 ns
-inside its budget of 8.10 ns, the period less the setup uncertainty and a
-flop's setup, and 1.00 ns once the path's timing report takes that
-register's own setup off as well. Sign-off's setup slack over the whole
-design is +0.67 ns in both revisions.
+In the ECO revision (run E4) the loop is longer and no longer has its own
+bound. Its longest path starts at a mask bit of S3, passes the base's compare
+cells to 1.90 ns, then the patch's lane result, the lane count and the
+allowance sum, whose bit 4 selects the outcome, to buffer A's state register
+at 7.89 ns (``make eco-capture-loop``). That is 0.21 ns inside its budget of
+8.10 ns, the period less the setup uncertainty and a flop's setup. Sign-off's
+setup slack is +0.67 ns in the base and +0.13 ns in the ECO revision, whose
+worst path is this one. The patch's logic is mapped for the fewest cells
+rather than for delay (see Physical change), which made the loop 1.16 ns
+longer than with the ECO netlist's own mapping (run E3, 6.73 ns).
 
 Accumulation schedule
 ---------------------
@@ -466,12 +467,18 @@ leaf of its clock that has a free load, stitches it into the chain of its
 nearest neighbour, and routes the new nets incrementally. Two rounds of the
 base's routed-layout repair follow, then fill and GDS.
 
-The patch is larger than the estimate above, because the base netlist has no
-lane results. Synthesis of the base kept the in-band term of every lane and
-the upper compare of 12, and merged the lower compares into the OR that fed
-``s3_fail``. The ECO rebuilds 16 lane compares, the lane count and the
-allowance, and review finding E2 expected this. We measured five forms of the
-patch, each as the cells that it adds before repair:
+The cones are larger than the estimate above, because the base netlist has
+no lane results. Synthesis of the base kept the in-band term of every lane
+and the upper compare of 12, and merged the lower compares into the OR that
+fed ``s3_fail``. The patch rebuilds 16 lane compares, the lane count and the
+allowance, and review finding E2 expected this. Copied as the ECO netlist maps
+them, they take 435 cells. That mapping was chosen by ABC for area, while the
+limit counts instances, so ``cone_patch.py`` maps the patch's combinational
+logic again with every cell costing 100 plus its area. After that mapping, a
+patch net whose function a base net already carries is taken from the base
+(or from its complement through one inverter), and the patch is mapped again
+while that makes it smaller. We measured these forms of the patch, each as
+the cells that it adds before repair:
 
 .. list-table::
    :header-rows: 1
@@ -495,9 +502,22 @@ patch, each as the cells that it adds before repair:
    * - The same with ``lane_fail`` kept as nets
      - 513
      - 8
+   * - The lane count written as 15 full adders in the RTL, cones as in the fourth row
+     - 546
+     - 8
+   * - The fourth row's cones mapped again for instances
+     - 284
+     - 8
+   * - The same, with the patch nets that the base carries taken from it
+     - 242
+     - 8
 
-The fourth is the flow's. Figures in parentheses were measured against R6's
-layout with an earlier patch script that could make a copied net twice, the
-others against R8's layout, and all but the fourth on 8,192 patterns (the
-fourth gave 431 cells there, with one wrong match, ``runs/E1.rst``). The disturbance on the layout adds the cells of the repair rounds
-(``runs/E1.rst``), and it stays above the limit of 300.
+The last is the flow's (``--remap``). Figures in parentheses were measured
+against R6's layout with an earlier patch script that could make a copied
+net twice, the others against R8's layout. The first, second, third and
+fifth were compared on 8,192 patterns, the fourth gave 431 cells there with
+one wrong match (``runs/E1.rst``). The full-adder form was mapped by the
+base's synthesis settings into more cells than the chain of additions (348
+against 284 once mapped again, before the base's nets were taken), so the ECO's RTL keeps the chain. On the layout, the repair rounds add 16 cells
+and resize one base cell, for a disturbance of 267 against the limit of 300
+(run E4).

@@ -1,4 +1,4 @@
-E1 to E3: the ECO revision on R8's layout
+E1 to E4: the ECO revision on R8's layout
 =========================================
 
 The ECO runs start from R8's routed database, which ``make`` rebuilds
@@ -6,8 +6,8 @@ unchanged, and add the fail tolerance as scripted stages (``flow/eco.mk``).
 Each run synthesizes the patched RTL, writes the cone patch, applies it to a
 copy of R8's database, repairs and routes in two rounds, fills and writes the
 GDS, and is then judged by sign-off's full run of ``signoff/wdb_eco.toml``.
-E1 and E2 failed on the patch's function. E3 is the ECO revision as it
-stands.
+E1 and E2 failed on the patch's function, E3 passed every check but the
+disturbance goal, and E4 is the signed-off ECO revision.
 
 E1: nets with two drivers
 -------------------------
@@ -56,8 +56,8 @@ The run was stopped before its drc check. The patch script now compares on
 2**20 patterns and searches resubstitutions on the first 8,192, confirming
 each on all of them. The patch then holds 435 cells and 8 flops.
 
-E3: the ECO revision
---------------------
+E3: the patch as the ECO netlist maps it
+----------------------------------------
 
 The patch of 435 cells and 8 flops was applied to a copy of R8's database
 with every other cell locked. The new flops joined eight clock leaves of
@@ -115,6 +115,101 @@ demonstration, and the clock report.
      - 45.32 mW
      - 45.42 mW
 
-The disturbance stays open: the base netlist has no per-lane fail result, so
-the patch must rebuild the lane compares (``doc/plan.rst``, Physical change,
-where five forms of the patch are measured).
+The disturbance stayed open. The base netlist has no per-lane fail result, so
+the patch must rebuild the lane compares (``doc/plan.rst``, Physical change).
+
+E4: the patch mapped for instances
+----------------------------------
+
+Of E3's 435 patch cells, 71 were inverters and about 150 formed the lane count
+and the allowance sum. The copied cones keep the ECO netlist's mapping, which
+ABC chose for area, while the limit counts instances. ``cone_patch.py
+--remap`` now writes the combinational patch as a small netlist whose inputs
+are the base nets that it reads, maps it again with ABC from a Liberty copy in
+which every cell costs 100 plus its area, and then takes every patch net whose
+function a base net carries from that net. The first mapping gave 284 cells,
+24 of its nets were found in the base (8 of them as complements), and the
+second mapping left 242 cells. A full-adder form of the lane count in the RTL
+was tried first and gave more cells (``doc/plan.rst``), so the RTL patch is
+unchanged.
+
+.. code-block:: text
+
+   ECO patch mapping round 1: 284 cells in place of 435
+   ECO patch mapping round 1: 24 patch nets found in the base (8 of them inverted)
+   ECO patch mapping round 2: 243 cells in place of 242
+   ECO cells copied: 242; registers added: 8; inputs rewired: 14; base cells removed: 46
+   ECO patch self-check: the patched base netlist matches the new netlist at all 9171 compared inputs
+   ECO before slew violations 0, capacitance violations 0, fanout violations 10
+   ECO instances added or changed by the repair: 17
+   PASS  equiv        6 of 6 items passed, 76 s
+   PASS  frozen       7 of 7 items passed, 119 s
+   PASS  goals        4 of 4 items passed, 0 s
+   figures: ... cell_area_um2=4.5167e+05 ... power_mw=45.391 period_ns=8.695 setup_slack_ns=0.12707 hold_slack_ns=0.079727 ... disturbance=267
+   SIGNOFF PASS wdb_eco: 30 passed; not applicable: rebuilt, levels, faults, record
+
+The first repair round buffered ten base nets that the patch had taken over
+the fanout limit of 8 (sample and mask register outputs among them) and
+resized one base cell. The second changed nothing. The first full run gave
+every check a pass but goals, which asked for the pending row of the
+disturbance to be removed, and record, whose figures were still E3's. The
+row was removed and the run repeated with ``--record``, which gave the
+verdict above.
+
+The patch is mapped without a delay target, so the capture loop is longer
+than in E3. It now starts at a mask bit of S3, and its logic after the base's
+compare cells (1.90 ns) is the patch's lane result, lane count and allowance
+sum. It arrives at 7.89 ns against the budget of 8.10 ns, and it is the
+design's worst setup path (+0.127 ns in sign-off).
+
+.. code-block:: text
+
+   capture loop arrival 7.892 ns at the register input, budget 8.10 ns, margin 0.208 ns
+   LOOP PASS
+
+The project's checks on the E4 layout passed: the patch's self-check and its
+failing demonstration, the scan shift simulation (8 chains, 3,274 flops), the
+four-state reset simulation (667 cycles, no unknown control output), the
+floorplan, pin, chain and layer check (54.8% of the notched core routed, no
+TopMetal2 shape), the power grid against the base (all 32,968 supply shapes
+unchanged) and its failing demonstration, the clock report, the LEF check of
+the ECO views and the pin order comparison. The eight new flops joined eight
+``core_clk`` leaves with free loads, 16 to 36 um away, and all went into
+chain 6 (462 flops against the base's 454).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure
+     - Base, R8
+     - ECO, E3
+     - ECO, E4
+   * - Patch cells before repair
+     -
+     - 435 and 8 flops
+     - 242 and 8 flops
+   * - Disturbance: added, moved, resized (removed)
+     -
+     - 477, 0, 2 (46)
+     - 266, 0, 1 (46)
+   * - Capture loop arrival, slow corner
+     - 4.40 ns (budget 4.75 ns)
+     - 6.73 ns (budget 8.10 ns)
+     - 7.89 ns (budget 8.10 ns)
+   * - Setup and hold slack (sign-off)
+     - +0.673 ns, +0.078 ns
+     - +0.672 ns, +0.080 ns
+     - +0.127 ns, +0.080 ns
+   * - ``core_clk`` spread, slow and fast
+     - 0.862 ns, 0.694 ns
+     - 0.861 ns, 0.694 ns
+     - 0.861 ns, 0.694 ns
+   * - Standard-cell area, placed cells
+     - 448,906 um2, 24,338
+     - 453,117 um2, 24,770
+     - 451,669 um2, 24,559
+   * - Power, sustained workload
+     - 45.32 mW
+     - 45.42 mW
+     - 45.39 mW

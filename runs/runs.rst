@@ -163,6 +163,15 @@ standard-cell area without the SRAMs (1,050,747 um2).
      - 0
      - 0
      - 453,117
+   * - E4
+     - as E1
+     - ECO on R8, patch mapped for instances, full sign-off, SIGNOFF PASS (disturbance 267)
+     - +0.127
+     - 0
+     - +0.080
+     - 0
+     - 0
+     - 451,669
 
 RTL freeze
 ----------
@@ -259,4 +268,4 @@ Records
   frozen RTL.
 - ``R6.rst``: three repair rounds, and the first sign-off pass of the base revision.
 - ``R8.rst``: the clock tree at its cause, against R7 on R6's tree scripts; the signed-off base revision.
-- ``E1.rst``: the ECO runs E1 to E3 on R8's layout, and the ECO revision's sign-off.
+- ``E1.rst``: the ECO runs E1 to E4 on R8's layout, and the ECO revision's sign-off.
