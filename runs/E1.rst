@@ -213,3 +213,32 @@ chain 6 (462 flops against the base's 454).
      - 45.32 mW
      - 45.42 mW
      - 45.39 mW
+
+Release 1.0
+-----------
+
+A fresh clone at commit ``b68a74d`` ran ``make signoff`` from an empty
+``build/`` on 7 threads in 1 hour 46 minutes. Both levels' final netlists,
+DEFs and routed databases equal R8's and E4's byte for byte, and KLayout's
+layout comparison found the GDS files identical. In that clone:
+
+.. code-block:: text
+
+   SIGNOFF PASS wdb: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+   SIGNOFF PASS wdb_eco: 30 passed; not applicable: lock, rebuilt, levels, faults
+   SCAN SHIFT PASSED: 8 chains, 3274 flops
+   FOUR-STATE PASS
+   LOOP PASS
+   FLOORPLAN CHECK PASSED
+   GRID CHECK PASSED
+   LEF CHECK PASSED
+   PIN ORDER CHECK PASSED
+
+``signoff run --release`` then gave ``SIGNOFF PASS`` for ``wdb`` and for
+``wdb_eco`` in the clone, where the lock check has nothing to compare. In the
+project's own checkout, where the lock check applies, the same runs gave:
+
+.. code-block:: text
+
+   SIGNOFF PASS wdb: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS wdb_eco: 31 passed; not applicable: rebuilt, levels, faults

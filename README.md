@@ -18,48 +18,46 @@ routed layout.
 | Level | Run | Verdict | Open |
 |---|---|---|---|
 | `wdb`, base | R8, flow of commit `77f2bac` | **SIGNOFF PASS** | nothing |
-| `wdb_eco`, ECO revision | E3, flow of commit `42c9105` on R8's layout | **SIGNOFF OPEN** (29 passed, open: goals) | the disturbance goal: 479 cells against at most 300 |
+| `wdb_eco`, ECO revision | E4, flow of commit `bcc4b99` on R8's layout | **SIGNOFF PASS** | nothing |
 
-The base revision is signed off. The ECO revision passes every check of
-sign-off but one: its disturbance of the base layout is above the limit,
-because the base netlist keeps no per-lane fail result and the ECO must
-rebuild the lane compares (`doc/plan.rst`, Physical change). That item stands
-in `signoff/pending`, so sign-off gives SIGNOFF OPEN for `wdb_eco`, and
-release 1.0 is **not made**: `signoff run --release` allows nothing open.
+Both revisions are signed off, and release 1.0 is commit `b68a74d`. Later
+commits change only documents. The ECO revision adds 266 cells to the base
+layout and resizes one (267 against the limit of 300), because its patch is
+mapped for the fewest cells and takes every net that the base already
+carries from the base (`doc/plan.rst`, Physical change).
 
-A fresh clone at commit `42c9105` ran `make signoff` from an empty
-`build/` on 7 threads. It rebuilt both layouts with the same final netlists,
-DEFs and routed databases as R8 and E3 (their GDS files were not compared),
-gave `SIGNOFF PASS wdb` with every recorded figure within its tolerance, and
-stopped at the record check of `wdb_eco`, because `runs/signoff.csv` had no row
-for it at that commit. After the clone was brought to commit `e943904` (records
-and documents only), `make signoff` there gave `SIGNOFF PASS wdb` and `SIGNOFF
-OPEN wdb_eco` (open: goals), and every check of the project passed on both layouts, each failing demonstration failed as it should, and the views of both revisions were written and passed the LEF and pin order checks (50 minutes, with the layouts up to date). In that clone
-`signoff run signoff/wdb.toml --release` gave `SIGNOFF PASS wdb`, and in this
-checkout `signoff run signoff/wdb_eco.toml --release` gave `SIGNOFF FAIL
-wdb_eco` on the disturbance goal (30 passed). The lock check has nothing to
-compare in a clone outside the project's workspace and reports N/A there; in
-this checkout it passes for both levels.
+A fresh clone at commit `b68a74d` ran `make signoff` from an empty `build/`
+on 7 threads. Its final netlists, DEFs and routed databases of both levels
+equal R8's and E4's byte for byte, and KLayout's layout comparison found its
+GDS files identical to theirs. It gave `SIGNOFF PASS wdb` and `SIGNOFF PASS
+wdb_eco` with every recorded figure within its tolerance. Every check of the
+project passed on both layouts, each failing demonstration failed as it
+should, and the views of both revisions were written and passed the LEF and
+pin order checks. In that clone `signoff run --release` gave `SIGNOFF PASS`
+for both levels. The lock check has nothing to compare in a clone outside the
+project's workspace and reports N/A there. In this checkout, where it applies,
+`signoff run --release` gave `SIGNOFF PASS wdb` (30 passed) and `SIGNOFF PASS
+wdb_eco` (31 passed).
 
 ## Targets and results
 
 Figures are from sign-off's full runs (extracted parasitics, slow corner at
-maximum RC) of R8 (`build/signoff_r8`) and E3 (`build/signoff_e3`)
+maximum RC) of R8 (`build/signoff_r8`) and E4 (`build/signoff_eco`)
 unless the row names another source. Both runs are recorded in
 `runs/signoff.csv`, and the runs are described in [runs/](runs/runs.rst).
 
-| Target | Specification | Base, R8 | ECO, E3 | State |
+| Target | Specification | Base, R8 | ECO, E4 | State |
 |---|---|---|---|---|
-| Core clock 115 MHz, slow corner, 5% OCV, 0.26 ns uncertainty | setup slack >= 0 | +0.673 ns | +0.672 ns | met |
+| Core clock 115 MHz, slow corner, 5% OCV, 0.26 ns uncertainty | setup slack >= 0 | +0.673 ns | +0.127 ns | met |
 | Register clock 50 MHz | setup slack >= 0 | met | met | met |
-| Scan shift 25 MHz | setup slack >= 0 | +22.90 ns | +22.83 ns | met |
+| Scan shift 25 MHz | setup slack >= 0 | +22.90 ns | +22.81 ns | met |
 | Hold, every corner, both modes, 0.05 ns uncertainty | slack >= 0 | +0.078 ns (fast corner) | +0.080 ns (fast corner) | met |
 | Port budgets (4.8, 3.1, 4.3, 8 ns) | as stated | met, port registers within 0.134 ns of the mean clock arrival | met, port registers within 0.135 ns | met |
-| Capture loop (`make capture-loop`, `make eco-capture-loop`) | base 4.75 ns (plan), ECO within the period | 4.40 ns | 6.73 ns against 8.10 ns (period less uncertainty and setup) | met |
-| Utilization over the notched core | 52% | 51.7% at placement, 54.7% routed (46.8% over the bounding box, as sign-off counts) | 54.9% routed | met |
+| Capture loop (`make capture-loop`, `make eco-capture-loop`) | base 4.75 ns (plan), ECO within the period | 4.40 ns | 7.89 ns against 8.10 ns (period less uncertainty and setup) | met |
+| Utilization over the notched core | 52% | 51.7% at placement, 54.7% routed (46.8% over the bounding box, as sign-off counts) | 54.8% routed | met |
 | Outline | 2,220 x 1,480 um less the 777 x 592 um notch | 3,285,600 um2 bounding box, goal met | unchanged (`frozen` outline) | met |
 | Signals on Metal1 to Metal5, grid on Metal5 and TopMetal1, nothing on TopMetal2 | as stated | met | met, TopMetal1 unchanged | met |
-| Static IR drop per rail, sustained workload, slow corner | 3% (32.4 mV) | 0.12% (1.33 mV) VDD, 0.10% (1.07 mV) VSS | 0.12% (1.33 mV) VDD, 0.10% (1.12 mV) VSS | met |
+| Static IR drop per rail, sustained workload, slow corner | 3% (32.4 mV) | 0.12% (1.33 mV) VDD, 0.10% (1.07 mV) VSS | 0.12% (1.33 mV) VDD, 0.11% (1.15 mV) VSS | met |
 | DRC, LVS, antennas, router | clean | 0, clean, 0, 0 | 0, clean, 0, 0 | met |
 | Clock-pin slew at typical | 150 ps | 73.3 ps | 73.3 ps | met |
 | Slew, capacitance, fanout | Liberty's and the SDC's limits | no miss | no miss | met |
@@ -68,9 +66,9 @@ unless the row names another source. Both runs are recorded in
 | No unknown control output after reset | as stated | 667 cycles, none unknown (`make four-state-final`) | 667 cycles, none unknown (`make eco-four-state`) | met |
 | Sustained capture interval | at most 1,024 cycles | 1,024 | 1,024 | met |
 | Capture flag latency | at most 4 cycles | 4 | 4 (also 4 at a tolerance passed in column 255) | met |
-| Power, sustained workload, slow corner | recorded | 45.32 mW | 45.42 mW | |
-| Planned size | about 29,000 cells | 15,586 logic cells in synthesis, buffers and ties aside (IMAGE_ROWS at its maximum of 64); 24,338 placed | 15,497 logic cells in synthesis; 24,770 placed | see doc/plan.rst |
-| ECO disturbance (`cells_added + cells_moved + cells_resized`) | at most 300 instances | | 479 (477 added, 0 moved, 2 resized; 46 removed) | **open** |
+| Power, sustained workload, slow corner | recorded | 45.32 mW | 45.39 mW | |
+| Planned size | about 29,000 cells | 15,586 logic cells in synthesis, buffers and ties aside (IMAGE_ROWS at its maximum of 64); 24,338 placed | 15,497 logic cells in synthesis; 24,559 placed | see doc/plan.rst |
+| ECO disturbance (`cells_added + cells_moved + cells_resized`) | at most 300 instances | | 267 (266 added, 0 moved, 1 resized; 46 removed) | met |
 | ECO port trace at tolerance 0 against the trial RTL | equal, cycle for cycle | | equal over the base's regression (`make eco-trace-compare`) | met |
 
 The register spread after routing is 0.862 ns at the slow corner, from
@@ -103,12 +101,12 @@ Yosys with its built-in slang front end, Verilator, Icarus Verilog, OpenSTA and 
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: model tests, sign-off's lock, design, bench, coverage and mutant checks, the port-trace comparison with the trial RTL (and its failing demonstration), synthesis through global placement with the placement and floorplan checks and their failing demonstrations, the four-state reset simulation of the synthesized netlist, and sign-off's early run on the placed database. For the ECO revision it adds sign-off's lock, design, bench, coverage and mutant checks on the patched copy, the port-trace comparison at tolerance 0 with its failing demonstration, and sign-off's early run on the ECO's synthesized netlist. `.ci/run` installs what it needs and calls it. In a fresh clone with an empty HOME it passed in 14.6 minutes at commit `c67227d`. |
+| `make ci` | The test command: model tests, sign-off's lock, design, bench, coverage and mutant checks, the port-trace comparison with the trial RTL (and its failing demonstration), synthesis through global placement with the placement and floorplan checks and their failing demonstrations, the four-state reset simulation of the synthesized netlist, and sign-off's early run on the placed database. For the ECO revision it adds sign-off's lock, design, bench, coverage and mutant checks on the patched copy, the port-trace comparison at tolerance 0 with its failing demonstration, and sign-off's early run on the ECO's synthesized netlist. `.ci/run` installs what it needs and calls it. In a fresh clone with an empty HOME it passed in 15.3 minutes at commit `b5e3066`. |
 | `make bench` | Builds and runs the testbench runs of the base revision. |
 | `make trace-compare` | Compares the port trace of the current RTL with the trial RTL's, cycle for cycle. |
 | `make place` | Synthesis, floorplan and placement into `build/flow/`. |
 | `make signoff-function` | Sign-off's function checks alone. |
-| `make signoff` | Both levels to GDS and sign-off. The base: every stage to GDS (synthesis, floorplan, placement, clock tree, global route, detailed route, three rounds of repair on the routed layout, fill, finish), sign-off's whole run, the scan shift simulation, the four-state simulations, the capture-loop check, the floorplan check on the routed layout, the failing demonstrations of the clock report, the LEF check and the pin order comparison, and the base's views. Then the ECO revision (`make signoff-eco`): synthesis of the patched RTL, the cone patch and its self-check, the patch on a copy of the base's routed database, two rounds of routed-layout repair, fill and GDS, sign-off's whole run of `wdb_eco`, and the project's checks on the ECO layout (scan shift, four-state reset, capture loop, floorplan and layers, power grid against the base, each with its failing demonstration), then its views and the pin order comparison. From an empty `build/` on 7 threads, beside other runs: about 50 minutes to the base's GDS, 23 for its sign-off and checks, 19 for the ECO to GDS and 19 for its sign-off, about 1 hour 50 minutes in all. |
+| `make signoff` | Both levels to GDS and sign-off. The base: every stage to GDS (synthesis, floorplan, placement, clock tree, global route, detailed route, three rounds of repair on the routed layout, fill, finish), sign-off's whole run, the scan shift simulation, the four-state simulations, the capture-loop check, the floorplan check on the routed layout, the failing demonstrations of the clock report, the LEF check and the pin order comparison, and the base's views. Then the ECO revision (`make signoff-eco`): synthesis of the patched RTL, the cone patch (mapped again for instances) and its self-check, the patch on a copy of the base's routed database, two rounds of routed-layout repair, fill and GDS, sign-off's whole run of `wdb_eco`, and the project's checks on the ECO layout (scan shift, four-state reset, capture loop, floorplan and layers, power grid against the base, each with its failing demonstration), then its views and the pin order comparison. From an empty `build/` on 7 threads, beside other runs: about 41 minutes to the base's GDS, 22 for its sign-off and checks, 18 for the ECO to GDS and 21 for its sign-off, 1 hour 46 minutes in all (commit `b68a74d`). |
 | `make eco-bench` | The ECO revision's testbench runs on the patched copy (12 runs, the tolerance runs among them). |
 | `make eco-trace-compare` | The port trace of the patched RTL at tolerance 0 against the trial RTL's, over the base's runs; `make eco-trace-compare-fails` shows it failing on a copy whose tolerance resets to 1. |
 | `make eco-finish` | The ECO revision to GDS from the base's routed database, in saved stages (`eco-synth`, `eco-patch`, `eco-apply`, `eco-route`, `eco-finish`). |
@@ -132,9 +130,9 @@ Yosys with its built-in slang front end, Verilator, Icarus Verilog, OpenSTA and 
 
 ## Open items
 
-- The ECO's disturbance of the base layout (479 instances, limit 300),
-  listed in `signoff/pending`. Release 1.0 waits on it: `signoff run
-  signoff/wdb_eco.toml --release` fails on it, and passes every other check.
 - The register arrival spread of 0.862 ns at the slow corner is above the
   0.4 ns aimed for. Timing closes over it, and sign-off passes.
+- The ECO revision's capture loop keeps 0.21 ns of its 8.10 ns budget, and
+  its worst setup slack is +0.127 ns, against +0.673 ns in the base. The
+  patch is mapped for instances, not for delay.
 - The hand-off timing models have not been read by a chip-level tool.
