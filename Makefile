@@ -318,7 +318,7 @@ ci: model-test signoff-function trace-compare trace-compare-fails ci-place check
 signoff: finish
 	signoff run signoff/wdb.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)
 	$(MAKE) scan_shift_sim scan_shift_sim_fails four-state four-state-final four-state-fails capture-loop capture-loop-fails \
-	  clock-report-fails check_floorplan_routed views-wdb check_lef_fails pin-order-check-fails
+	  clock-report-fails check_floorplan_routed views-wdb check_lef_fails check_model_fails pin-order-check-fails
 	$(MAKE) signoff-eco
 	$(MAKE) views-wdb_eco pin-order-check
 

@@ -106,11 +106,11 @@ Yosys with its built-in slang front end, Verilator, Icarus Verilog, OpenSTA and 
 | `make trace-compare` | Compares the port trace of the current RTL with the trial RTL's, cycle for cycle. |
 | `make place` | Synthesis, floorplan and placement into `build/flow/`. |
 | `make signoff-function` | Sign-off's function checks alone. |
-| `make signoff` | Both levels to GDS and sign-off. The base: every stage to GDS (synthesis, floorplan, placement, clock tree, global route, detailed route, three rounds of repair on the routed layout, fill, finish), sign-off's whole run, the scan shift simulation, the four-state simulations, the capture-loop check, the floorplan check on the routed layout, the failing demonstrations of the clock report, the LEF check and the pin order comparison, and the base's views. Then the ECO revision (`make signoff-eco`): synthesis of the patched RTL, the cone patch (mapped again for instances) and its self-check, the patch on a copy of the base's routed database, two rounds of routed-layout repair, fill and GDS, sign-off's whole run of `wdb_eco`, and the project's checks on the ECO layout (scan shift, four-state reset, capture loop, floorplan and layers, power grid against the base, each with its failing demonstration), then its views and the pin order comparison. From an empty `build/` on 7 threads, beside other runs: about 41 minutes to the base's GDS, 22 for its sign-off and checks, 18 for the ECO to GDS and 21 for its sign-off, 1 hour 46 minutes in all (commit `b68a74d`). |
+| `make signoff` | Both levels to GDS and sign-off. The base: every stage to GDS (synthesis, floorplan, placement, clock tree, global route, detailed route, three rounds of repair on the routed layout, fill, finish), sign-off's whole run, the scan shift simulation, the four-state simulations, the capture-loop check, the floorplan check on the routed layout, the failing demonstrations of the clock report, the LEF check, the timing model check and the pin order comparison, and the base's views. Then the ECO revision (`make signoff-eco`): synthesis of the patched RTL, the cone patch (mapped again for instances) and its self-check, the patch on a copy of the base's routed database, two rounds of routed-layout repair, fill and GDS, sign-off's whole run of `wdb_eco`, and the project's checks on the ECO layout (scan shift, four-state reset, capture loop, floorplan and layers, power grid against the base, each with its failing demonstration), then its views and the pin order comparison. From an empty `build/` on 7 threads, beside other runs: about 41 minutes to the base's GDS, 22 for its sign-off and checks, 18 for the ECO to GDS and 21 for its sign-off, 1 hour 46 minutes in all (commit `b68a74d`). |
 | `make eco-bench` | The ECO revision's testbench runs on the patched copy (12 runs, the tolerance runs among them). |
 | `make eco-trace-compare` | The port trace of the patched RTL at tolerance 0 against the trial RTL's, over the base's runs; `make eco-trace-compare-fails` shows it failing on a copy whose tolerance resets to 1. |
 | `make eco-finish` | The ECO revision to GDS from the base's routed database, in saved stages (`eco-synth`, `eco-patch`, `eco-apply`, `eco-route`, `eco-finish`). |
-| `make views` | The hand-off views of both revisions in `build/views/wdb/` and `build/views/wdb_eco/` (GDS, routed database and DEF, LEF with the outline polygon, Liberty and SPEF per corner, netlist, SDC per mode) and the LEF check on each; `make views-wdb` or `make views-wdb_eco` makes one. See `doc/integration.rst`. |
+| `make views` | The hand-off views of both revisions in `build/views/wdb/` and `build/views/wdb_eco/` (GDS, routed database and DEF, LEF with the outline polygon, Liberty per corner and mode, SPEF per corner, netlist, SDC per mode), the LEF check and the timing model check on each; `make views-wdb` or `make views-wdb_eco` makes one. See `doc/integration.rst`. |
 | `make pin-order-check` | Compares the pin order of each revision's routed database with `doc/pin_order.csv`, which `make pin-order` regenerates into `build/pin_order/`. |
 
 ## Layout of the repository
