@@ -5,6 +5,54 @@
 set ::clock_tree_built 1
 read_sdc $::env(WDB_ROOT)/flow/wdb_flow.sdc
 set_propagated_clock [all_clocks]
+
+# Clock wires are routed on Metal4 and Metal5 (flow/routing_layers.tcl), and the platform's clock
+# wire resistance is about four times theirs. On the long repeated wires round the SRAM columns the
+# estimates then put 1.4 ns more latency on some branches than global routing, and timing repair
+# here would have mended hold against it.
+set_wire_rc -clock -layers {Metal4 Metal5}
+estimate_parasitics -placement
+
+# One root buffer beside each clock pin
+# The tree builder roots each tree in the middle of its sinks and leaves the port net unbuffered,
+# about 1 mm of wire to two roots on core_clk, which the chip's clock driver would see as 0.3 pF.
+# A buffer beside the pin takes every branch, so that the pin sees one input and a short wire.
+# Where an SRAM lies under the pin, the buffer goes beside the SRAM's nearer end.
+set block [ord::get_db_block]
+source $::env(WDB_ROOT)/flow/floorplan_plan.tcl
+set core [$block getCoreArea]
+set row_height [[lindex [$block getRows] 0] getBBox]
+set row_height [expr {[$row_height yMax] - [$row_height yMin]}]
+set keepout [expr {round($macro_keepout * 1000) + 2000}]
+set sram_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} { lappend sram_boxes [$inst getBBox] }
+}
+foreach clock_port {core_clk reg_clk} {
+  set bterm [$block findBTerm $clock_port]
+  set pin [$bterm getBBox]
+  set x [expr {min(max(([$pin xMin] + [$pin xMax]) / 2, [$core xMin] + $row_height), [$core xMax] - $row_height)}]
+  set y [expr {min(max(([$pin yMin] + [$pin yMax]) / 2, [$core yMin] + $row_height), [$core yMax] - 2 * $row_height)}]
+  foreach sram $sram_boxes {
+    if {$x < [$sram xMin] - $keepout || $x > [$sram xMax] + $keepout} continue
+    if {$y < [$sram yMin] - $keepout || $y > [$sram yMax] + $keepout} continue
+    set sides {}
+    if {[$pin yMin] >= [$core yMax] || [$pin yMax] <= [$core yMin]} {
+      foreach side [list [expr {[$sram xMin] - $keepout}] [expr {[$sram xMax] + $keepout}]] {
+        if {$side > [$core xMin] + $row_height && $side < [$core xMax] - $row_height} { lappend sides [list [expr {abs($side - $x)}] $side $y] }
+      }
+    } else {
+      foreach side [list [expr {[$sram yMin] - $keepout}] [expr {[$sram yMax] + $keepout}]] {
+        if {$side > [$core yMin] + $row_height && $side < [$core yMax] - $row_height} { lappend sides [list [expr {abs($side - $y)}] $x $side] }
+      }
+    }
+    lassign [lindex [lsort -integer -index 0 $sides] 0] - x y
+  }
+  insert_buffer -buffer_cell sg13g2_buf_16 -net [get_nets [[$bterm getNet] getName]] \
+    -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] -buffer_name clkbuf_root_$clock_port
+  puts [format "Root buffer of %s at (%.1f, %.1f) um, pin at (%.1f, %.1f) um" $clock_port [expr {$x / 1000.0}] \
+    [expr {$y / 1000.0}] [expr {[$pin xMin] / 1000.0}] [expr {[$pin yMin] / 1000.0}]]
+}
 estimate_parasitics -placement
 
 # Clock buffers on the far side of an SRAM from all their loads move to the loads' side.
@@ -18,7 +66,7 @@ foreach inst [$block getInsts] {
 }
 set moved 0
 foreach inst [$block getInsts] {
-  if {![string match clkbuf_* [$inst getName]]} continue
+  if {![string match clkbuf_* [$inst getName]] || [string match clkbuf_root_* [$inst getName]]} continue
   set output [[$inst findITerm X] getNet]
   if {$output eq "NULL"} continue
   set box [$inst getBBox]
@@ -90,6 +138,161 @@ foreach net [$block getNets] {
 }
 puts "Clock buffers for register pins across an SRAM: $split"
 detailed_placement
+estimate_parasitics -placement
+
+# Repeaters on long clock wires
+# Clock wires between the channels of the SRAM columns go round the columns' ends, and one trunk
+# net ran 1.9 mm for 0.2 mm between its pins, with 0.5 ns of slew at the slow corner. Each clock
+# net whose slew on global-route parasitics is over the limit gets a repeater halfway along the
+# routed path to its farthest pin that is over, and the tree is routed again, up to four times.
+set repeat_slew 0.18
+source $::env(WDB_ROOT)/flow/routing_layers.tcl
+source $::env(WDB_ROOT)/flow/global_route.tcl
+
+# Clock-tree input pins below the clock ports, through buffers, inverters and clock gates
+proc ::wdb_clock_inputs {} {
+  set block [ord::get_db_block]
+  set nets [lmap port {core_clk reg_clk} {[$block findBTerm $port] getNet}]
+  set inputs {}
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      lappend inputs $iterm
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[regexp {^sg13g2_(buf|inv|dlygate)} $master]} {
+        foreach term [$inst getITerms] {
+          if {[$term isOutputSignal] && [$term getNet] ne "NULL"} { lappend nets [$term getNet] }
+        }
+      } elseif {[string match sg13g2_slgcp* $master] && [[$iterm getMTerm] getName] eq "CLK"} {
+        lappend nets [[$inst findITerm GCLK] getNet]
+      }
+    }
+  }
+  return $inputs
+}
+
+# Guide nearest a point: the first one that holds it, else the closest
+proc ::wdb_guide_at {boxes x y} {
+  set best 0
+  set best_distance Inf
+  foreach box $boxes index [lsearch -all $boxes *] {
+    lassign $box level x0 y0 x1 y1
+    set distance [expr {max($x0 - $x, 0, $x - $x1) + max($y0 - $y, 0, $y - $y1)}]
+    if {$distance < $best_distance} {
+      set best $index
+      set best_distance $distance
+    }
+  }
+  return $best
+}
+
+# Shortest routed paths from the driver over a net's guides: distance and predecessor of each guide
+proc ::wdb_guide_paths {boxes start} {
+  set count [llength $boxes]
+  set distance [lrepeat $count Inf]
+  set previous [lrepeat $count -1]
+  lset distance $start 0.0
+  set open [list $start]
+  while {[llength $open]} {
+    set open [lsort -command [list ::wdb_by_distance $distance] $open]
+    set node [lindex $open 0]
+    set open [lrange $open 1 end]
+    lassign [lindex $boxes $node] level x0 y0 x1 y1
+    set cx [expr {($x0 + $x1) / 2.0}]
+    set cy [expr {($y0 + $y1) / 2.0}]
+    foreach box $boxes index [lsearch -all $boxes *] {
+      lassign $box other_level ox0 oy0 ox1 oy1
+      if {abs($other_level - $level) > 1 || $ox0 > $x1 || $ox1 < $x0 || $oy0 > $y1 || $oy1 < $y0} continue
+      set step [expr {abs(($ox0 + $ox1) / 2.0 - $cx) + abs(($oy0 + $oy1) / 2.0 - $cy)}]
+      if {[lindex $distance $node] + $step < [lindex $distance $index]} {
+        lset distance $index [expr {[lindex $distance $node] + $step}]
+        lset previous $index $node
+        lappend open $index
+      }
+    }
+  }
+  return [list $distance $previous]
+}
+proc ::wdb_by_distance {distance a b} {
+  return [expr {[lindex $distance $a] < [lindex $distance $b] ? -1 : [lindex $distance $a] > [lindex $distance $b]}]
+}
+
+set ::repeaters 0
+set report [open $::env(REPORTS_DIR)/4_clock_repeaters.rpt w]
+for {set round 1} {$round <= 4} {incr round} {
+  global_route -congestion_iterations 30
+  estimate_parasitics -global_routing
+  set slow_nets [dict create]
+  set worst 0.0
+  foreach iterm [wdb_clock_inputs] {
+    set inst [$iterm getInst]
+    set slew [get_property [get_pins [$inst getName]/[[$iterm getMTerm] getName]] slew_max]
+    set worst [expr {max($worst, $slew)}]
+    if {$slew > $repeat_slew} { dict lappend slow_nets [[$iterm getNet] getName] [list $iterm $slew] }
+  }
+  puts $report [format "round %d: worst clock-tree slew %.3f ns on global-route parasitics, %d nets over %.2f ns" \
+    $round $worst [dict size $slow_nets] $repeat_slew]
+  if {![dict size $slow_nets] || $round == 4} break
+
+  dict for {net_name pins} $slow_nets {
+    set net [$block findNet $net_name]
+    set boxes {}
+    foreach guide [$net getGuides] {
+      set box [$guide getBox]
+      lappend boxes [list [[$guide getLayer] getRoutingLevel] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver $iterm }
+    }
+    if {$driver eq "" || ![llength $boxes]} continue
+    lassign [lrange [$driver getAvgXY] 1 2] x y
+    lassign [wdb_guide_paths $boxes [wdb_guide_at $boxes $x $y]] distance previous
+
+    # Farthest slow pin, and the guide halfway along its path
+    set far_length -1
+    foreach entry $pins {
+      set iterm [lindex $entry 0]
+      lassign [lrange [$iterm getAvgXY] 1 2] x y
+      set node [wdb_guide_at $boxes $x $y]
+      if {[lindex $distance $node] > $far_length} {
+        set far_length [lindex $distance $node]
+        set far_node $node
+      }
+    }
+    set middle $far_node
+    while {[lindex $previous $middle] >= 0 && [lindex $distance [lindex $previous $middle]] >= $far_length / 2.0} {
+      set middle [lindex $previous $middle]
+    }
+    lassign [lindex $boxes $middle] level x0 y0 x1 y1
+    set span [expr {max($x1 - $x0, $y1 - $y0)}]
+    set start [expr {[lindex $previous $middle] < 0 ? 0.0 : [lindex $distance [lindex $previous $middle]]}]
+    set fraction [expr {$span > 0 ? min(1.0, max(0.0, ($far_length / 2.0 - $start) / $span)) : 0.5}]
+    set rx [expr {$x1 - $x0 > $y1 - $y0 ? $x0 + $fraction * ($x1 - $x0) : ($x0 + $x1) / 2.0}]
+    set ry [expr {$x1 - $x0 > $y1 - $y0 ? ($y0 + $y1) / 2.0 : $y0 + $fraction * ($y1 - $y0)}]
+
+    # Loads whose path runs through that guide
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      lassign [lrange [$iterm getAvgXY] 1 2] x y
+      set node [wdb_guide_at $boxes $x $y]
+      while {$node >= 0 && $node != $middle} { set node [lindex $previous $node] }
+      if {$node == $middle} { lappend loads [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] }
+    }
+    if {![llength $loads]} continue
+    insert_buffer -buffer_cell sg13g2_buf_16 -load_pins $loads -location [list [expr {$rx / 1000.0}] [expr {$ry / 1000.0}]] \
+      -buffer_name clkbuf_repeat_[incr ::repeaters]
+    puts $report [format "  %-60s routed %.0f um to its farthest slow pin, repeater %d at (%.0f, %.0f) um for %d loads" \
+      $net_name [expr {$far_length / 1000.0}] $::repeaters [expr {$rx / 1000.0}] [expr {$ry / 1000.0}] [llength $loads]]
+  }
+  detailed_placement
+}
+close $report
+puts "Clock repeaters on long clock wires: $::repeaters"
 estimate_parasitics -placement
 
 # Arrival of a rising clock edge at a pin, at one corner, in ns
@@ -286,6 +489,85 @@ puts $report [format "global-route latency %.3f to %.3f ns, placement estimate %
   [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] \
   [tcl::mathfunc::min {*}[dict values $estimates]] [tcl::mathfunc::max {*}[dict values $estimates]] $window]
 puts $report "delay buffers taken out in front of late clock gates: [llength $trimmed] ([join $trimmed " "])"
+
+# Trunk branches against each other
+# The root buffer and the repeaters shift whole subtrees: with them the free registers arrived
+# about 0.2 ns before the gated ones, and one half of the gated tree, behind a repeater, 0.23 ns
+# after the other half. Raising hundreds of leaves for that took hours and cells, so each trunk
+# net with two or more large branches first gets delay cells in front of its earlier branches,
+# deepest nets first, up to the median of its latest branch.
+proc ::wdb_branch_registers {net} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if {[regexp {^sg13g2_(buf|inv|dlygate)} [$master getName]]} {
+      foreach term [$inst getITerms] {
+        if {[$term isOutputSignal] && [$term getNet] ne "NULL"} { lappend found {*}[wdb_branch_registers [$term getNet]] }
+      }
+    } elseif {[string match sg13g2_slgcp* [$master getName]] && [[$iterm getMTerm] getName] eq "CLK"} {
+      lappend found {*}[wdb_branch_registers [[$inst findITerm GCLK] getNet]]
+    } elseif {[$master isSequential] && ![$master isBlock]} {
+      lappend found [$inst getName]/[[$iterm getMTerm] getName]
+    }
+  }
+  return $found
+}
+proc ::wdb_corrected {registers} {
+  return [lsort -real [lmap register $registers {
+    expr {[wdb_arrival $register core_clk slow] + [dict get $::balance_detours $register]}}]]
+}
+proc ::wdb_balance_branches {net report} {
+  set branches {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {![regexp {^sg13g2_(buf|inv|dlygate)} [[$inst getMaster] getName]]} continue
+    set output ""
+    foreach term [$inst getITerms] {
+      if {[$term isOutputSignal] && [$term getNet] ne "NULL"} { set output [$term getNet] }
+    }
+    if {$output eq ""} continue
+    set registers [wdb_branch_registers $output]
+    if {[llength $registers] < $::branch_size} continue
+    wdb_balance_branches $output $report
+    lappend branches [list [$inst getName] $registers]
+  }
+  if {[llength $branches] < 2} return
+
+  set medians {}
+  foreach branch $branches {
+    set latencies [wdb_corrected [lindex $branch 1]]
+    lappend medians [lindex $latencies [expr {[llength $latencies] / 2}]]
+  }
+  set target [tcl::mathfunc::max {*}$medians]
+  foreach branch $branches median $medians {
+    lassign $branch top registers
+    set latencies [wdb_corrected $registers]
+    set high [lindex $latencies [expr {int(0.99 * [llength $latencies])}]]
+    set raise [expr {min($target - $median, $::branch_latest - $high)}]
+    if {$raise < 0.05} continue
+    set register [lindex $registers 0]
+    set start [wdb_arrival $register core_clk slow]
+    set cells {}
+    while {[wdb_arrival $register core_clk slow] - $start < $raise - 0.03 && [llength $cells] < 6} {
+      set remaining [expr {$raise - ([wdb_arrival $register core_clk slow] - $start)}]
+      set cell [expr {$remaining > 0.25 ? "sg13g2_dlygate4sd1_1" : ($remaining > 0.1 ? "sg13g2_buf_1" : "sg13g2_buf_4")}]
+      set box [[[ord::get_db_block] findInst $top] getBBox]
+      insert_buffer -buffer_cell $cell -load_pins [get_pins $top/A] \
+        -location [list [expr {[$box xMin] / 1000.0}] [expr {[$box yMin] / 1000.0}]] -buffer_name clock_balance_[incr ::balance_cells]
+      lappend cells [string map {sg13g2_ ""} $cell]
+      estimate_parasitics -placement
+    }
+    puts $report [format "branch %-55s %4d registers, median %.3f ns against %.3f ns, raised %.3f of %.3f ns by %s" \
+      $top [llength $registers] $median $target [expr {[wdb_arrival $register core_clk slow] - $start}] $raise [join $cells " "]]
+  }
+}
+set ::branch_size 100
+set corrected [wdb_corrected [dict keys $detours]]
+set ::branch_latest [lindex $corrected [expr {int(0.99 * [llength $corrected])}]]
+wdb_balance_branches [[$block findBTerm core_clk] getNet] $report
 
 set gates [dict create]
 foreach entry $::clock_registers {

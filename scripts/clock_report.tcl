@@ -36,6 +36,8 @@ if {[info exists ::env(REPORT_SPEF)] && $::env(REPORT_SPEF) ne ""} {
   set parasitics "extracted"
 } else {
   source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+  # Clock nets are routed on Metal4 and Metal5, as in flow/post_cts.tcl
+  set_wire_rc -clock -layers {Metal4 Metal5}
   estimate_parasitics -placement
   set parasitics "placement estimate"
 }
