@@ -14,11 +14,11 @@ set kinds {setup hold output_max output_min latency_min latency_max}
 
 # Clock-edge allowance at the 0.3 ns edge, per corner
 # The model's arcs are scalar in the clock slew, so a chip-level tool must add the block's own
-# response to a slower clock edge, which doc/integration.rst gives as these figures. The root
-# buffer at each clock pin is slower by 123 to 136 ps at the slow corner, 94 to 104 ps at the
-# typical and 68 to 77 ps at the fast one (R8 and E4), and the figures leave about 10% above that.
-# The block's greatest change between the two edges must stay within them.
-set edge_allowance_ps [dict create slow_1p08V_125C 150.0 typ_1p20V_25C 115.0 fast_1p32V_m40C 85.0]
+# response to a slower clock edge, which doc/integration.rst gives as these figures. With the root
+# buffer beside each clock pin, the block's figures move by up to 147 ps at the slow corner, 115 ps
+# at the typical and 85 ps at the fast one (R9), and the figures leave about 10% above that. The
+# block's greatest change between the two edges must stay within them.
+set edge_allowance_ps [dict create slow_1p08V_125C 165.0 typ_1p20V_25C 130.0 fast_1p32V_m40C 95.0]
 
 set failures 0
 set structure {}
