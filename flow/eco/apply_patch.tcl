@@ -355,9 +355,10 @@ foreach clock $::eco_clocks {
 foreach line $joined { puts "ECO clock: $line" }
 
 # Scan chains
-# Each new register goes into a chain of its clock, after the nearest register whose output feeds
-# the next scan input directly, and takes the scan enable of the nearest register whose enable
-# net has a free load.
+# Each new register goes into a chain of its clock, after the nearest register within 300 um whose
+# output feeds the next scan input directly, and takes the scan enable of the nearest register whose
+# enable net has a free load. The enable is searched at any distance, because on R9's layout the
+# enable nets within 300 um of the register file had three free loads for four new registers.
 proc ::wdb_eco_clock_root {net} {
   for {set depth 0} {$depth < 40} {incr depth} {
     if {[llength [$net getBTerms]]} { return [[lindex [$net getBTerms] 0] getName] }
@@ -382,11 +383,11 @@ foreach inst $::eco_registers {
   foreach other $scan_registers {
     if {$other eq $inst} continue
     set distance [::wdb_eco_distance [::wdb_eco_center $other] $center]
-    if {$distance > 300000} continue
     set enable [[$other findITerm SCE] getNet]
     if {[::wdb_eco_load_count $enable] < $fanout_limit && ($best_enable eq "" || $distance < [lindex $best_enable 1])} {
       set best_enable [list $enable $distance]
     }
+    if {$distance > 300000} continue
     if {$best ne "" && $distance >= [lindex $best 1]} continue
     set output [[$other findITerm Q] getNet]
     if {$output eq "NULL" || [::wdb_eco_clock_root [[$other findITerm CLK] getNet]] ne $root} continue
@@ -404,7 +405,8 @@ foreach inst $::eco_registers {
   $next connect [[$inst findITerm Q] getNet]
   [$inst findITerm SCE] connect [lindex $best_enable 0]
   lappend scan_registers $inst
-  puts "ECO scan: [$inst getName] after [$previous getName], before [[$next getInst] getName]"
+  puts "ECO scan: [$inst getName] after [$previous getName], before [[$next getInst] getName],\
+    enable [[lindex $best_enable 0] getName] ([format %.0f [expr {[lindex $best_enable 1] / 1000.0}]] um)"
 }
 
 # What the patch changed, as sign-off's [frozen] check counts it
