@@ -304,81 +304,111 @@ simulation shifts a random pattern through each chain of the final netlist.
 Clock trees
 -----------
 
-Both trees start at their pins and are built by the tree builder with leaves of
-at most 6 sinks, under the library's fanout limit of 8, so that the functional
-change can add flops to existing leaves. Level balancing keeps the 24 gated
-branches of core_clk within 0.25 ns of the ungated registers after the tree.
-The SRAM clock pins are held out of the tree while it is built. Each SRAM is
-then hung on the trunk net nearest its clock pin that is early enough, through
-a buffer at the tap, a buffer at the SRAM and delay cells between them, until
-it leads the register mean by 0.5 ns at the slow corner. Leaf nets are never
-tapped.
+Both trees start at one root buffer beside their pins and are built by the
+tree builder with leaves of at most 6 sinks, under the library's fanout limit
+of 8, so that the functional change can add flops to existing leaves. Level
+balancing keeps the 24 gated branches of core_clk within 0.2 ns of the
+ungated registers after routing. The SRAM clock pins are held out of the tree
+while it is built. Each SRAM is then hung on the trunk net nearest its clock
+pin that is early enough, through a buffer at the tap, a buffer at the SRAM
+and delay cells between them, until it leads the register mean by 0.5 ns at
+the slow corner. Leaf nets are never tapped.
+
+The tree builder roots each tree in the middle of its sinks and leaves the
+port net unbuffered. In R8 the ``core_clk`` port net ran about 2 mm to two
+roots (0.29 pF at the pin, 0.59 ns of slew at the slow corner), and the chip's
+clock driver would have had to drive it. ``flow/post_cts.tcl`` therefore puts
+an ``sg13g2_buf_16`` beside each clock pin and hangs every branch on it, the
+SRAM taps included. The ``core_clk`` buffer stands 20 um below its pin. The
+``reg_clk`` pin stands over the mask SRAM, whose top edge is 3.4 um from the
+core edge, so no cell fits under it, and its buffer stands beside the SRAM's
+east end, 362 um away. Its pin net is that wire on Metal5 along the die edge.
 
 The SRAMs block Metal1 to Metal4, so a clock wire that crosses one goes round
 it, and the tree builder, which times on placement estimates, does not see the
-detour. Three rules keep such detours off the tree:
+detour. These rules keep such detours off the tree or buffer them:
 
-* The ``core_clk`` pin stands over the channel between the buffer and bank
-  columns. Above the buffer column its first wire went round the column's
-  west end (2.3 mm), and the branch to the clock gates and SRAMs started
-  0.6 ns late (run R3).
 * Clock nets are routed on Metal4 and Metal5, which carry little signal wire,
-  so that a congested Metal2 does not push them round an SRAM.
+  so that a congested Metal2 does not push them round an SRAM. The placement
+  estimates of the flow and of the clock report take the clock wires'
+  resistance from those layers too, about a quarter of the platform's
+  default, which otherwise put 1.4 ns more latency on the repeated branches
+  than global routing.
 * A clock buffer whose loads all lie across an SRAM from it is moved to their
   side, and a register or clock-gate pin that lies across an SRAM from its
   driver gets a buffer of its own on its side (R2 had six register clock pins
   at 368 ps of slew at the typical corner).
+* Trunk nets between the channels of the buffer column still go round the
+  column's ends. In R8 one such net ran 1.9 mm for 0.2 mm between its pins,
+  with 0.5 ns of slew. The tree is routed globally, and every clock net whose
+  slew on global-route parasitics is over 0.18 ns gets a repeater halfway
+  along its routed path to its farthest slow pin, found on the net's
+  global-route guides. This repeats until no net is over (three rounds and 12
+  repeaters in R9, worst slew 0.631 to 0.164 ns on global-route parasitics).
 
 .. list-table::
    :header-rows: 1
-   :widths: 28 24 24 24
+   :widths: 34 22 22 22
 
-   * - core_clk, slow corner (R8)
-     - After the tree
-     - After routing
+   * - core_clk, slow corner
+     - R8
+     - R9
      - Note
-   * - Register insertion delay
-     - 2.11 to 2.50 ns
+   * - Pin capacitance in the models
+     - 0.26 to 0.32 pF
+     - see Integration notes
+     - ``reg_clk``: 0.087 to 0.095 pF in R8
+   * - Worst clock-tree slew after routing
+     - 0.594 ns at ``clkbuf_0_core_clk/A``
+     - 0.219 ns
+     - ``reg_clk`` 0.170 and 0.138 ns
+   * - Register insertion delay after routing
      - 2.30 to 3.17 ns
-     - mean 2.29 and 2.49 ns
-   * - Register spread
-     - 0.39 ns
-     - 0.86 ns
-     - sign-off's skew 0.93 ns
+     - 2.32 to 3.13 ns
+     - mean 2.49 ns in both
+   * - Register spread after routing
+     - 0.862 ns
+     - 0.805 ns
+     - fast corner 0.694 and 0.524 ns
    * - Gated branches, worst mean offset
-     - -0.17 ns
-     - +0.25 ns
+     - +0.254 ns
+     - +0.199 ns
      - from the ungated registers
-   * - SRAM lead
-     - 0.43 to 0.54 ns
+   * - SRAM lead after routing
      - 0.42 to 0.77 ns
+     - 0.54 to 0.67 ns
      - planned about 0.5 ns
    * - Free space around the capture control
-     - 37%
      - 32%
+     - 34%
      - planned about 40%
 
-Two steps keep gated branches in line with the free registers. Before the
-tree is built, a register that lies across an SRAM from the rest of its
-gate's registers is moved to their side, because the builder roots the branch
-at the middle of the registers' box and that root would fall on the SRAM.
-After the tree, the clock nets are routed globally once, and each register's
-detour round the SRAMs is added to its estimate. Delay buffers in front of
-late gates are taken out, and early gates and leaves get a delay cell, up to
-a window of 0.3 ns under the latest registers. The spread after routing is
-still about twice the spread after the tree, because the detailed routes of
-the counter tree's sample branch and the register file's read branch run
-longer than their global routes (``runs/R8.rst``). Timing closes over it in
-the repair on the routed layout (see Timing closure).
+The root buffer and the repeaters shift whole subtrees. With them the free
+registers arrived about 0.2 ns before the gated ones, and the half of the
+gated tree behind one repeater 0.23 ns after the other half. Before the gates
+and leaves are balanced, each trunk net with two or more branches of 100
+registers or more therefore gets delay cells in front of its earlier
+branches, deepest nets first, up to the median of its latest branch (three
+branches in R9). Before the tree is built, a register that lies across an
+SRAM from the rest of its gate's registers is moved to their side, because
+the builder roots the branch at the middle of the registers' box and that
+root would fall on the SRAM. After the tree, the clock nets are routed
+globally, and each register's detour round the SRAMs is added to its
+estimate. Delay buffers in front of late gates are taken out, and early gates
+and leaves get a delay cell, up to a window of 0.3 ns under the latest
+registers (13 groups and 18 cells in R9). The spread after routing stays
+above the 0.4 ns we aimed for, because the detailed routes of the counter
+tree's sample branch run longer than their global routes
+(``runs/R9.rst``). Timing closes over it in the repair on the routed layout
+(see Timing closure).
 
 After the tree the constraints are read again with the tree built, so that the
 port budgets count from the mean clock arrival, and setup and hold are repaired
-at the slow and fast corners. At the fast corner the SRAM lead is smaller
-after routing (0.23 to 0.50 ns in R8). reg_clk has 83 registers and a skew
-of 0.02 ns at the slow corner. The free space is measured over the box of the middle 80% of the
-capture control's registers, widened by 20 um, and placement runs at a target
-density of 0.55 to leave it. The figures after the tree rest on placement estimates and those after
-routing on the flow's own extraction.
+at the slow and fast corners. reg_clk has 83 registers and a skew of 0.02 ns
+at the slow corner. The free space is measured over the box of the middle 80%
+of the capture control's registers, widened by 20 um, and placement runs at a
+target density of 0.55 to leave it. The figures after routing rest on the
+flow's own extraction.
 
 Timing closure
 --------------
@@ -399,22 +429,22 @@ size is not used, because its wire is estimated without its detour.
    :header-rows: 1
    :widths: 16 28 28 28
 
-   * - Round (R8)
-     - Hold before
-     - Slew pins over before
-     - Cells added or changed
+   * - Round
+     - Hold before, R8 and R9
+     - Slew pins over before, R8 and R9
+     - Cells added or changed, R8 and R9
    * - 1
-     - -0.137 ns
-     - 51
-     - 281
+     - -0.137 and -0.106 ns
+     - 51 and 79
+     - 281 and 285
    * - 2
-     - +0.074 ns
-     - 0
-     - 28
+     - +0.074 and +0.033 ns
+     - 0 and 0
+     - 28 and 21
    * - 3
-     - +0.076 ns
-     - 0
-     - 0
+     - +0.076 and +0.085 ns
+     - 0 and 0
+     - 0 and 0
 
 The flow also holds the capture loop to about 4.5 ns with a maximum delay in
 its own SDC (``flow/wdb_flow.sdc``), against the plan's budget of 4.75 ns. On

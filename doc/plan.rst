@@ -206,8 +206,9 @@ synchronizers, while address, direction and data cross as held fields that
 do not change while the other side may read them. The crossing paths are
 bounded in the constraints by a maximum delay of one ``core_clk`` period.
 
-Both trees start at their pins. The library's fanout limit of 8 binds the
-leaves. The SRAM clock pins hang on a branch of their own and lead the
+Both trees start at one root buffer beside their pins, so that the chip's
+clock driver sees one buffer input and a short wire (about 20 fF on
+``core_clk``). The library's fanout limit of 8 binds the leaves. The SRAM clock pins hang on a branch of their own and lead the
 registers by about 0.5 ns at the slow corner, which helps the SRAM read paths
 and the SRAMs' own input hold (about 1 ns at the slow corner and 0.4 ns at
 the fast one). ``flow/clock_tree.tcl`` holds the SRAM clock pins out of

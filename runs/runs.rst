@@ -172,6 +172,24 @@ standard-cell area without the SRAMs (1,050,747 um2).
      - 0
      - 0
      - 451,669
+   * - C2
+     - 493a919
+     - clock tree on R8's placement, root buffers and repeaters without the branch balance, stopped
+     -
+     -
+     -
+     -
+     -
+     -
+   * - R9
+     - 493a919
+     - GDS, root buffer at each clock pin (95411e8), full sign-off (extracted), SIGNOFF PASS
+     - +0.606
+     - 0
+     - +0.075
+     - 0
+     - 0
+     - 446,691
 
 RTL freeze
 ----------
@@ -269,3 +287,5 @@ Records
 - ``R6.rst``: three repair rounds, and the first sign-off pass of the base revision.
 - ``R8.rst``: the clock tree at its cause, against R7 on R6's tree scripts; the signed-off base revision.
 - ``E1.rst``: the ECO runs E1 to E4 on R8's layout, and the ECO revision's sign-off.
+- ``R9.rst``: one root buffer at each clock pin and repeaters on long clock wires (C2 and R9),
+  and the ECO revision E5 on R9's layout; release 1.1.
