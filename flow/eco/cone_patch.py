@@ -857,6 +857,10 @@ def main():
         patch_cells, reconnect = remap_rounds(patch_cells, new_flops, reconnect)
 
     # Base cells left without loads are swept, registers that the new netlist lacks among them
+    # A removed register's scan input is bridged to its scan output by the layout script, so its
+    # scan loads do not keep it. Any other cell that drives a scan input stays: on R9's layout
+    # two hold buffers fed both a rewired gate and a scan input, and sweeping them left the scan
+    # inputs undriven.
     rewired = {(instance, pin) for instance, pin, _ in reconnect}
     removed = set()
     queue = [base_registers[key] for key in removed_registers]
@@ -891,7 +895,7 @@ def main():
                 if load[0] in removed:
                     continue
                 load_type = base.instances.get(load[0], ("", {}))[0]
-                if load[0] != "port" and is_register(cells, load_type) and load[1] in ("SCD", "SCE"):
+                if register and load[0] != "port" and is_register(cells, load_type) and load[1] in ("SCD", "SCE"):
                     continue
                 if (load[0], load[1]) in rewired:
                     continue
