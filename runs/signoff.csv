@@ -26,7 +26,7 @@ wdb_eco,bench_tolerance_flag_latency_cycles,4
 wdb_eco,cell_area_um2,451669
 wdb_eco,core_area_um2,3.20143e+06
 wdb_eco,die_area_um2,3.2856e+06
-wdb_eco,disturbance,267
+wdb_eco,disturbance,281
 wdb_eco,excepted_endpoints,1052
 wdb_eco,exceptions,8
 wdb_eco,hold_slack_ns,0.079727
