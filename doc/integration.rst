@@ -74,6 +74,33 @@ segment in bus order. The south edge east of the notch has no pin.
      - Metal3
      - ``test_mode``, ``scan_en``, ``scan_in[7:0]``, ``scan_out[7:0]``
 
+Each clock pin drives one ``sg13g2_buf_16``, and every branch of its tree,
+the SRAM taps included, starts below that buffer. The ``core_clk`` buffer
+stands 20 um below its pin. The ``reg_clk`` pin stands over the mask SRAM,
+where no cell fits, so its buffer stands beside the SRAM's east end and the
+pin's net is a 362 um wire on Metal5 along the die edge. The chip's clock
+driver sees these pin capacitances, as the models give them:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - Pin (R9 and E5)
+     - Slow
+     - Typical
+     - Fast
+   * - ``core_clk``
+     - 18.9 fF
+     - 19.7 fF
+     - 20.7 fF
+   * - ``reg_clk``
+     - 49.7 fF
+     - 47.2 fF
+     - 45.0 fF
+
+Release 1.0 (R8) gave 260 to 316 fF on ``core_clk`` and 87 to 95 fF on
+``reg_clk``, because the tree builder left each port net unbuffered.
+
 The exact places are in ``doc/pin_order.csv``, one line per signal pin. Its
 first line says which script and make target wrote it, and its columns are
 below. It is written from the base's routed database, and both revisions must
@@ -193,11 +220,12 @@ These differ:
    * - Netlist
      - base
      - base plus the tolerance and allowance flops and their logic
-       (267 cells added, moved or resized in E4, and 46 removed)
+       (281 cells added, moved or resized in E5, and 44 removed; 267 and
+       46 in E4)
    * - Scan chains
-     - 8 chains, 3,266 flops (R8)
+     - 8 chains, 3,266 flops (R8, R9)
      - the eight new flops join ``core_clk`` chain 6 next to their
-       neighbours (8 chains, 3,274 flops, E4)
+       neighbours (8 chains, 3,274 flops, E4 and E5)
    * - Liberty timing
      - from the base layout
      - from the ECO layout, in which the capture loop carries the new count
@@ -217,7 +245,7 @@ Views
 
 ``make views`` writes the views of both revisions, each from its flow's final
 database, GDS and netlist and from its sign-off's extracted parasitics, and
-runs the LEF check on each. ``make views-wdb`` and ``make views-wdb_eco`` write
+runs the LEF check and the model check on each. ``make views-wdb`` and ``make views-wdb_eco`` write
 one revision each.
 
 .. list-table::
@@ -256,12 +284,13 @@ Each folder holds the same files:
        polygon
      - ``write_abstract_lef``, then the notch edits below
        (``scripts/write_views_lef.tcl``)
-   * - ``wdb_slow_1p08V_125C.lib``, ``wdb_typ_1p20V_25C.lib``,
-       ``wdb_fast_1p32V_m40C.lib``
-     - Timing model of the functional mode at each corner, cell ``wdb`` in
-       library ``wdb_CORNER`` or ``wdb_eco_CORNER``
+   * - ``wdb_func_CORNER.lib``, ``wdb_shift_CORNER.lib``, for the corners
+       ``slow_1p08V_125C``, ``typ_1p20V_25C`` and ``fast_1p32V_m40C``
+     - Timing model of each mode at each corner, cell ``wdb`` in library
+       ``LEVEL_MODE_CORNER`` (``wdb_func_slow_1p08V_125C``)
      - ``write_timing_model`` with that corner's Liberty and parasitics
-       alone (``scripts/write_views_timing.tcl``)
+       alone, then the derate corrections below
+       (``scripts/write_views_timing.tcl``)
    * - ``wdb.v``
      - Final netlist without fill, decap and antenna cells
      - ``scripts/write_views_netlist.tcl``
@@ -293,9 +322,9 @@ over the block.
 OVERLAP polygon has the six corners of the die polygon of the floorplan
 script and SIZE is their bounding box, no obstruction or pin shape lies inside
 the notch, every port of ``wdb.v`` has a pin, and no shape lies on TopVia2 or
-TopMetal2. ``make views`` runs it on both revisions. On the base layout of R8
-it passes with 296 ports and the two supply pins, and on the ECO layout of E4
-with the same. ``make check_lef_fails`` shows it failing on the base's
+TopMetal2. ``make views`` runs it on both revisions. On the base layouts of R8
+and R9 it passes with 296 ports and the two supply pins, and on the ECO
+layouts of E4 and E5 with the same. ``make check_lef_fails`` shows it failing on the base's
 abstract as OpenROAD writes it (no polygon, shapes in the notch, one on
 TopMetal2), on a copy without the ``record_start`` pin, and on a copy with a
 malformed line.
@@ -303,22 +332,45 @@ malformed line.
 Timing models
 ~~~~~~~~~~~~~
 
-Each corner's model is written in an OpenROAD session that has loaded that
-corner's Liberty and parasitics and nothing else. With several corners loaded,
-``write_timing_model`` takes the slow clock-to-output for every corner, and a
-fast model would then hide hold misses at the chip's top level.
+Each revision has a timing model for each mode at each corner, written by
+``write_timing_model`` in an OpenROAD session that has loaded that corner's
+Liberty and parasitics, the mode's constraints and nothing else. With several
+corners loaded, ``write_timing_model`` takes the slow clock-to-output for
+every corner, and a fast model would then hide hold misses at the chip's top
+level. The SRAM Liberty has no -40 C corner, so the fast model uses the
+SRAMs' -55 C data. The shift model differs from the functional one mainly on
+the reset arcs, because ``test_mode`` bypasses the reset synchronizers
+(``core_rst_n`` 3.6 ns, ``reg_rst_n`` 1.8 ns at the slow corner).
 
-The models are written with no driving cell on ``core_clk`` and ``reg_clk``,
-because the model would otherwise count the boundary's ``sg13g2_buf_4`` into
-every arc (0.40 ns on ``capture_flag`` at the slow corner in R3). The chip's
-own clock drive applies instead. The SRAM Liberty has no -40 C corner, so the
-fast model uses the SRAMs' -55 C data.
-
-The arcs count from the clock edge at the block's pin, so they contain the
+Every arc counts from the clock edge at the block's pin, so it contains the
 block's own clock tree. Setup at the pins is therefore shorter and hold longer
-than at the registers, and the chip's clock tree must account for the block's
-insertion delay. The table gives a few arcs of each model, as ``make views``
-wrote them from R8's and E4's layouts and sign-off parasitics.
+than at the registers, and where the chip balances its tree against the block
+it should take the block's insertion delay from the min and max clock-tree
+arcs (they include the SRAM clock pins, so their spread is wider than the
+register spread). Three things are arranged so that the chip adds its own
+share and no more:
+
+* No driver is inside an arc. The clock pins have no driving cell, because the
+  model would otherwise count the boundary's ``sg13g2_buf_4`` into every arc
+  (0.40 ns on ``capture_flag`` at the slow corner in R3). Each data input is
+  timed at the slew that ``sg13g2_buf_4`` gives it on the block and then loses
+  the driving cell, so the chip's own driver drives the model's pin
+  capacitance (removing it moved ``record_start``'s setup by 124 ps).
+* The setup, hold and clock-tree arcs carry the block's 5% early and late
+  derates, because ``write_timing_model`` ignores derates and a timer applies
+  none to constraint arcs. Each is corrected by the difference between the
+  block's slacks or latencies with and without the derates, measured in the
+  same session. The clock-to-output tables are nominal, and the chip's timer
+  derates them with its own OCV, as it does any cell's delay arcs.
+* The arcs assume a sharp clock edge at the pin. A slower edge clocks the
+  block's registers later, through the root buffer. A chip-level tool must add
+  that delay to clock-to-output and hold and take it from setup: at a 0.3 ns
+  edge, up to 147 ps at the slow corner, 115 ps at the typical and 85 ps at the
+  fast one (R9). ``test_mode`` and ``scan_en`` have no arcs and must be held at
+  0 in the functional mode and at 1 in shift.
+
+The table gives a few arcs of the functional models, as ``make views`` wrote
+them from R9's and E5's layouts and sign-off parasitics.
 
 .. list-table::
    :header-rows: 1
@@ -330,20 +382,112 @@ wrote them from R8's and E4's layouts and sign-off parasitics.
      - ECO, slow
      - ECO, fast
    * - ``core_clk`` to ``capture_flag`` rising, at 1 fF
-     - 3.355 ns
-     - 1.498 ns
-     - 3.358 ns
-     - 1.499 ns
+     - 3.699 ns
+     - 1.629 ns
+     - 3.698 ns
+     - 1.629 ns
    * - Setup of the sample bus to ``core_clk``, worst bit
-     - 0.440 ns
-     - -0.029 ns
-     - 0.443 ns
-     - -0.029 ns
+     - 0.365 ns
+     - -0.016 ns
+     - 0.372 ns
+     - -0.013 ns
    * - Hold of the sample bus after ``core_clk``, worst bit
-     - 1.381 ns
-     - 0.724 ns
-     - 1.385 ns
-     - 0.726 ns
+     - 1.810 ns
+     - 0.900 ns
+     - 1.797 ns
+     - 0.895 ns
+
+Model check
+~~~~~~~~~~~
+
+``make views`` checks every model against its routed block
+(``scripts/check_model.tcl`` and ``scripts/compare_model.tcl``). For each
+corner and mode one session times the block from its routed database and
+sign-off's parasitics, and another times the model as the only cell of a
+wrapper netlist. Both read the mode's committed SDC with three differences
+from sign-off: the port delays are 0 against the clock at its port, since the
+model has no register to refer to; the clock ports have no driving cell; and
+the reset and crossing bounds keep the clock latency, which the model carries
+inside its arcs. Port by port the check compares input setup and hold slack,
+clock-to-output at each output, and the clock-tree arcs against the block's
+least and greatest register latency, once with a sharp edge at the clock pins
+and once with a 0.3 ns edge. It fails on a missing port or figure, a session
+that fails or times out, a line it cannot read, or a difference over its
+tolerance.
+
+The tolerances at the sharp edge are 50 ps for setup and hold (the hold
+uncertainty), 10 ps for clock-to-output and 1 ps for the clock-tree arcs.
+Setup and hold come no closer because the model folds a port's wire into its
+pin capacitance and times it from an ideal ramp at the pin. The worst are the
+long input nets (``scan_in[7]``, ``record_start``, ``reg_rst_n``), where the
+model is optimistic on hold by up to 25 ps, which the chip's hold uncertainty
+must cover. Clock-to-output differs by the interpolation between the delay
+tables' load points. At the 0.3 ns edge each tolerance grows by the
+clock-edge allowance of its corner (165, 130 and 95 ps), and the block's own
+response to the slower edge must stay within that allowance, since it is the
+figure a chip-level tool must add.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 10 13 13 18 14 16
+
+   * - Corner (R9)
+     - Edge
+     - Setup
+     - Hold
+     - Clock-to-output, max and min
+     - Clock-tree arcs
+     - Block's response
+   * - slow
+     - sharp
+     - -30.9 ps
+     - +25.4 ps
+     - -4.8, -3.6 ps
+     - 0.0 ps
+     -
+   * - slow
+     - 0.3 ns
+     - -159.0 ps
+     - +167.0 ps
+     - -151.5, -136.3 ps
+     - -142.9 ps
+     - 146.7 ps
+   * - typical
+     - sharp
+     - -23.1 ps
+     - +20.6 ps
+     - -4.2, -3.7 ps
+     - 0.0 ps
+     -
+   * - typical
+     - 0.3 ns
+     - -124.8 ps
+     - +130.5 ps
+     - -118.6, -107.3 ps
+     - -110.1 ps
+     - 114.5 ps
+   * - fast
+     - sharp
+     - -19.1 ps
+     - +15.3 ps
+     - -4.6, -4.4 ps
+     - 0.0 ps
+     -
+   * - fast
+     - 0.3 ns
+     - -94.4 ps
+     - +100.2 ps
+     - -89.6, -81.3 ps
+     - -82.5 ps
+     - 85.0 ps
+
+Differences are model less block, the worst of each kind over the ports, in
+the functional mode. The shift mode gives the same worst figures within
+0.1 ps, and E5's models give the same worst figures within 0.1 ps.
+``make check_model_fails`` shows the
+check failing on a copy of the base's slow model without the clock-to-output
+arc of ``capture_flag``, on a copy with one setup value moved by 0.1 ns, and
+on a block figure file with a malformed line.
 
 SDC
 ~~~

@@ -194,3 +194,91 @@ project's checks passed: the scan shift simulation (8 chains, 3,266 flops),
 the four-state reset simulations, the capture loop, the floorplan check on
 the routed layout, the LEF check, the model check and their failing
 demonstrations.
+
+E5: the ECO revision on R9
+--------------------------
+
+E5 runs the ECO revision's flow on R9's routed database with the RTL patch of
+release 1.0 unchanged. Two of the layout scripts stopped or went wrong on R9
+and were changed, each for a cause that R8's layout did not have:
+
+* ``flow/eco/apply_patch.tcl`` stopped on the fourth tolerance register:
+
+  .. code-block:: text
+
+     Error: apply_patch.tcl, 408 ECO: no scan enable with a free load near u_register_file.tolerance\[3\]$_DFFE_PN0P_.
+
+  It took the scan enable of the nearest register within 300 um whose enable
+  net had a free load, and the nets near the register file had three free
+  loads for four new registers. The enable is now searched at any distance
+  (306 um for ``tolerance[3]``); the chain position is still taken within
+  300 um.
+* ``flow/eco/cone_patch.py`` swept two hold buffers that drove both a rewired
+  gate and a scan input, because its sweep ignored scan-input loads, which
+  only a removed register may do (the layout script bridges its chain). The
+  first sign-off of E5 failed on them:
+
+  .. code-block:: text
+
+     FAIL  structure    5 of 6 items passed, 16 s
+             fail undriven: 2 undriven nets and pins not listed under [[allow]] what = "undriven": eco_remap1_146.A, u_register_file.access_read_data[11]$_SDFF_PP0_.SCD
+     FAIL  constrained  17 of 19 items passed, 281 s
+
+  The sweep now keeps any other cell that drives a scan input, and the patch
+  removes 44 base cells in place of 46.
+
+The eight new flops joined the same eight ``core_clk`` leaves as in E4
+(``clknet_leaf_67``, ``69``, ``77``, ``81``, ``82``, ``85``, ``86`` and ``90``
+of the register tree, 16 to 36 um away), but not in the same pairs: the four
+``fail_allowance`` flops and ``tolerance[2]`` and ``tolerance[3]`` each took
+another of those leaves than in E4, because the patch places them a little
+differently. Both trees are built from the same placement, and the root
+buffers and repeaters sit above the leaves.
+
+The second full sign-off passed every check but ``record``: the disturbance
+was 281 against E4's recorded 267, beyond the 2% that the check allows. It is
+within the limit of 300, so the figure was renewed with ``signoff run
+signoff/wdb_eco.toml --only frozen,goals --record`` and committed
+(``runs/signoff.csv``); every other recorded figure lies within its tolerance.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Figure
+     - E4 (on R8)
+     - E5 (on R9)
+   * - Disturbance (added, moved, resized)
+     - 267 (266, 0, 1)
+     - 281 (279, 1, 1)
+   * - Base cells removed
+     - 46
+     - 44
+   * - Setup slack, slow (sign-off)
+     - +0.127 ns
+     - +0.190 ns
+   * - Hold slack, fast (sign-off)
+     - +0.080 ns
+     - +0.077 ns
+   * - Capture loop against 8.10 ns
+     - 7.89 ns
+     - 7.83 ns
+   * - ``core_clk`` skew, slow / typ / fast (sign-off)
+     - 0.932 ns at slow
+     - 0.867 / 0.630 / 0.481 ns
+   * - Standard-cell area
+     - 451,669 um2
+     - 449,690 um2
+   * - Power, sustained workload, slow corner
+     - 45.39 mW
+     - 45.55 mW
+   * - Static IR drop, VDD and VSS
+     - 0.12% and 0.11%
+     - 0.14% and 0.08%
+
+The project's checks on the E5 layout passed: the patch's self-check and its
+failing demonstration, the scan shift simulation (8 chains, 3,274 flops; the
+eight new flops all went into chain 6, as in E4), the four-state reset
+simulation, the capture loop (7.830 ns, 0.270 ns of margin), the floorplan,
+pin, chain and layer check, and the power grid against the base (all 32,968
+supply shapes unchanged) with its failing demonstration.
