@@ -356,12 +356,12 @@ detour. These rules keep such detours off the tree or buffer them:
      - Note
    * - Pin capacitance in the models
      - 0.26 to 0.32 pF
-     - see Integration notes
-     - ``reg_clk``: 0.087 to 0.095 pF in R8
+     - 19 to 21 fF
+     - ``reg_clk`` 87 to 95 and 45 to 50 fF
    * - Worst clock-tree slew after routing
      - 0.594 ns at ``clkbuf_0_core_clk/A``
      - 0.219 ns
-     - ``reg_clk`` 0.170 and 0.138 ns
+     - flow extraction; 0.656 and 0.244 ns on sign-off's
    * - Register insertion delay after routing
      - 2.30 to 3.17 ns
      - 2.32 to 3.13 ns

@@ -118,9 +118,9 @@ flow's own extraction gives a lower slow-corner spread (0.862 ns in R8,
    * - ``core_clk`` insertion delay, fast (mean)
      - 1.055 to 1.674 ns (1.165)
      - 1.087 to 1.569 ns (1.173)
-   * - ``reg_clk`` insertion delay, slow / typ / fast (mean)
-     - 1.009 / 0.648 / 0.443 ns
-     - 1.048 / 0.675 / 0.466 ns
+   * - ``reg_clk`` insertion delay, slow / typ / fast
+     - 0.998 to 1.023, 0.642 to 0.655, 0.437 to 0.453 ns
+     - 1.040 to 1.056, 0.670 to 0.680, 0.456 to 0.480 ns
    * - ``core_clk`` spread and sign-off skew, slow / typ / fast
      - 0.933 / 0.752 / 0.618 ns
      - 0.867 / 0.630 / 0.482 ns
