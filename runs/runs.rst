@@ -190,6 +190,15 @@ standard-cell area without the SRAMs (1,050,747 um2).
      - 0
      - 0
      - 446,691
+   * - E5
+     - 493a919 with eco/rtl.patch
+     - ECO on R9 with the scripts of 0b5d46f, full sign-off, SIGNOFF PASS (disturbance 281)
+     - +0.190
+     - 0
+     - +0.077
+     - 0
+     - 0
+     - 449,690
 
 RTL freeze
 ----------
