@@ -11,72 +11,114 @@ two revisions: the base (level `wdb`) and the ECO revision with a per-record
 fail tolerance (level `wdb_eco`), made as a functional ECO on the base's
 routed layout.
 
-<img src="doc/images/layout.png" width="480" alt="Routed layout of run R8: record buffers in the middle column, image banks on the east, mask SRAM top west, extrema SRAM on the south edge east of the notch, the notch at the south-west">
+<img src="doc/images/layout.png" width="480" alt="Routed layout of run R9: record buffers in the middle column, image banks on the east, mask SRAM top west, extrema SRAM on the south edge east of the notch, the notch at the south-west">
 
 ## Status
 
 | Level | Run | Verdict | Open |
 |---|---|---|---|
-| `wdb`, base | R8, flow of commit `77f2bac` | **SIGNOFF PASS** | nothing |
-| `wdb_eco`, ECO revision | E4, flow of commit `bcc4b99` on R8's layout | **SIGNOFF PASS** | nothing |
+| `wdb`, base, release 1.1 | R9, clock-tree scripts of commit `95411e8` | **SIGNOFF PASS** | nothing |
+| `wdb_eco`, ECO revision, release 1.1 | E5, ECO scripts of commit `0b5d46f` on R9's layout | **SIGNOFF PASS** | nothing |
+| `wdb`, base, release 1.0 | R8, flow of commit `77f2bac` | **SIGNOFF PASS** | nothing |
+| `wdb_eco`, ECO revision, release 1.0 | E4, flow of commit `bcc4b99` on R8's layout | **SIGNOFF PASS** | nothing |
 
-Both revisions are signed off, and release 1.0 is commit `b68a74d`. Later
-commits change only documents. The ECO revision adds 266 cells to the base
-layout and resizes one (267 against the limit of 300), because its patch is
-mapped for the fewest cells and takes every net that the base already
-carries from the base (`doc/plan.rst`, Physical change).
+Both revisions are signed off. Release 1.1 is commit `8d12a1e`, and release 1.0
+(commit `b68a74d`) stays buildable from its own commit. Later commits change
+only documents.
 
-A fresh clone at commit `b68a74d` ran `make signoff` from an empty `build/`
-on 7 threads. Its final netlists, DEFs and routed databases of both levels
-equal R8's and E4's byte for byte, and KLayout's layout comparison found its
-GDS files identical to theirs. It gave `SIGNOFF PASS wdb` and `SIGNOFF PASS
+Release 1.1 puts one root buffer beside each clock pin, so that the chip's
+clock driver sees one buffer input: 19 to 21 fF on `core_clk`, against 260 to
+316 fF in release 1.0. `reg_clk` keeps 45 to 50 fF (87 to 95 fF in 1.0),
+because its pin stands over the mask SRAM and its buffer 362 um away
+(`runs/R9.rst`). Clock wires that go round the SRAM columns get repeaters, and
+the worst clock-tree slew at the slow corner falls from 0.656 to 0.244 ns.
+The hand-off timing models now come per mode, carry the block's derates in
+their setup, hold and clock-tree arcs, hold no boundary driver, and are
+checked against the routed block at every corner and mode by `make views`
+(`doc/integration.rst`, Timing models). The ECO revision runs on R9's layout
+with its RTL patch unchanged. Two of its layout scripts were changed for R9
+(`flow/eco/apply_patch.tcl` searches the scan enable of a new register at any
+distance, and `flow/eco/cone_patch.py` keeps a cell that drives a scan
+input), because on R9's layout they stopped or left two scan inputs
+undriven. The ECO revision adds 279 cells to the base layout, moves one and resizes
+one (281 against the limit of 300).
+
+A fresh clone ran `make signoff` from an empty `build/` on 7 threads, beside
+other runs, in 2 hours 11 minutes. It was started at commit `0b5d46f` and
+moved to `8d12a1e` 49 minutes in, during the base's routed-layout repair and
+before any sign-off, because `8d12a1e` carries E5's renewed record (see
+`runs/R9.rst`, E5); the two commits differ only in `runs/signoff.csv`, which
+only sign-off reads. Its final netlists, DEFs and routed databases of both
+levels equal R9's and E5's byte for byte, and KLayout's layout comparison
+found its GDS files identical to theirs. It gave `SIGNOFF PASS wdb` and
+`SIGNOFF PASS wdb_eco` with every recorded figure within its tolerance. Every
+check of the project passed on both layouts, each failing demonstration
+failed as it should, and the views of both revisions were written and passed
+the LEF, timing model and pin order checks. The lock check has nothing to
+compare in a clone outside the project's workspace and reports N/A there. In
+this checkout, where it applies, `signoff run --release` gave `SIGNOFF PASS
+wdb` (30 passed) on R9 and `SIGNOFF PASS wdb_eco` (31 passed) on E5.
+
+Release 1.0 (commit `b68a74d`) was built the same way. Its ECO revision adds
+266 cells to the base layout and resizes one (267 against the limit of 300),
+because its patch is mapped for the fewest cells and takes every net that the
+base already carries from the base (`doc/plan.rst`, Physical change). A fresh
+clone at commit `b68a74d` ran `make signoff` from an empty `build/` on 7
+threads. Its final netlists, DEFs and routed databases of both levels equal
+R8's and E4's byte for byte, and KLayout's layout comparison found its GDS
+files identical to theirs. It gave `SIGNOFF PASS wdb` and `SIGNOFF PASS
 wdb_eco` with every recorded figure within its tolerance. Every check of the
 project passed on both layouts, each failing demonstration failed as it
 should, and the views of both revisions were written and passed the LEF and
 pin order checks. In that clone `signoff run --release` gave `SIGNOFF PASS`
 for both levels. The lock check has nothing to compare in a clone outside the
-project's workspace and reports N/A there. In this checkout, where it applies,
-`signoff run --release` gave `SIGNOFF PASS wdb` (30 passed) and `SIGNOFF PASS
-wdb_eco` (31 passed).
+project's workspace and reports N/A there. In this checkout, where it
+applies, `signoff run --release` gave `SIGNOFF PASS wdb` (30 passed) and
+`SIGNOFF PASS wdb_eco` (31 passed).
 
 ## Targets and results
 
 Figures are from sign-off's full runs (extracted parasitics, slow corner at
-maximum RC) of R8 (`build/signoff_r8`) and E4 (`build/signoff_eco`)
-unless the row names another source. Both runs are recorded in
-`runs/signoff.csv`, and the runs are described in [runs/](runs/runs.rst).
+maximum RC) of R8 and E4 (release 1.0, `build/signoff_r8` and
+`build/signoff_eco` of that release) and of R9 and E5 (release 1.1,
+`build/signoff_full` and `build/signoff_eco`), unless the row names another
+source. The recorded figures are in `runs/signoff.csv`, and the runs are
+described in [runs/](runs/runs.rst).
 
-| Target | Specification | Base, R8 | ECO, E4 | State |
-|---|---|---|---|---|
-| Core clock 115 MHz, slow corner, 5% OCV, 0.26 ns uncertainty | setup slack >= 0 | +0.673 ns | +0.127 ns | met |
-| Register clock 50 MHz | setup slack >= 0 | met | met | met |
-| Scan shift 25 MHz | setup slack >= 0 | +22.90 ns | +22.81 ns | met |
-| Hold, every corner, both modes, 0.05 ns uncertainty | slack >= 0 | +0.078 ns (fast corner) | +0.080 ns (fast corner) | met |
-| Port budgets (4.8, 3.1, 4.3, 8 ns) | as stated | met, port registers within 0.134 ns of the mean clock arrival | met, port registers within 0.135 ns | met |
-| Capture loop (`make capture-loop`, `make eco-capture-loop`) | base 4.75 ns (plan), ECO within the period | 4.40 ns | 7.89 ns against 8.10 ns (period less uncertainty and setup) | met |
-| Utilization over the notched core | 52% | 51.7% at placement, 54.7% routed (46.8% over the bounding box, as sign-off counts) | 54.8% routed | met |
-| Outline | 2,220 x 1,480 um less the 777 x 592 um notch | 3,285,600 um2 bounding box, goal met | unchanged (`frozen` outline) | met |
-| Signals on Metal1 to Metal5, grid on Metal5 and TopMetal1, nothing on TopMetal2 | as stated | met | met, TopMetal1 unchanged | met |
-| Static IR drop per rail, sustained workload, slow corner | 3% (32.4 mV) | 0.12% (1.33 mV) VDD, 0.10% (1.07 mV) VSS | 0.12% (1.33 mV) VDD, 0.11% (1.15 mV) VSS | met |
-| DRC, LVS, antennas, router | clean | 0, clean, 0, 0 | 0, clean, 0, 0 | met |
-| Clock-pin slew at typical | 150 ps | 73.3 ps | 73.3 ps | met |
-| Slew, capacitance, fanout | Liberty's and the SDC's limits | no miss | no miss | met |
-| Register clock arrival spread, slow corner (`scripts/clock_report.tcl`) | about 0.4 ns (our aim, not a specification limit) | 0.862 ns (sign-off skew 0.933 ns) | 0.861 ns (sign-off skew 0.932 ns) | not reached |
-| Full scan, eight chains, no domain crossing | every chain shifts | 8 chains, 3,266 flops (`make scan_shift_sim`) | 8 chains, 3,274 flops (`make eco-scan-shift-sim`) | met |
-| No unknown control output after reset | as stated | 667 cycles, none unknown (`make four-state-final`) | 667 cycles, none unknown (`make eco-four-state`) | met |
-| Sustained capture interval | at most 1,024 cycles | 1,024 | 1,024 | met |
-| Capture flag latency | at most 4 cycles | 4 | 4 (also 4 at a tolerance passed in column 255) | met |
-| Power, sustained workload, slow corner | recorded | 45.32 mW | 45.39 mW | |
-| Planned size | about 29,000 cells | 15,586 logic cells in synthesis, buffers and ties aside (IMAGE_ROWS at its maximum of 64); 24,338 placed | 15,497 logic cells in synthesis; 24,559 placed | see doc/plan.rst |
-| ECO disturbance (`cells_added + cells_moved + cells_resized`) | at most 300 instances | | 267 (266 added, 0 moved, 1 resized; 46 removed) | met |
-| ECO port trace at tolerance 0 against the trial RTL | equal, cycle for cycle | | equal over the base's regression (`make eco-trace-compare`) | met |
+| Target | Specification | Base, R8 (1.0) | ECO, E4 (1.0) | Base, R9 (1.1) | ECO, E5 (1.1) | State |
+|---|---|---|---|---|---|---|
+| Core clock 115 MHz, slow corner, 5% OCV, 0.26 ns uncertainty | setup slack >= 0 | +0.673 ns | +0.127 ns | +0.606 ns | +0.190 ns | met |
+| Register clock 50 MHz | setup slack >= 0 | met | met | met | met | met |
+| Scan shift 25 MHz | setup slack >= 0 | +22.90 ns | +22.81 ns | +26.30 ns | +26.29 ns | met |
+| Hold, every corner, both modes, 0.05 ns uncertainty | slack >= 0 | +0.078 ns (fast corner) | +0.080 ns (fast corner) | +0.075 ns (fast corner) | +0.077 ns (fast corner) | met |
+| Port budgets (4.8, 3.1, 4.3, 8 ns) | as stated | met, port registers within 0.134 ns of the mean clock arrival | met, within 0.135 ns | met, within 0.172 ns | met, within 0.172 ns | met |
+| Capture loop (`make capture-loop`, `make eco-capture-loop`) | base 4.75 ns (plan), ECO within the period | 4.40 ns | 7.89 ns against 8.10 ns (period less uncertainty and setup) | 4.46 ns | 7.83 ns against 8.10 ns | met |
+| Utilization over the notched core | 52% | 51.7% at placement, 54.7% routed (46.8% over the bounding box, as sign-off counts) | 54.8% routed | 51.7% at placement (R8's placement), 54.6% routed | 54.8% routed | met |
+| Outline | 2,220 x 1,480 um less the 777 x 592 um notch | 3,285,600 um2 bounding box, goal met | unchanged (`frozen` outline) | goal met | unchanged | met |
+| Signals on Metal1 to Metal5, grid on Metal5 and TopMetal1, nothing on TopMetal2 | as stated | met | met, TopMetal1 unchanged | met | met, TopMetal1 unchanged | met |
+| Static IR drop per rail, sustained workload, slow corner | 3% (32.4 mV) | 0.12% (1.33 mV) VDD, 0.10% (1.07 mV) VSS | 0.12% (1.33 mV) VDD, 0.11% (1.15 mV) VSS | 0.14% (1.51 mV) VDD, 0.08% (0.89 mV) VSS | 0.14% (1.51 mV) VDD, 0.08% (0.92 mV) VSS | met |
+| DRC, LVS, antennas, router | clean | 0, clean, 0, 0 | 0, clean, 0, 0 | 0, clean, 0, 0 | 0, clean, 0, 0 | met |
+| Clock-pin slew at typical | 150 ps | 73.3 ps | 73.3 ps | 56.2 ps | 56.2 ps | met |
+| Slew, capacitance, fanout | Liberty's and the SDC's limits | no miss | no miss | no miss | no miss | met |
+| Clock pin capacitance in the models, slow corner (`make views`) | about 25 fF (our aim, not a specification limit) | `core_clk` 316 fF, `reg_clk` 95 fF | 317 fF, 95 fF | 18.9 fF, 49.7 fF | 18.9 fF, 49.7 fF | `core_clk` met, `reg_clk` not reached |
+| Worst clock-tree slew, slow corner (`scripts/clock_report.tcl` on sign-off's parasitics) | under 0.25 ns (our aim) | 0.656 ns | not measured | 0.244 ns | 0.244 ns | met |
+| Register clock arrival spread, slow corner (`scripts/clock_report.tcl`, flow extraction) | about 0.4 ns (our aim, not a specification limit) | 0.862 ns (sign-off skew 0.933 ns) | 0.861 ns (sign-off skew 0.932 ns) | 0.805 ns (sign-off skew 0.867 ns) | sign-off skew 0.867 ns | not reached |
+| Full scan, eight chains, no domain crossing | every chain shifts | 8 chains, 3,266 flops (`make scan_shift_sim`) | 8 chains, 3,274 flops (`make eco-scan-shift-sim`) | 8 chains, 3,266 flops | 8 chains, 3,274 flops | met |
+| No unknown control output after reset | as stated | 667 cycles, none unknown (`make four-state-final`) | 667 cycles, none unknown (`make eco-four-state`) | 667 cycles, none unknown | 667 cycles, none unknown | met |
+| Sustained capture interval | at most 1,024 cycles | 1,024 | 1,024 | 1,024 | 1,024 | met |
+| Capture flag latency | at most 4 cycles | 4 | 4 (also 4 at a tolerance passed in column 255) | 4 | 4 | met |
+| Power, sustained workload, slow corner | recorded | 45.32 mW | 45.39 mW | 45.48 mW | 45.55 mW | |
+| Planned size | about 29,000 cells | 15,586 logic cells in synthesis, buffers and ties aside (IMAGE_ROWS at its maximum of 64); 24,338 placed | 15,497 logic cells in synthesis; 24,559 placed | as R8 (same synthesis and placement) | as E4 in synthesis | see doc/plan.rst |
+| ECO disturbance (`cells_added + cells_moved + cells_resized`) | at most 300 instances | | 267 (266 added, 0 moved, 1 resized; 46 removed) | | 281 (279 added, 1 moved, 1 resized; 44 removed) | met |
+| ECO port trace at tolerance 0 against the trial RTL | equal, cycle for cycle | | equal over the base's regression (`make eco-trace-compare`) | | equal (RTL patch unchanged, `make ci` at `0b5d46f`) | met |
 
-The register spread after routing is 0.862 ns at the slow corner, from
-1.086 ns with R6's tree scripts (run R7). The tree change moves registers that
-lie across an SRAM from their gate's branch and balances gates and leaves on
-global-route latencies (`runs/R8.rst`). The aim of 0.4 ns was not reached,
-because the detailed routes of two gated branches run longer than their global
-routes.
+The register spread after routing is 0.805 ns at the slow corner in R9, from
+0.862 ns in R8 and 1.086 ns with R6's tree scripts (run R7). The aim of
+0.4 ns was not reached, because the detailed routes of the counter tree's
+sample branch run longer than their global routes (`runs/R8.rst`,
+`runs/R9.rst`). The `reg_clk` pin capacitance misses the 25 fF aim because the
+pin stands over the mask SRAM and its root buffer 362 um away; moving the pin
+would change the pin order that the chip holds.
 
 ## RTL freeze
 
@@ -101,12 +143,12 @@ Yosys with its built-in slang front end, Verilator, Icarus Verilog, OpenSTA and 
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: model tests, sign-off's lock, design, bench, coverage and mutant checks, the port-trace comparison with the trial RTL (and its failing demonstration), synthesis through global placement with the placement and floorplan checks and their failing demonstrations, the four-state reset simulation of the synthesized netlist, and sign-off's early run on the placed database. For the ECO revision it adds sign-off's lock, design, bench, coverage and mutant checks on the patched copy, the port-trace comparison at tolerance 0 with its failing demonstration, and sign-off's early run on the ECO's synthesized netlist. `.ci/run` installs what it needs and calls it. In a fresh clone with an empty HOME it passed in 15.3 minutes at commit `b5e3066`. |
+| `make ci` | The test command: model tests, sign-off's lock, design, bench, coverage and mutant checks, the port-trace comparison with the trial RTL (and its failing demonstration), synthesis through global placement with the placement and floorplan checks and their failing demonstrations, the four-state reset simulation of the synthesized netlist, and sign-off's early run on the placed database. For the ECO revision it adds sign-off's lock, design, bench, coverage and mutant checks on the patched copy, the port-trace comparison at tolerance 0 with its failing demonstration, and sign-off's early run on the ECO's synthesized netlist. `.ci/run` installs what it needs and calls it. In a fresh clone with an empty HOME it passed in 18.5 minutes at commit `0b5d46f`, beside two layout runs. |
 | `make bench` | Builds and runs the testbench runs of the base revision. |
 | `make trace-compare` | Compares the port trace of the current RTL with the trial RTL's, cycle for cycle. |
 | `make place` | Synthesis, floorplan and placement into `build/flow/`. |
 | `make signoff-function` | Sign-off's function checks alone. |
-| `make signoff` | Both levels to GDS and sign-off. The base: every stage to GDS (synthesis, floorplan, placement, clock tree, global route, detailed route, three rounds of repair on the routed layout, fill, finish), sign-off's whole run, the scan shift simulation, the four-state simulations, the capture-loop check, the floorplan check on the routed layout, the failing demonstrations of the clock report, the LEF check, the timing model check and the pin order comparison, and the base's views. Then the ECO revision (`make signoff-eco`): synthesis of the patched RTL, the cone patch (mapped again for instances) and its self-check, the patch on a copy of the base's routed database, two rounds of routed-layout repair, fill and GDS, sign-off's whole run of `wdb_eco`, and the project's checks on the ECO layout (scan shift, four-state reset, capture loop, floorplan and layers, power grid against the base, each with its failing demonstration), then its views and the pin order comparison. From an empty `build/` on 7 threads, beside other runs: about 41 minutes to the base's GDS, 22 for its sign-off and checks, 18 for the ECO to GDS and 21 for its sign-off, 1 hour 46 minutes in all (commit `b68a74d`). |
+| `make signoff` | Both levels to GDS and sign-off. The base: every stage to GDS (synthesis, floorplan, placement, clock tree, global route, detailed route, three rounds of repair on the routed layout, fill, finish), sign-off's whole run, the scan shift simulation, the four-state simulations, the capture-loop check, the floorplan check on the routed layout, the failing demonstrations of the clock report, the LEF check, the timing model check and the pin order comparison, and the base's views. Then the ECO revision (`make signoff-eco`): synthesis of the patched RTL, the cone patch (mapped again for instances) and its self-check, the patch on a copy of the base's routed database, two rounds of routed-layout repair, fill and GDS, sign-off's whole run of `wdb_eco`, and the project's checks on the ECO layout (scan shift, four-state reset, capture loop, floorplan and layers, power grid against the base, each with its failing demonstration), then its views and the pin order comparison. From an empty `build/` on 7 threads, beside other runs: about 64 minutes to the base's GDS, 21 for its sign-off, 3 for its checks and views, 18 for the ECO to GDS, 20 for its sign-off and 5 for its checks and views, 2 hours 11 minutes in all (release 1.1; release 1.0 took 1 hour 46 minutes at commit `b68a74d`). |
 | `make eco-bench` | The ECO revision's testbench runs on the patched copy (12 runs, the tolerance runs among them). |
 | `make eco-trace-compare` | The port trace of the patched RTL at tolerance 0 against the trial RTL's, over the base's runs; `make eco-trace-compare-fails` shows it failing on a copy whose tolerance resets to 1. |
 | `make eco-finish` | The ECO revision to GDS from the base's routed database, in saved stages (`eco-synth`, `eco-patch`, `eco-apply`, `eco-route`, `eco-finish`). |
@@ -124,15 +166,23 @@ Yosys with its built-in slang front end, Verilator, Icarus Verilog, OpenSTA and 
 | `constraints/` | SDC by mode (`func`, `shift`) |
 | `flow/` | ORFS settings and the project's own floorplan, pin, macro, grid, scan, clock-tree and routed-layout repair hooks; `flow/eco/` the ECO's cone patch and layout scripts |
 | `eco/` | The ECO revision as patches of the RTL and testbench, and their make targets |
-| `scripts/` | The project's own checks (floorplan, placement, clock report, scan shift, trace comparison, four-state reset, capture loop, LEF, pin order) and the view and pin order writers |
+| `scripts/` | The project's own checks (floorplan, placement, clock report, scan shift, trace comparison, four-state reset, capture loop, LEF, timing model, pin order) and the view and pin order writers |
 | `signoff/` | Sign-off configuration and the locked limits |
 | `runs/` | Table of runs and a record of each run that decided something |
 
 ## Open items
 
-- The register arrival spread of 0.862 ns at the slow corner is above the
+- The register arrival spread of 0.805 ns at the slow corner (R9) is above the
   0.4 ns aimed for. Timing closes over it, and sign-off passes.
-- The ECO revision's capture loop keeps 0.21 ns of its 8.10 ns budget, and
-  its worst setup slack is +0.127 ns, against +0.673 ns in the base. The
-  patch is mapped for instances, not for delay.
-- The hand-off timing models have not been read by a chip-level tool.
+- The `reg_clk` pin capacitance of 45 to 50 fF is above the 25 fF aimed for,
+  because the pin stands over the mask SRAM and its root buffer 362 um away.
+  Only a pin move, which would change the pin order, would reach the aim.
+- The timing models are scalar in the clock slew. A chip-level tool must add
+  the block's response to a slower clock edge (up to 147 ps at the slow corner
+  for a 0.3 ns edge), and its hold uncertainty must cover up to 25 ps of
+  optimism on the longest input nets (`doc/integration.rst`, Model check).
+- The hand-off timing models have been checked against the block in OpenSTA,
+  but not read by a chip-level tool.
+- The ECO revision's capture loop keeps 0.27 ns of its 8.10 ns budget, and its
+  worst setup slack is +0.190 ns, against +0.606 ns in the base. The patch is
+  mapped for instances, not for delay.
