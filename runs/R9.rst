@@ -287,3 +287,33 @@ eight new flops all went into chain 6, as in E4), the four-state reset
 simulation, the capture loop (7.830 ns, 0.270 ns of margin), the floorplan,
 pin, chain and layer check, and the power grid against the base (all 32,968
 supply shapes unchanged) with its failing demonstration.
+
+Release 1.1
+-----------
+
+Release 1.1 is commit ``8d12a1e``. A fresh clone ran ``make signoff`` from an
+empty ``build/`` on 7 threads beside other runs, from 06:22 to 08:33: 64
+minutes to the base's GDS, 21 for its sign-off, 3 for its checks and views,
+18 for the ECO to GDS, 20 for its sign-off and 5 for its checks and views.
+It was started at ``0b5d46f`` and moved to ``8d12a1e`` 49 minutes in, during
+the base's routed-layout repair and before any sign-off; the two commits
+differ only in ``runs/signoff.csv``. Two earlier clean runs were stopped,
+once when the model check's first clock-edge allowance failed on R9 and once
+when the ECO scripts met R9's layout.
+
+.. code-block:: text
+
+   SIGNOFF PASS wdb: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+   SCAN SHIFT PASSED: 8 chains, 3266 flops
+   capture loop arrival 4.459 ns at the register input, budget 4.75 ns, margin 0.291 ns
+   MODEL CHECK PASSED
+   SIGNOFF PASS wdb_eco: 30 passed; not applicable: lock, rebuilt, levels, faults
+   SCAN SHIFT PASSED: 8 chains, 3274 flops
+   capture loop arrival 7.830 ns at the register input, budget 8.10 ns, margin 0.270 ns
+   MODEL CHECK PASSED
+   PIN ORDER CHECK PASSED
+
+Its final netlists, DEFs and routed databases of both levels equal R9's and
+E5's byte for byte, and KLayout's layout comparison found the GDS files
+identical. CI (``.ci/run`` with an empty HOME, in a fresh clone at
+``0b5d46f``) passed in 18.5 minutes.
