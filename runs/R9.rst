@@ -297,9 +297,9 @@ minutes to the base's GDS, 21 for its sign-off, 3 for its checks and views,
 18 for the ECO to GDS, 20 for its sign-off and 5 for its checks and views.
 It was started at ``0b5d46f`` and moved to ``8d12a1e`` 49 minutes in, during
 the base's routed-layout repair and before any sign-off; the two commits
-differ only in ``runs/signoff.csv``. Two earlier clean runs were stopped,
-once when the model check's first clock-edge allowance failed on R9 and once
-when the ECO scripts met R9's layout.
+differ only in ``runs/signoff.csv``. Three earlier clean runs were stopped
+when R9's own checkout found a fault that they would have met: the model
+check's first clock-edge allowance, and the two ECO script faults.
 
 .. code-block:: text
 
