@@ -340,7 +340,8 @@ every corner, and a fast model would then hide hold misses at the chip's top
 level. The SRAM Liberty has no -40 C corner, so the fast model uses the
 SRAMs' -55 C data. The shift model differs from the functional one mainly on
 the reset arcs, because ``test_mode`` bypasses the reset synchronizers
-(``core_rst_n`` 3.6 ns, ``reg_rst_n`` 1.8 ns at the slow corner).
+(by 3.6 ns on ``core_rst_n`` and 1.8 ns on ``reg_rst_n`` at the slow corner
+in R8's models).
 
 Every arc counts from the clock edge at the block's pin, so it contains the
 block's own clock tree. Setup at the pins is therefore shorter and hold longer
@@ -355,7 +356,8 @@ share and no more:
   (0.40 ns on ``capture_flag`` at the slow corner in R3). Each data input is
   timed at the slew that ``sg13g2_buf_4`` gives it on the block and then loses
   the driving cell, so the chip's own driver drives the model's pin
-  capacitance (removing it moved ``record_start``'s setup by 124 ps).
+  capacitance (removing it moved ``record_start``'s setup by 124 ps in R8's
+  slow model).
 * The setup, hold and clock-tree arcs carry the block's 5% early and late
   derates, because ``write_timing_model`` ignores derates and a timer applies
   none to constraint arcs. Each is corrected by the difference between the
