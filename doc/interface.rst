@@ -212,6 +212,36 @@ These latencies are exact and are part of the port behaviour.
    * - ``tolerance`` that the record uses (ECO revision)
      - as ``CONTROL`` holds it in cycle S + 3
 
+Drop flag
+~~~~~~~~~
+
+The metal-only revision adds a sticky drop flag in bit 11 of ``STATUS``, so
+that software sees that records were lost without keeping an earlier reading
+of ``DROPPED``. The flag is set by the event that counts a record in
+``DROPPED``. A kept record with its column 255 on the bus in cycle L that
+found no buffer is registered as dropped in cycle L + 4, the cycle in which a
+stored record would raise ``capture_flag``, and from cycle L + 5 on
+``STATUS`` shows the flag and ``DROPPED`` the new count. The flag is set
+whether or not an access is open, and it stays set until software clears it.
+
+A ``STATUS`` write with bit 11 set clears the flag. The write is performed in
+one core cycle W of its access, the cycle in which a read raised at the same
+``reg_clk`` edge would take its value. If W is not the cycle of a drop, the
+flag reads 0 from cycle W + 1, and a write performed in the cycle of a drop
+leaves the flag set. A write with bit 11 clear leaves the flag as it is,
+``reg_rst_n`` alone leaves it too, and a core reset clears it.
+
+For example, with failing records back to back from cycle 0 and both buffers
+free, the third record has its column 255 in cycle 767 and finds no buffer, so
+its drop is registered in cycle 771. A clearing write performed in cycle 770
+comes before the drop and one in cycle 771 meets it, and after either the flag
+reads 1 from cycle 772. One performed in cycle 772 clears it from cycle 773,
+until the fourth record's drop sets it again from cycle 1028.
+
+The base and the ECO revision have no drop flag and read bit 11 as 0. In
+every other respect the metal-only revision behaves as the base, cycle for
+cycle, at every port and register.
+
 Accumulation
 ------------
 
@@ -374,7 +404,8 @@ cleared by a core reset, except the mask table.
        3:2 buffer A state and bits 5:4 buffer B state (0 free, 1 filling,
        2 full, 3 accumulating), bit 8 sticky mask error (write 1 to clear),
        bit 9 last accepted frame tag, bit 10 a frame tag has been accepted
-       since the core reset.
+       since the core reset, bit 11 sticky drop flag (metal-only revision
+       only, write 1 to clear, see Drop flag).
    * - 0x004
      - ``RECORDS``
      - r
@@ -436,6 +467,9 @@ Requests on one resource
    * - ``CONTROL`` write changing ``tolerance`` in mid-record (ECO revision)
      - The open record keeps the tolerance that it took in cycle S + 3. The
        new value applies from the next record, as in Fail tolerance.
+   * - ``STATUS`` write clearing the drop flag in the cycle of a drop
+       (metal-only revision)
+     - The flag stays set, as in Drop flag.
    * - Frame request while a frame is pending or running
      - Ignored. ``STATUS`` shows frame busy.
    * - Frame request while a buffer is accumulating

@@ -97,6 +97,7 @@ class Record:
     buffer: str = None
     outcome: str = OPEN
     flag: int = None
+    drop: int = None
     taken: int = None
     released: int = None
     frame: int = None
@@ -125,10 +126,21 @@ class Result:
     maximum: list
     accumulation_order: list
     frame_images: list
+    drop_flag_changes: list = None
 
     @property
     def stored(self):
         return [record.index for record in self.records if record.outcome == STORED]
+
+    def drop_flag(self, cycle):
+        """STATUS bit 11 of the metal-only revision as a read in this cycle finds it."""
+        if self.drop_flag_changes is None:
+            raise ValueError("only the metal-only revision has the drop flag: give drop_flag_clears")
+        value = 0
+        for first, flag in self.drop_flag_changes:
+            if first <= cycle:
+                value = flag
+        return value
 
     def frame(self, number=-1):
         return frame_words(*self.frame_images[number])
@@ -227,6 +239,7 @@ def schedule_buffers(records, frames=()):
                 last_kept_buffer = buffer.name
             elif record.kept:
                 record.outcome = DROPPED
+                record.drop = record.last + FLAG_LATENCY
             else:
                 record.outcome = PASSED
                 if buffer is not None:
@@ -303,7 +316,24 @@ def frame_words(image, minimum, maximum):
     return words
 
 
-def simulate(masks, control, bus, frames=(), tolerance_writes=()):
+def drop_flag_changes(drops, clears):
+    """Cycles from which STATUS bit 11 of the metal-only revision reads a new value.
+
+    A drop registered in cycle D sets the flag from D + 1. A STATUS write with bit 11 set,
+    performed in cycle W, clears it from W + 1, except that a drop in W leaves it set.
+    """
+    drops = set(drops)
+    changes = []
+    value = 0
+    for cycle in sorted(drops | set(clears)):
+        new = 1 if cycle in drops else 0
+        if new != value:
+            changes.append((cycle + 1, new))
+            value = new
+    return changes
+
+
+def simulate(masks, control, bus, frames=(), tolerance_writes=(), drop_flag_clears=None):
     """Run a bus trace from the first cycle after initialization to the idle accumulator.
 
     Each frame is given as the cycle from which its request is pending in the core
@@ -313,6 +343,10 @@ def simulate(masks, control, bus, frames=(), tolerance_writes=()):
 
     CONTROL bits 11:8 give the fail tolerance of the ECO revision, 0 in the base. A
     tolerance write is given as the cycle from which CONTROL holds it and its value.
+
+    The metal-only revision adds the sticky drop flag in STATUS bit 11. For it, give
+    drop_flag_clears, the cycles in which a STATUS write with bit 11 set is performed, and the
+    result then answers drop_flag(cycle). The base and the ECO revision leave it None.
     """
     if len(masks) != COLUMNS:
         raise ValueError("need 256 mask words")
@@ -334,7 +368,10 @@ def simulate(masks, control, bus, frames=(), tolerance_writes=()):
         "SHORT": sum(1 for record in records if record.outcome == SHORT),
     }
     flags = sorted(record.flag for record in records if record.flag is not None)
-    return Result(records, flags, counters, image, minimum, maximum, accumulation_order, frame_images)
+    changes = None
+    if drop_flag_clears is not None:
+        changes = drop_flag_changes([record.drop for record in records if record.drop is not None], drop_flag_clears)
+    return Result(records, flags, counters, image, minimum, maximum, accumulation_order, frame_images, changes)
 
 
 def readout_timing(start, ready, words=FRAME_WORDS):

@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """Compare the port trace of the current RTL with the trial RTL's, run by run."""
 
+import argparse
 import json
 import os
 import pathlib
@@ -15,6 +16,7 @@ TRACE_MODULE = ROOT / "tests" / "trace" / "wdb_port_trace.sv"
 CLOCK_GATE_MODEL = ROOT / "tests" / "trace" / "sg13g2_slgcp_1_model.sv"
 SRAM_MODELS = pathlib.Path(os.environ.get("PDK_ROOT", "/opt/pdk")) / "ihp-sg13g2/libs.ref/sg13g2_sram/verilog"
 JOBS = os.environ.get("TRACE_JOBS", "4")
+STATUS_ADDRESS = 0x002
 
 
 def fail(message):
@@ -86,10 +88,35 @@ def run(name, binary, plusargs, period_ns):
     return traces
 
 
-def compare(trial, current):
+def status_read(line, bit):
+    """A reg_clk line that acknowledges a read of STATUS, with one bit of reg_rdata cleared, else None."""
+    # reg CYCLE rst RST in REQ WE ADDR WDATA out ACK RDATA
+    fields = line.split()
+    if len(fields) != 12 or fields[0] != "reg" or fields[6] != "0" or fields[10] != "1":
+        return None
+    try:
+        if int(fields[7], 16) != STATUS_ADDRESS:
+            return None
+        read_data = int(fields[11], 16)
+    except ValueError:
+        return None
+    fields[11] = f"{read_data & ~(1 << bit):08x}"
+    return " ".join(fields)
+
+
+def compare(trial, current, ignore_bit=None):
     for label, trial_trace in trial.items():
+        reads = 0
+        differing = 0
         with open(trial_trace) as trial_handle, open(current[label]) as current_handle:
             for number, (trial_line, current_line) in enumerate(zip(trial_handle, current_handle), 1):
+                if ignore_bit is not None and trial_line.startswith("reg "):
+                    trial_read = status_read(trial_line, ignore_bit)
+                    if trial_read is not None:
+                        reads += 1
+                        if trial_line != current_line and trial_read == status_read(current_line, ignore_bit):
+                            differing += 1
+                            continue
                 if trial_line != current_line:
                     print(f"run {label}, line {number}:")
                     print(f"  trial   {trial_line.rstrip()}")
@@ -97,12 +124,21 @@ def compare(trial, current):
                     fail(f"port traces differ in run {label}")
             if trial_handle.readline() or current_handle.readline():
                 fail(f"port traces of run {label} differ in length")
-        print(f"run {label}: {sum(1 for _ in open(trial_trace))} port cycles equal")
+        summary = f"run {label}: {sum(1 for _ in open(trial_trace))} port cycles equal"
+        if ignore_bit is not None:
+            summary += f", {reads} STATUS reads, {differing} of them differ in bit {ignore_bit} alone"
+        print(summary)
 
 
 def main():
+    parser = argparse.ArgumentParser(description=__doc__)
     # A second tree in place of the checkout's RTL serves to show the comparison failing.
-    current_tree = pathlib.Path(sys.argv[1]).resolve() if len(sys.argv) > 1 else ROOT
+    parser.add_argument("tree", nargs="?", type=pathlib.Path, default=ROOT,
+                        help="tree whose rtl/ and designs/ are compared, by default the checkout")
+    parser.add_argument("--ignore-status-bit", type=int, metavar="BIT",
+                        help="leave this bit of reg_rdata out where it answers a read of STATUS")
+    arguments = parser.parse_args()
+    current_tree = arguments.tree.resolve()
     current_design = design(ROOT)
     bench = current_design["bench"]
     period_ns = current_design["clocks"][0]["period_ns"]
@@ -110,7 +146,7 @@ def main():
     current_binary = build("current", current_tree, bench)
     trial = run("trial", trial_binary, bench["plusargs"], period_ns)
     current = run("current", current_binary, bench["plusargs"], period_ns)
-    compare(trial, current)
+    compare(trial, current, arguments.ignore_status_bit)
     print("TRACE PASS")
 
 

@@ -31,8 +31,8 @@ def failing():
     return record(first=FAIL_WORD)
 
 
-def run(bus, control=model.RUN, masks=None, frames=(), tolerance_writes=()):
-    return model.simulate(masks or [EYE_MASK] * 256, control, bus, frames, tolerance_writes)
+def run(bus, control=model.RUN, masks=None, frames=(), tolerance_writes=(), drop_flag_clears=None):
+    return model.simulate(masks or [EYE_MASK] * 256, control, bus, frames, tolerance_writes, drop_flag_clears)
 
 
 # Envelope compare
@@ -329,3 +329,40 @@ def test_abandoned_record_over_its_tolerance_is_not_kept():
     assert [item.outcome for item in result.records] == [model.SHORT, model.PASSED]
     assert result.records[0].failed
     assert result.counters == {"RECORDS": 1, "KEPT": 0, "DROPPED": 0, "SHORT": 1}
+
+
+# Drop flag of the metal-only revision
+
+SUSTAINED = [cycle for _ in range(8) for cycle in failing()]
+
+
+def test_drop_flag_set_by_the_first_drop():
+    # Record 2 has its column 255 in 767 and is dropped, so the flag reads 1 from 772
+    result = run(SUSTAINED, drop_flag_clears=[])
+    assert [item.drop for item in result.records if item.drop is not None] == [771, 1027, 1283, 1539, 2051]
+    assert result.drop_flag_changes == [(772, 1)]
+    assert (result.drop_flag(771), result.drop_flag(772), result.drop_flag(5000)) == (0, 1, 1)
+
+
+def test_drop_flag_clear_against_a_drop():
+    assert run(SUSTAINED, drop_flag_clears=[770]).drop_flag_changes == [(772, 1)]
+    assert run(SUSTAINED, drop_flag_clears=[771]).drop_flag_changes == [(772, 1)]
+    after = run(SUSTAINED, drop_flag_clears=[772])
+    assert after.drop_flag_changes == [(772, 1), (773, 0), (1028, 1)]
+    assert (after.drop_flag(773), after.drop_flag(1027), after.drop_flag(1028)) == (0, 0, 1)
+
+
+def test_drop_flag_stays_clear_without_a_drop():
+    bus = failing() + idle(1100) + failing() + record()
+    result = run(bus, drop_flag_clears=[300])
+    assert result.counters["DROPPED"] == 0
+    assert result.drop_flag_changes == []
+    assert result.drop_flag(3000) == 0
+
+
+def test_drop_flag_belongs_to_the_metal_only_revision():
+    result = run(SUSTAINED)
+    assert result.counters["DROPPED"] == 5
+    assert result.drop_flag_changes is None
+    with pytest.raises(ValueError):
+        result.drop_flag(1000)
