@@ -46,7 +46,7 @@ export MAX_ROUTING_LAYER = Metal5
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export PLACE_DENSITY = 0.55
-export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/post_global_place.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/report_place.tcl
 # Repair aims under the slew and capacitance limits, because nets that cross an SRAM detour
 # around it after routing and sign-off extracts them at its maximum RC.

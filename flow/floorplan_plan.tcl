@@ -13,6 +13,11 @@ set column_channel 100.0
 set pin_channel 80.0
 set back_gap 0.0
 
+# Spare clusters: grid pitch in um, and their share of the standard-cell area in percent
+set spare_pitch 210.0
+set spare_share {2.0 3.0}
+set spare_reach 300.0
+
 # Signal layers
 set signal_layers {Metal2 Metal5}
 set forbidden_layers {TopMetal2}

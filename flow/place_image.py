@@ -39,5 +39,30 @@ for name, fill, frame, dither in styles:
             properties.dither_pattern = dither
             view.insert_layer(view.end_layers(), properties)
 
+# Spare clusters, drawn larger than they are so that they show at this scale
+layout = view.active_cellview().layout()
+top = view.active_cellview().cell
+spare_layer = layout.layer(pya.LayerInfo(1000, 0, "SPARES"))
+clusters = {}
+if globals().get("spares", "0") == "1":
+    import re
+    for line in open(def_file):
+        match = re.match(r"\s*-\s+(spare_cluster\d+)_\S+\s+\S+.*?\(\s*(-?\d+)\s+(-?\d+)\s*\)", line)
+        if match:
+            x, y = int(match.group(2)), int(match.group(3))
+            box = clusters.get(match.group(1))
+            clusters[match.group(1)] = pya.Box(x, y, x, y) if box is None else box + pya.Point(x, y)
+    for box in clusters.values():
+        center = box.center()
+        top.shapes(spare_layer).insert(pya.DBox(center.x / 1000.0 - 12, center.y / 1000.0 - 12,
+                                                center.x / 1000.0 + 12, center.y / 1000.0 + 12))
+    properties = pya.LayerPropertiesNode()
+    properties.source_layer = 1000
+    properties.source_datatype = 0
+    properties.fill_color = 0xd02020
+    properties.frame_color = 0xd02020
+    properties.dither_pattern = 0
+    view.insert_layer(view.end_layers(), properties)
+
 view.zoom_fit()
 view.save_image(image, int(width), int(int(width) / 1.45))

@@ -328,6 +328,7 @@ foreach inst [$block getInsts] {
   if {[source_port [[$inst findITerm SCE] getNet]] ne "scan_en"} { incr bad_enable }
 }
 result [expr {$bad_enable == 0}] scan_enable "$bad_enable of [dict size $scan_flops] scan flops have SCE off scan_en"
+set flop_chains [dict create]
 for {set chain 0} {$chain < 8} {incr chain} {
   set clock [expr {$chain < 7 ? "core_clk" : "reg_clk"}]
   set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
@@ -348,6 +349,7 @@ for {set chain 0} {$chain < 8} {incr chain} {
       break
     }
     dict incr scan_flops $load
+    dict lappend flop_chains $load $chain
     incr length
     if {[source_port [[$load findITerm CLK] getNet] gates] ne $clock} { incr wrong_clock }
     set last $load
@@ -372,6 +374,338 @@ dict for {inst count} $scan_flops {
 }
 result [expr {$unstitched == 0 && $repeated == 0}] scan_coverage \
   "$unstitched scan flops on no chain, $repeated on more than one"
+
+# Spare clusters: cells of each cluster, cluster 00 with the reg_clk pair beside the register bridge
+set cluster_plan {
+  flop0 sg13g2_sdfrbp_1 flop1 sg13g2_sdfrbp_1 tie_low0 sg13g2_tielo tie_low1 sg13g2_tielo
+  nand2 sg13g2_nand2_1 nor2 sg13g2_nor2_1 and2 sg13g2_and2_1 or2 sg13g2_or2_1 xor2 sg13g2_xor2_1
+  aoi21 sg13g2_a21oi_1 oai21 sg13g2_o21ai_1 mux2 sg13g2_mux2_1 inv0 sg13g2_inv_1 inv1 sg13g2_inv_1
+  buf sg13g2_buf_1 delay sg13g2_dlygate4sd3_1 diode0 sg13g2_antennanp diode1 sg13g2_antennanp
+  tie_high0 sg13g2_tiehi tie_high1 sg13g2_tiehi
+}
+set bridge_cluster_plan [concat $cluster_plan {reg_flop0 sg13g2_sdfrbp_1 reg_flop1 sg13g2_sdfrbp_1}]
+# The flops are left to the tree builder and repair, which may give one a stronger drive on a long
+# scan hop. They are counted as planned and reported.
+set flop_drives {sg13g2_sdfrbp_1 sg13g2_sdfrbp_2}
+set resized_flops {}
+set clusters [dict create]
+set stray_spares {}
+set spare_masters [dict create]
+set spare_area 0.0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![string match spare_* $name]} continue
+  set master [$inst getMaster]
+  dict incr spare_masters [$master getName]
+  set spare_area [expr {$spare_area + double([$master getWidth]) * [$master getHeight] / 1.0e6}]
+  if {[regexp {^spare_cluster(\d\d)_(\w+)$} $name -> number role]} {
+    dict set clusters $number $role $inst
+  } else {
+    lappend stray_spares $name
+  }
+}
+set off_plan 0
+foreach number [lsort [dict keys $clusters]] {
+  set members [dict get $clusters $number]
+  set plan [expr {$number eq "00" ? $bridge_cluster_plan : $cluster_plan}]
+  set expected [lsort [lmap {role master} $plan {list $role $master}]]
+  set actual [lsort [lmap {role inst} $members {
+    set master [[$inst getMaster] getName]
+    if {[string match *flop* $role] && $master in $flop_drives && $master ne "sg13g2_sdfrbp_1"} {
+      lappend resized_flops [$inst getName]
+      set master sg13g2_sdfrbp_1
+    }
+    list $role $master
+  }]]
+  if {$actual eq $expected} continue
+  incr off_plan
+  if {$off_plan <= 5} {
+    set missing {}
+    set extra {}
+    foreach entry $expected { if {$entry ni $actual} { lappend missing $entry } }
+    foreach entry $actual { if {$entry ni $expected} { lappend extra $entry } }
+    puts "  spare_cluster$number lacks {$missing} and has {$extra} beyond its plan"
+  }
+}
+set spare_count [tcl::mathop::+ 0 {*}[dict values $spare_masters]]
+set master_counts [join [lmap master [lsort [dict keys $spare_masters]] {list $master [dict get $spare_masters $master]}] ", "]
+result [expr {[dict exists $clusters 00] && $off_plan == 0 && ![llength $stray_spares]}] spare_count \
+  "[dict size $clusters] clusters[expr {[dict exists $clusters 00] ? "" : " (no cluster 00)"}], $spare_count cells ($master_counts),\
+ $off_plan clusters off their plan, [llength $stray_spares] spares outside a cluster [lrange $stray_spares 0 4],\
+ [llength $resized_flops] flops with a stronger drive [lrange $resized_flops 0 4]"
+
+# Spare share of the standard-cell area, judged on the placed layout like the utilization
+lassign $spare_share share_low share_high
+set share [expr {$cell_area > 0 ? 100.0 * $spare_area / $cell_area : 0.0}]
+set share_text [format "spares %.0f um2, %.2f%% of %.0f um2 of standard cells (plan %.1f%% to %.1f%%)" \
+  $spare_area $share $cell_area $share_low $share_high]
+if {[info exists ::env(CHECK_ROUTED)] && $::env(CHECK_ROUTED)} {
+  puts "NOTE spare_share of the routed layout, not judged: $share_text"
+} else {
+  result [expr {$share >= $share_low && $share <= $share_high}] spare_share $share_text
+}
+
+# Reach: Manhattan distance from each logic cell's centre to the nearest cluster's centre, which is
+# the mean of its cells' centres
+set cluster_centres {}
+dict for {number members} $clusters {
+  set x 0
+  set y 0
+  foreach inst [dict values $members] {
+    set box [$inst getBBox]
+    incr x [expr {([$box xMin] + [$box xMax]) / 2}]
+    incr y [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  lappend cluster_centres [list [expr {$x / [dict size $members]}] [expr {$y / [dict size $members]}]]
+}
+# Buffers and delay cells are measured apart and not judged: repair and the clock tree put them on
+# long wires through empty areas, away from the logic that a change would touch.
+set reach 0
+set farthest [expr {[llength $cluster_centres] ? "no logic cell" : "no cluster"}]
+set buffer_reach 0
+set farthest_buffer "none"
+if {[llength $cluster_centres]} {
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] ne "CORE" || [string match spare_* [$inst getName]]} continue
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set nearest Inf
+    foreach centre $cluster_centres {
+      set nearest [expr {min($nearest, abs($x - [lindex $centre 0]) + abs($y - [lindex $centre 1]))}]
+    }
+    set place [format "%s at (%.1f, %.1f) um" [$inst getName] [um $x] [um $y]]
+    if {[regexp {^sg13g2_(buf|dlygate)} [[$inst getMaster] getName]]} {
+      if {$nearest > $buffer_reach} {
+        set buffer_reach $nearest
+        set farthest_buffer $place
+      }
+    } elseif {$nearest > $reach} {
+      set reach $nearest
+      set farthest $place
+    }
+  }
+}
+result [expr {[llength $cluster_centres] && [um $reach] <= $spare_reach}] spare_reach \
+  [format "farthest logic cell %.1f um from a cluster centre (at most %.0f), %s; farthest buffer %.1f um, %s" \
+    [um $reach] $spare_reach $farthest [um $buffer_reach] $farthest_buffer]
+
+# Kept routing channels: beside an SRAM side, over its height, where the gap to the next SRAM or to
+# the core's edge is at most the column channel plus 1 um
+set core_sides {}
+for {set i 0} {$i < [$core_points size]} {incr i} {
+  set a [$core_points get $i]
+  set b [$core_points get [expr {($i + 1) % [$core_points size]}]]
+  if {[$a getX] == [$b getX]} { lappend core_sides [list [$a getX] [expr {min([$a getY], [$b getY])}] [expr {max([$a getY], [$b getY])}]] }
+}
+set channel_limit [expr {round(($column_channel + 1.0) * 1000)}]
+set keepout_dbu [expr {round($macro_keepout * 1000)}]
+set sides {}
+foreach inst $macros {
+  set box [$inst getBBox]
+  foreach side $core_sides {
+    lassign $side x y0 y1
+    if {$y0 < [$box yMax] && $y1 > [$box yMin]} { lappend sides [list $inst $x] }
+  }
+  foreach other $macros {
+    set other_box [$other getBBox]
+    if {$other eq $inst || [$other_box yMin] >= [$box yMax] || [$other_box yMax] <= [$box yMin]} continue
+    lappend sides [list $inst [$other_box xMin]] [list $inst [$other_box xMax]]
+  }
+}
+set channels {}
+foreach inst $macros {
+  set box [$inst getBBox]
+  set west -Inf
+  set east Inf
+  foreach side $sides {
+    lassign $side owner x
+    if {$owner ne $inst} continue
+    if {$x <= [$box xMin]} { set west [expr {max($west, $x)}] }
+    if {$x >= [$box xMax]} { set east [expr {min($east, $x)}] }
+  }
+  if {[$box xMin] - $west <= $channel_limit} {
+    lappend channels [list $west [$box yMin] [$box xMin] [$box yMax] "west of [$inst getName]"]
+  }
+  if {$east - [$box xMax] <= $channel_limit} {
+    lappend channels [list [$box xMax] [$box yMin] $east [$box yMax] "east of [$inst getName]"]
+  }
+}
+
+# No spare in an SRAM keep-out or a kept channel
+set in_halo 0
+set in_channel 0
+foreach number [lsort [dict keys $clusters]] {
+  set members [dict get $clusters $number]
+  foreach role [lsort [dict keys $members]] {
+    set inst [dict get $members $role]
+    set box [$inst getBBox]
+    foreach macro $macros {
+      set macro_box [$macro getBBox]
+      if {[$box xMin] < [$macro_box xMax] + $keepout_dbu && [$box xMax] > [$macro_box xMin] - $keepout_dbu &&
+          [$box yMin] < [$macro_box yMax] + $keepout_dbu && [$box yMax] > [$macro_box yMin] - $keepout_dbu} {
+        incr in_halo
+        if {$in_halo <= 5} { puts "  [$inst getName] lies within $macro_keepout um of [$macro getName]" }
+        break
+      }
+    }
+    foreach channel $channels {
+      lassign $channel x0 y0 x1 y1 where
+      if {[$box xMin] < $x1 && [$box xMax] > $x0 && [$box yMin] < $y1 && [$box yMax] > $y0} {
+        incr in_channel
+        if {$in_channel <= 5} { puts "  [$inst getName] lies in the routing channel $where" }
+        break
+      }
+    }
+  }
+}
+result [expr {$in_halo == 0 && $in_channel == 0}] spare_keepout \
+  "$in_halo spares within $macro_keepout um of an SRAM, $in_channel in one of [llength $channels] kept routing channels"
+
+# Gates, diodes and ties are dont_touch with their tie nets, flops are not
+set spare_flops {}
+set loose 0
+set held_count 0
+set loose_nets 0
+set tie_net_count 0
+set held_flops 0
+foreach number [lsort [dict keys $clusters]] {
+  set members [dict get $clusters $number]
+  foreach role [lsort [dict keys $members]] {
+    set inst [dict get $members $role]
+    if {[string match *flop* $role]} {
+      lappend spare_flops $number $role $inst
+      if {[$inst isDoNotTouch]} { incr held_flops }
+      continue
+    }
+    incr held_count
+    if {![$inst isDoNotTouch]} {
+      incr loose
+      if {$loose <= 5} { puts "  [$inst getName] is not dont_touch" }
+    }
+    if {![string match tie_* $role]} continue
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+      incr tie_net_count
+      if {![[$iterm getNet] isDoNotTouch]} { incr loose_nets }
+    }
+  }
+}
+result [expr {$loose == 0 && $loose_nets == 0 && $held_flops == 0}] spare_dont_touch \
+  "$loose of $held_count gates, diodes and ties and $loose_nets of $tie_net_count tie nets without dont_touch,\
+ $held_flops of [expr {[llength $spare_flops] / 3}] flops with it"
+
+# Gate inputs on their cluster's tie nets of at most 7 loads, gate outputs and diode pins open
+set untied 0
+set driven 0
+set heavy 0
+foreach number [lsort [dict keys $clusters]] {
+  set members [dict get $clusters $number]
+  foreach role [lsort [dict keys $members]] {
+    set inst [dict get $members $role]
+    if {[string match *flop* $role]} continue
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
+      set net [$iterm getNet]
+      if {[string match tie_* $role]} {
+        if {$net ne "NULL" && [llength [$net getITerms]] - 1 > 7} { incr heavy }
+      } elseif {[string match diode* $role] || [$iterm isOutputSignal]} {
+        if {$net ne "NULL"} {
+          incr driven
+          if {$driven <= 5} { puts "  [$inst getName]/[[$iterm getMTerm] getName] is on [$net getName]" }
+        }
+      } else {
+        set tied 0
+        if {$net ne "NULL"} {
+          foreach other [$net getITerms] {
+            if {[$other isOutputSignal] && [string match spare_cluster${number}_tie_* [[$other getInst] getName]]} { set tied 1 }
+          }
+        }
+        if {!$tied} {
+          incr untied
+          if {$untied <= 5} { puts "  [$inst getName]/[[$iterm getMTerm] getName] is not on a tie net of its cluster" }
+        }
+      }
+    }
+  }
+}
+result [expr {$untied == 0 && $driven == 0 && $heavy == 0}] spare_ties \
+  "$untied gate inputs off their cluster's tie nets, $driven gate outputs or diode pins connected, $heavy tie nets over 7 loads"
+
+# Spare flops: clock, scan enable and reset from their sources through buffers and delay cells alone
+proc buffered_source {net {stop ""}} {
+  if {$net eq "NULL"} { return open }
+  for {set steps 0} {$steps < 1000} {incr steps} {
+    if {[$net getName] eq $stop} { return "net $stop" }
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} { return "port [$bterm getName]" }
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq ""} { return "no driver on [$net getName]" }
+    set master [[$driver getMaster] getName]
+    if {![regexp {^sg13g2_(buf|dlygate4sd[123])_} $master]} { return "$master [$driver getName]" }
+    set net [[$driver findITerm A] getNet]
+    if {$net eq "NULL"} { return "open input of [$driver getName]" }
+  }
+  return "a buffer loop"
+}
+set flop_count [expr {[llength $spare_flops] / 3}]
+foreach {item pin source} {spare_clock CLK {their clock port} spare_scan_enable SCE scan_en spare_reset RESET_B {their domain's reset}} {
+  set wrong 0
+  foreach {number role inst} $spare_flops {
+    set bridge [string match reg_* $role]
+    set stop ""
+    if {$pin eq "CLK"} {
+      set expected [expr {$bridge ? "port reg_clk" : "port core_clk"}]
+    } elseif {$pin eq "SCE"} {
+      set expected "port scan_en"
+    } else {
+      set stop [expr {$bridge ? "u_register_bridge.reg_reset_n" : "core_reset_n"}]
+      set expected "net $stop"
+    }
+    set found [buffered_source [[$inst findITerm $pin] getNet] $stop]
+    if {$found ne $expected} {
+      incr wrong
+      if {$wrong <= 5} { puts "  [$inst getName]/$pin comes from $found, not from [lrange $expected 1 end]" }
+    }
+  }
+  result [expr {$flop_count && $wrong == 0}] $item "$wrong of $flop_count spare flops with $pin off $source"
+}
+
+# D tied low by a tie cell of the cluster
+set loose_data 0
+foreach {number role inst} $spare_flops {
+  set net [[$inst findITerm D] getNet]
+  set tied 0
+  if {$net ne "NULL"} {
+    foreach iterm [$net getITerms] {
+      set driver [$iterm getInst]
+      if {[$iterm isOutputSignal] && [[$driver getMaster] getName] eq "sg13g2_tielo" &&
+          [string match spare_cluster${number}_tie_low* [$driver getName]]} { set tied 1 }
+    }
+  }
+  if {!$tied} {
+    incr loose_data
+    if {$loose_data <= 5} { puts "  [$inst getName]/D is not on a tie-low net of its cluster" }
+  }
+}
+result [expr {$flop_count && $loose_data == 0}] spare_data "$loose_data of $flop_count spare flops with D off a tie-low cell of their cluster"
+
+# Chains of the spare flops, from the scan chain walk above: core_clk spares on chains 0 to 6,
+# the reg_clk pair on chain 7
+set unchained 0
+foreach {number role inst} $spare_flops {
+  set chains [expr {[dict exists $flop_chains $inst] ? [dict get $flop_chains $inst] : {}}]
+  set allowed [expr {[string match reg_* $role] ? {7} : {0 1 2 3 4 5 6}}]
+  if {[llength $chains] != 1 || [lindex $chains 0] ni $allowed} {
+    incr unchained
+    if {$unchained <= 5} { puts "  [$inst getName] is on chains {$chains}, expected one of {$allowed}" }
+  }
+}
+result [expr {$flop_count && $unchained == 0}] spare_scan "$unchained of $flop_count spare flops off a chain of their clock"
 
 # Signal layers
 lassign $signal_layers lowest highest
