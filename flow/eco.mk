@@ -106,14 +106,17 @@ ECO_LOOP_BUDGET_NS = 8.1
 ECO_CAPTURE_LOOP = LOOP_ODB=$(ECO_SIGNOFF_OUT)/layout/final.odb LOOP_SPEF=$(ECO_SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef \
   LOOP_SDC=constraints/wdb_func.sdc LOOP_LIBS="$(SLOW_LIBS)" LOOP_BUDGET_NS=$(ECO_LOOP_BUDGET_NS) $(OPENROAD) scripts/capture_loop.tcl
 ECO_GRID_CHECK = GRID_START=$(BASE_RESULTS)/6_final.odb GRID_FINAL=$(ECO_RESULTS)/6_final.odb $(OPENROAD) scripts/check_grid_frozen.tcl
+ECO_SPARE_CHECK = SPARE_START=$(BASE_RESULTS)/6_final.odb SPARE_LATER=$(ECO_RESULTS)/6_final.odb $(OPENROAD) scripts/check_spares.tcl
 
-.PHONY: signoff-eco eco-checks eco-scan-shift-sim eco-four-state eco-capture-loop eco-check-floorplan eco-grid eco-grid-fails
+.PHONY: signoff-eco eco-checks eco-scan-shift-sim eco-four-state eco-capture-loop eco-check-floorplan eco-grid eco-grid-fails \
+  eco-spares eco-spares-fails
 
 signoff-eco: eco-finish
 	signoff run signoff/wdb_eco.toml -j $(SIGNOFF_JOBS) --out $(ECO_SIGNOFF_OUT)
-	$(MAKE) --no-print-directory eco-checks
+	$(MAKE) -j1 --no-print-directory eco-checks
 
-eco-checks: eco-patch-fails eco-scan-shift-sim eco-four-state eco-capture-loop eco-check-floorplan eco-grid eco-grid-fails
+eco-checks: eco-patch-fails eco-scan-shift-sim eco-four-state eco-capture-loop eco-check-floorplan eco-grid eco-grid-fails \
+  eco-spares eco-spares-fails
 
 eco-scan-shift-sim: eco-finish
 	$(SCAN_SIM) $(ECO_RESULTS)/6_final.v $(FLOW_WORK)/scan_shift_sim/eco
@@ -136,3 +139,13 @@ eco-grid: eco-finish
 eco-grid-fails: eco-finish
 	! GRID_DAMAGE=1 $(ECO_GRID_CHECK) > $(ECO_REPORTS)/check_grid_fails.rpt
 	grep 'FAIL grid: 1 shapes of the start are missing' $(ECO_REPORTS)/check_grid_fails.rpt
+
+# Every spare of the base with its master, place and nets, and the same check with one spare taken
+# out of the ECO layout
+eco-spares: eco-finish
+	$(ECO_SPARE_CHECK) | tee $(ECO_REPORTS)/check_spares.rpt
+
+eco-spares-fails: eco-finish
+	! SPARE_REMOVE=spare_cluster00_nand2 $(ECO_SPARE_CHECK) > $(ECO_REPORTS)/check_spares_fails.rpt
+	grep 'FAIL spare_presence: 1 of [0-9]* spares of the start missing from the later database spare_cluster00_nand2' \
+	  $(ECO_REPORTS)/check_spares_fails.rpt

@@ -299,7 +299,8 @@ foreach pick $::eco_picks {
 
 # Clock leaves
 # A new register joins the nearest leaf of its clock with a free load. A leaf belongs to the clock
-# port or clock gate that its buffers lead back to.
+# port or clock gate that its buffers lead back to. Leaves that clock a spare flop are left out, so
+# that the spare keeps the clock wire and arrival that the base was signed off with.
 proc ::wdb_eco_clock_source {net} {
   for {set depth 0} {$depth < 30} {incr depth} {
     if {[llength [$net getBTerms]]} { return [[lindex [$net getBTerms] 0] getName] }
@@ -318,13 +319,15 @@ set leaves [dict create]
 foreach net [$block getNets] {
   if {[$net isSpecial]} continue
   set sinks 0
+  set spares 0
   foreach iterm [$net getITerms] {
     if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "CLK" && [[$iterm getInst] getMaster] ne "NULL" &&
         [string match sg13g2_*df* [[[$iterm getInst] getMaster] getName]]} {
       incr sinks
+      if {[string match spare_* [[$iterm getInst] getName]]} { incr spares }
     }
   }
-  if {!$sinks} continue
+  if {!$sinks || $spares} continue
   set driver [::wdb_eco_driver $net]
   if {$driver eq "" || ![regexp {^sg13g2_(buf|inv)} [[[$driver getInst] getMaster] getName]]} continue
   dict lappend leaves [::wdb_eco_clock_source $net] $net
@@ -359,6 +362,8 @@ foreach line $joined { puts "ECO clock: $line" }
 # output feeds the next scan input directly, and takes the scan enable of the nearest register whose
 # enable net has a free load. The enable is searched at any distance, because on R9's layout the
 # enable nets within 300 um of the register file had three free loads for four new registers.
+# A spare flop is never the register before or after a new one, so that its scan input and output
+# keep their nets.
 proc ::wdb_eco_clock_root {net} {
   for {set depth 0} {$depth < 40} {incr depth} {
     if {[llength [$net getBTerms]]} { return [[lindex [$net getBTerms] 0] getName] }
@@ -387,12 +392,14 @@ foreach inst $::eco_registers {
     if {[::wdb_eco_load_count $enable] < $fanout_limit && ($best_enable eq "" || $distance < [lindex $best_enable 1])} {
       set best_enable [list $enable $distance]
     }
-    if {$distance > 300000} continue
+    if {$distance > 300000 || [string match spare_* [$other getName]]} continue
     if {$best ne "" && $distance >= [lindex $best 1]} continue
     set output [[$other findITerm Q] getNet]
     if {$output eq "NULL" || [::wdb_eco_clock_root [[$other findITerm CLK] getNet]] ne $root} continue
     foreach iterm [$output getITerms] {
-      if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "SCD"} { set best [list $iterm $distance $other] }
+      if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "SCD" && ![string match spare_* [[$iterm getInst] getName]]} {
+        set best [list $iterm $distance $other]
+      }
     }
   }
   if {$best eq ""} { error "ECO: no scan register of $root near [$inst getName]." }

@@ -29,6 +29,10 @@ REGISTER_DATA_PINS = ("D", "RESET_B", "SET_B")
 # Scan outputs are tied low in the RTL and wired to the chains in the layout
 INSERTED_OUTPUTS = ("scan_out",)
 
+# Spare cells exist only in the layout. They are never removed registers, swept cells or sources of
+# patch nets, so that every spare keeps its connections for a later metal-only change.
+SPARE_PREFIX = "spare_"
+
 # A few functions of the capture control differ on fewer than one pattern in 100,000, so the
 # comparison takes 2**20 patterns. Searches for resubstitution run on the first 8,192.
 PATTERN_BITS = 1 << 20
@@ -516,7 +520,7 @@ def main():
     if missing:
         fail(f"inputs of the base without a counterpart in the new netlist: {missing[:5]}")
     base_registers = {register_key(name): name for name, (cell_type, _) in base.instances.items()
-                      if is_register(cells, cell_type)}
+                      if is_register(cells, cell_type) and not name.startswith(SPARE_PREFIX)}
     new_registers = {register_key(name): name for name, (cell_type, _) in new.instances.items()
                      if is_register(cells, cell_type)}
     added_registers = sorted(key for key in new_registers if key not in base_registers)
@@ -538,7 +542,7 @@ def main():
         if ones < PATTERN_BITS // 256 or ones > PATTERN_BITS - PATTERN_BITS // 256:
             continue
         driver = base.driver.get(net)
-        if driver is None:
+        if driver is None or (driver[0] == "cell" and driver[1].startswith(SPARE_PREFIX)):
             continue
         if driver[0] == "port":
             kind = "flop"
@@ -877,7 +881,7 @@ def main():
             queue.append(driver[1])
     while queue:
         instance = queue.pop()
-        if instance in removed:
+        if instance in removed or instance.startswith(SPARE_PREFIX):
             continue
         cell_type, pins = base.instances[instance]
         cell = cells.get(cell_type)
