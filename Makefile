@@ -12,7 +12,7 @@ comma := ,
 # Physical flow (OpenROAD-flow-scripts)
 # ---------------------------------------------------------------------------
 
-NUM_CORES ?= 7
+NUM_CORES ?= 8
 FLOW_VARIANT ?= base
 FLOW_WORK := $(CURDIR)/build/flow
 FLOW_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/wdb/$(FLOW_VARIANT)
@@ -43,13 +43,14 @@ FLOORPLAN_SCRIPTS = flow/outline.tcl flow/floorplan_plan.tcl flow/floorplan.tcl 
   flow/scan_replace.tcl flow/macros.tcl flow/sram_ties.tcl flow/rows.tcl flow/grid.tcl
 
 # A stage's input list is rewritten only when the content of its inputs changes, so
-# make's date test on it rebuilds the stage after a real change and never after a touch.
+# make's date test on it rebuilds the stage after a real change and never after a touch. Each make
+# writes its own temporary list, because the revisions' checks run side by side.
 # The second argument names the section of flow/config.mk after the last one that the stage
 # reads, or is empty for all of it.
 define content_stamp
 	@mkdir -p $(dir $@)
-	@{ sha256sum $(1) | sed 's| .*/| |'; $(if $(2),sed '/^# $(2)/$(comma)$$d',cat) flow/config.mk; } > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$@: inputs changed"; fi
+	@new=$@.$$$$.new; { sha256sum $(1) | sed 's| .*/| |'; $(if $(2),sed '/^# $(2)/$(comma)$$d',cat) flow/config.mk; } > $$new; \
+	  if cmp -s $$new $@; then rm $$new; else mv $$new $@; echo "$@: inputs changed"; fi
 endef
 
 # Clock report of a stage's database at both corners in each mode: $(1) database, $(2) SPEF or
@@ -92,7 +93,8 @@ $(FLOW_STAMPS)/floorplan.done: $(FLOW_STAMPS)/floorplan.inputs
 	touch $@
 
 $(FLOW_STAMPS)/place.inputs: FORCE | $(FLOW_STAMPS)/floorplan.done
-	$(call content_stamp,$(FLOW_RESULTS)/2_floorplan.odb $(CONSTRAINTS) flow/scan_stitch.tcl flow/report_place.tcl,Clock tree)
+	$(call content_stamp,$(FLOW_RESULTS)/2_floorplan.odb $(CONSTRAINTS) flow/post_global_place.tcl flow/spares.tcl flow/scan_stitch.tcl \
+	  flow/report_place.tcl,Clock tree)
 
 $(FLOW_STAMPS)/place.done: $(FLOW_STAMPS)/place.inputs
 	$(ORFS) do-place
@@ -160,10 +162,13 @@ check_floorplan: place
 
 check_floorplan_fails: place
 	sed -e 's/^\(  bank_0 .*\)MX$$/\1R0/' -e 's/^set utilization_target 52.0$$/set utilization_target 40.0/' \
-	  flow/floorplan_plan.tcl > $(FLOW_STAMPS)/wrong_orientation_plan.tcl
-	! CHECK_PLAN=$(FLOW_STAMPS)/wrong_orientation_plan.tcl $(CHECK_FLOORPLAN) > $(FLOW_REPORTS)/check_floorplan_fails.rpt
+	  -e 's/^set spare_share {2.0 3.0}$$/set spare_share {0.5 1.0}/' -e 's/^set spare_reach 300.0$$/set spare_reach 50.0/' \
+	  flow/floorplan_plan.tcl > $(FLOW_STAMPS)/wrong_plan.tcl
+	! CHECK_PLAN=$(FLOW_STAMPS)/wrong_plan.tcl $(CHECK_FLOORPLAN) > $(FLOW_REPORTS)/check_floorplan_fails.rpt
 	grep 'FAIL macro_orientation: bank_0 is MX, planned R0' $(FLOW_REPORTS)/check_floorplan_fails.rpt
 	grep 'FAIL utilization: ' $(FLOW_REPORTS)/check_floorplan_fails.rpt
+	grep 'FAIL spare_share: .*(plan 0.5% to 1.0%)' $(FLOW_REPORTS)/check_floorplan_fails.rpt
+	grep 'FAIL spare_reach: .*(at most 50)' $(FLOW_REPORTS)/check_floorplan_fails.rpt
 	grep 'FLOORPLAN CHECK FAILED' $(FLOW_REPORTS)/check_floorplan_fails.rpt
 
 # Placement check for CI: the constraints of every mode, macro legality and supply connections,
@@ -193,6 +198,22 @@ check_place_fails: place
 	grep 'FAIL scan_chain: chain [0-6] on core_clk: .* to no port' $(FLOW_REPORTS)/check_floorplan_bad_place.rpt
 	grep 'FAIL scan_coverage' $(FLOW_REPORTS)/check_floorplan_bad_place.rpt
 	grep 'FAIL forbidden_layers: 1 shapes on TopMetal2' $(FLOW_REPORTS)/check_floorplan_bad_place.rpt
+	grep 'spare_cluster01 lacks {{nor2 sg13g2_nor2_1}} and has {}' $(FLOW_REPORTS)/check_floorplan_bad_place.rpt
+	grep 'FAIL spare_count: ' $(FLOW_REPORTS)/check_floorplan_bad_place.rpt
+	grep 'spare_cluster03_inv0 lies in the routing channel' $(FLOW_REPORTS)/check_floorplan_bad_place.rpt
+	grep 'spare_cluster04_inv0 lies within 5.0 um of u_extrema_tracker' $(FLOW_REPORTS)/check_floorplan_bad_place.rpt
+	grep 'FAIL spare_keepout: [1-9][0-9]* spares within 5.0 um of an SRAM, [1-9][0-9]* in one of' \
+	  $(FLOW_REPORTS)/check_floorplan_bad_place.rpt
+	grep 'FAIL spare_dont_touch: 1 of [0-9]* gates, diodes and ties .* 1 of [0-9]* flops with it' \
+	  $(FLOW_REPORTS)/check_floorplan_bad_place.rpt
+	grep 'FAIL spare_ties: 1 gate inputs off' $(FLOW_REPORTS)/check_floorplan_bad_place.rpt
+	grep 'spare_cluster05_flop0/CLK comes from sg13g2_slgcp_1' $(FLOW_REPORTS)/check_floorplan_bad_place.rpt
+	grep 'FAIL spare_clock: 1 of' $(FLOW_REPORTS)/check_floorplan_bad_place.rpt
+	grep 'FAIL spare_scan_enable: 1 of' $(FLOW_REPORTS)/check_floorplan_bad_place.rpt
+	grep 'FAIL spare_reset: 1 of' $(FLOW_REPORTS)/check_floorplan_bad_place.rpt
+	grep 'FAIL spare_data: 1 of' $(FLOW_REPORTS)/check_floorplan_bad_place.rpt
+	grep 'spare_cluster00_reg_flop1 is on chains {}' $(FLOW_REPORTS)/check_floorplan_bad_place.rpt
+	grep 'FAIL spare_scan: ' $(FLOW_REPORTS)/check_floorplan_bad_place.rpt
 
 ci-place: check_place check_floorplan
 
@@ -307,7 +328,8 @@ signoff-early: ci-place
 # The README's test command
 ci: model-test signoff-function trace-compare trace-compare-fails ci-place check_floorplan check_floorplan_fails \
   check_place_fails four-state four-state-fails signoff-early \
-  eco-signoff-function eco-trace-compare eco-trace-compare-fails eco-signoff-early
+  eco-signoff-function eco-trace-compare eco-trace-compare-fails eco-signoff-early \
+  meco-signoff-function meco-trace-compare meco-trace-compare-fails
 
 # ---------------------------------------------------------------------------
 # Sign-off of the base revision: every stage to GDS, the command, and the project's own checks
@@ -315,12 +337,16 @@ ci: model-test signoff-function trace-compare trace-compare-fails ci-place check
 
 .PHONY: signoff check_floorplan_routed
 
+# The two revisions start from the base's final database and run side by side with its own checks.
+.PHONY: signoff-base-checks
 signoff: finish
 	signoff run signoff/wdb.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)
-	$(MAKE) scan_shift_sim scan_shift_sim_fails four-state four-state-final four-state-fails capture-loop capture-loop-fails \
+	$(MAKE) -j3 signoff-base-checks signoff-eco signoff-meco
+	$(MAKE) views-wdb_eco views-wdb_meco pin-order-check
+
+signoff-base-checks:
+	$(MAKE) -j1 scan_shift_sim scan_shift_sim_fails four-state four-state-final four-state-fails capture-loop capture-loop-fails \
 	  clock-report-fails check_floorplan_routed views-wdb check_lef_fails check_model_fails pin-order-check-fails
-	$(MAKE) signoff-eco
-	$(MAKE) views-wdb_eco pin-order-check
 
 # Floorplan check on the routed base layout: utilization is given, not judged
 check_floorplan_routed: finish
@@ -330,4 +356,6 @@ check_floorplan_routed: finish
 # Hand-off views of both revisions and the pin order
 include flow/views.mk
 include eco/eco.mk
+include meco/meco.mk
 include flow/eco.mk
+include flow/meco.mk

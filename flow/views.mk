@@ -1,12 +1,14 @@
-# Hand-off views of both revisions for chip integration
+# Hand-off views of the three revisions for chip integration
 
 # Sources of each revision: the flow's final results and sign-off's extracted parasitics
 VIEWS_FLOW_wdb = $(FLOW_WORK)/results/ihp-sg13g2/wdb/base
 VIEWS_SIGNOFF_wdb = $(SIGNOFF_OUT)
 VIEWS_FLOW_wdb_eco = $(FLOW_WORK)/results/ihp-sg13g2/wdb/eco
 VIEWS_SIGNOFF_wdb_eco = build/signoff_eco
+VIEWS_FLOW_wdb_meco = $(FLOW_WORK)/results/ihp-sg13g2/wdb/meco
+VIEWS_SIGNOFF_wdb_meco = build/signoff_meco
 
-VIEW_LEVELS = wdb wdb_eco
+VIEW_LEVELS = wdb wdb_eco wdb_meco
 VIEWS_DIR = build/views
 VIEWS_WORK = build/views_work
 VIEW_CORNERS = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
@@ -227,10 +229,11 @@ check_model_fails: model_sessions-wdb scripts/check_model.tcl scripts/compare_mo
 # The base's pin order in build/, of which doc/pin_order.csv is a copy
 pin-order: $(PIN_ORDER_DIR)/wdb.csv
 
-# Both revisions must keep the committed pin order exactly.
+# Every revision must keep the committed pin order exactly.
 pin-order-check: $(foreach level,$(VIEW_LEVELS),$(PIN_ORDER_DIR)/$(level).csv)
 	tclsh scripts/compare_pin_order.tcl $(PIN_ORDER) $(PIN_ORDER_DIR)/wdb.csv | tee $(PIN_ORDER_DIR)/check_wdb.rpt
 	tclsh scripts/compare_pin_order.tcl $(PIN_ORDER) $(PIN_ORDER_DIR)/wdb_eco.csv | tee $(PIN_ORDER_DIR)/check_wdb_eco.rpt
+	tclsh scripts/compare_pin_order.tcl $(PIN_ORDER) $(PIN_ORDER_DIR)/wdb_meco.csv | tee $(PIN_ORDER_DIR)/check_wdb_meco.rpt
 
 # The comparison on a copy of the committed order with core_clk and core_rst_n swapped, and on a missing file
 pin-order-check-fails: $(PIN_ORDER_DIR)/wdb.csv
