@@ -65,8 +65,10 @@ puts "dont_touch cleared on spare_cluster02_nand2 and set on spare_cluster02_flo
 
 # One gate into the channel east of buffer B high, 40 um from it, and one just above the extrema SRAM
 set channel_side [[$block findInst u_record_buffers.u_buffer_b_high.u_macro] getBBox]
+[spare spare_cluster03_inv0] setPlacementStatus PLACED
 [spare spare_cluster03_inv0] setLocation [expr {[$channel_side xMax] + 40000}] [expr {[$channel_side yMin] + 40000}]
 set extrema [[$block findInst u_extrema_tracker.u_extrema_sram.u_macro] getBBox]
+[spare spare_cluster04_inv0] setPlacementStatus PLACED
 [spare spare_cluster04_inv0] setLocation [expr {([$extrema xMin] + [$extrema xMax]) / 2}] [expr {[$extrema yMax] + 1000}]
 puts "spare_cluster03_inv0 moved into a routing channel and spare_cluster04_inv0 into the extrema SRAM's keep-out"
 
