@@ -231,3 +231,77 @@ specification.
      - S is the cycle in which column 0 is on the bus, and S + 3 the cycle in
        which it is compared.
      - ``tolerance_control`` (tolerance raised and lowered in mid-record)
+
+Review of the spare cells and the metal-only revision
+------------------------------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 30 23
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R12
+     - The metal-only revision starts from the ECO revision's database. The
+       base is the revision that ships, so a chip built from the base would
+       carry the ECO's 279 added and 44 removed cells, and ``base_layers``
+       would still pass, because it compares only with its own start.
+     - serious
+     - ``wdb_meco`` starts from the base's final database of the same build,
+       with the base RTL and its own patch only.
+     - ``[frozen]`` of ``signoff/wdb_meco.toml`` (start
+       ``build/flow/results/ihp-sg13g2/wdb/base/6_final.odb``, ``base_layers``);
+       ``make meco-masks`` (GDS layers against the base's GDS)
+   * - R13
+     - The cone patch lists every base register that the new netlist lacks
+       as removed and sweeps it, so a spare flop whose Q feeds only the next
+       scan input is deleted and its chain bridged, and a hold buffer on that
+       scan input goes with it.
+     - serious
+     - The cone patch leaves spares out of its removed registers, its sweep
+       and its patch nets, and a check after the patch finds every spare of
+       the base with its master, place and nets.
+     - ``make eco-spares`` and ``eco-spares-fails`` (one spare removed); the
+       ECO's scan shift simulation
+   * - R14
+     - Most core flops beside the register file sit behind its two clock
+       gates. A spare flop on such a leaf is clocked only during register
+       accesses, so a record dropped between accesses leaves bit 11 at 0
+       while DROPPED counts it.
+     - serious
+     - Spare flops take the ungated ``core_clk`` before the tree is built, so
+       they join only branches that no clock gate controls.
+     - Floorplan check ``spare_clock``; ``drop_flag`` run of the metal-only
+       bench (drops with no access open); sign-off's ``equiv`` and ``rtl`` on
+       ``wdb_meco``
+   * - R15
+     - The drop event travels a few hundred um to spare gates, whose inputs
+       allow about 180 um of wire at the kit's antenna ratio, and the ECO's
+       route scripts mend antennas with new diodes and also refill, buffer
+       ports and repair hold, each of which breaks ``base_layers``.
+     - serious
+     - Two spare antenna diodes in every cluster, and a route script of the
+       metal-only revision's own (``flow/meco/route.tcl``) with no repair,
+       fill or diode insertion. An antenna miss takes the nearest free spare
+       diode.
+     - Sign-off's ``antenna``, ``placement`` and ``frozen`` on ``wdb_meco``
+   * - R16
+     - Only the scan replacement step connects scan enables, and it runs
+       before spares exist, so spare flops would keep an open SCE. The
+       ``reg_clk`` spares on the core reset would assert and release on
+       ``core_clk`` edges.
+     - serious
+     - The spare step connects SCE to ``scan_en``, and the ``reg_clk`` spares
+       take the bridge's ``reg_clk`` reset.
+     - Floorplan check ``spare_scan_enable`` and ``spare_reset``; the scan
+       shift simulation; sign-off's ``crossings``
+   * - R17
+     - A cluster is about 290 um2, and a 200 um grid over the standard-cell
+       area needs 30 to 40 of them, about 2.4 to 3.2% of the placed cell
+       area, above the 1 to 2% first planned.
+     - minor
+     - The budget is 2 to 3%, within the floorplan check's utilization band.
+     - Floorplan check ``spare_share`` and ``utilization``

@@ -290,16 +290,64 @@ port never ends a chain, and a buffer of its own drives each scan output.
      - Estimated wire
    * - 0 to 6
      - ``core_clk``
-     - 454 or 455
-     - 5 to 11 mm each
+     - 464 or 465
+     - 5 to 12 mm each
    * - 7
      - ``reg_clk``
-     - 83
+     - 85
      - 6 mm
 
-The scan wire was estimated at 71 mm in all, about 3% of the routed wire. The
-floorplan check traces every chain in the placed database, and the scan shift
-simulation shifts a random pattern through each chain of the final netlist.
+The counts are R10's, spare flops included (454 or 455 and 83 before the
+spares). The scan wire was estimated at 73 mm in all, about 4% of the routed
+wire. The floorplan check traces every chain in the placed database, and the
+scan shift simulation shifts a random pattern through each chain of the final
+netlist.
+
+Spare cells
+-----------
+
+Spare clusters stand over the standard-cell area at about one for each 210 by
+210 um of free rows: in the capture column, in the accumulator area, in the
+buffer pin channels and in the bank lanes (``doc/plan.rst``, Spare cells and
+the metal-only revision, gives their cells and connections). The first stands
+beside the register bridge and holds the two ``reg_clk`` spare flops, and each
+next one takes the free place nearest the logic cell farthest from every
+cluster so far. No cluster lies in an SRAM halo or within 10 um of the vertical
+channels beside the SRAM columns, which are kept free for routing. The picture
+shows R10's placement, each cluster drawn as a red square larger than its
+cells.
+
+.. image:: images/spares.png
+   :width: 100%
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Item (R10's placement)
+     - Figure
+     - Plan
+   * - Clusters
+     - 35
+     - one for each 210 um square of free rows
+   * - Cells
+     - 702 (70 core flops, 2 ``reg_clk`` flops)
+     -
+   * - Area
+     - 10,489 um2, 2.78% of the placed cells
+     - 2 to 3%
+   * - Farthest logic cell from a cluster's centre
+     - 252.5 um
+     - at most 300 um
+   * - Utilization over the notched core, spares included
+     - 52.1%
+     - 52% +- 2
+
+The gates, ties and diodes are FIRM, so the later stages leave them in place.
+The flops are left free for the tree builder and repair, which gave one of
+them (``spare_cluster29_flop1``, on a scan hop of several hundred um) a
+stronger drive in the placement's repair. The floorplan check counts it as
+planned and names it.
 
 Clock trees
 -----------

@@ -522,3 +522,135 @@ base's synthesis settings into more cells than the chain of additions (348
 against 284 once mapped again, before the base's nets were taken), so the ECO's RTL keeps the chain. On the layout, the repair rounds add 16 cells
 and resize one base cell, for a disturbance of 267 against the limit of 300
 (run E4).
+
+Spare cells and the metal-only revision
+---------------------------------------
+
+The base is the revision that ships, and once its masks are made a change can
+only be made in metal and vias. The base therefore carries spare cells, and a
+third revision, ``wdb_meco``, makes one small change with them and with wires
+alone. Its RTL is the base RTL with ``meco/rtl.patch`` only, and its layout
+starts from the base's final database of the same build. The ECO revision
+keeps every spare too, for a later change of its own.
+
+Spares
+~~~~~~
+
+``flow/spares.tcl`` runs after global placement and before the scan chains
+are stitched. A cluster holds 19 cells from the kinds that the synthesized
+netlist uses most:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 45 25
+
+   * - Cells
+     - Masters
+     - Connections
+   * - two flops
+     - ``sg13g2_sdfrbp_1``
+     - ungated ``core_clk``, ``scan_en``, core reset, D tied low, scan chain
+   * - nine gates
+     - ``nand2_1``, ``nor2_1``, ``and2_1``, ``or2_1``, ``xor2_1``,
+       ``a21oi_1``, ``o21ai_1``, ``mux2_1``, ``buf_1``
+     - inputs tied, output open
+   * - two inverters
+     - ``inv_1``
+     - input tied, output open
+   * - a delay cell
+     - ``dlygate4sd3_1``
+     - input tied, output open
+   * - two antenna diodes
+     - ``antennanp``
+     - open
+   * - four ties
+     - two ``tielo``, two ``tiehi``
+     - at most seven loads each
+
+Cluster 00 stands beside the register bridge and also holds two ``reg_clk``
+flops on the bridge's ``reg_clk`` reset, which join chain 7. Its 27 tied
+inputs fill the four ties. The spare flops are stitched into the chains like
+any other flop, so that they are clocked, tested and known after reset before
+a change uses them. They take the clock before the tree is built, so that they
+join branches that no clock gate controls (review finding R14), and they are
+not dont_touch, because a dont_touch flop stops the tree builder. The gates,
+ties, diodes and tie nets are dont_touch and FIRM, so that no repair, sweep or
+legalization removes, resizes or moves them.
+
+One cluster is placed for each 210 by 210 um of free rows (``spare_pitch``
+in ``flow/floorplan_plan.tcl``). A plain grid put most of its points on the
+SRAMs and left the bank lanes 600 um from the nearest cluster, so the
+clusters are spread as a grid would be over the area that rows cover: the
+first beside the register bridge, and each next one on the free place nearest
+the logic cell farthest from every cluster so far. No cluster lies in an SRAM
+halo, which has no rows, or within 10 um of a vertical routing channel that
+the plan keeps free (a gap of at most 101 um between an SRAM side and another
+SRAM or the core edge, the notch's edge included). On R10's placement this
+gives 35 clusters, 702 cells and 10,489 um2, 2.78% of the placed cell area
+against the budget of 2 to 3%, and the farthest logic cell is 252.5 um from a
+cluster's centre. ``scripts/check_floorplan.tcl`` judges the count by type, the
+share, the reach (at most 300 um), the keep-out, dont_touch, ties, clock, scan
+enable, reset, data and chain of every spare.
+
+The metal-only change
+~~~~~~~~~~~~~~~~~~~~~
+
+``STATUS`` bit 11 becomes a sticky drop flag (``interface.rst``, Drop flag).
+It needs one flop on the ungated core clock and a few gates on the
+write-one-to-clear decode and the read of bit 11. ``dropped`` is an ungated
+``core_clk`` register of the capture control, and the read leaves through the
+existing register crossing, so no new crossing appears. The base netlist
+already carries the register file's decode of ``STATUS`` and its register
+write strobe, so the change takes nine spares:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 16 56
+
+   * - Net
+     - Spare
+     - Function
+   * - ``status_write``
+     - NOR2
+     - write strobe and ``STATUS`` address, from the complements that the base
+       carries
+   * - ``flag_hold``
+     - NAND2
+     - not (``status_write`` and write data bit 11)
+   * - ``flag_next_n``
+     - AOI21
+     - not (flag and ``flag_hold``, or ``dropped``)
+   * - ``flag_next``
+     - INV
+     - the flag's next state, a drop winning over a clear
+   * - ``flag_delayed``
+     - delay cell
+     - the flag flop's D (see below)
+   * - ``read_idle``
+     - NOR2
+     - neither a write nor a mask access
+   * - ``flag_read``
+     - AND2
+     - the flag on a ``STATUS`` address
+   * - ``read_data_11_n``, ``read_data_11``
+     - AOI21, INV
+     - the read data flop's old input, which is 0 on ``STATUS`` reads, or
+       the flag on an idle ``STATUS`` read
+
+``flow/meco/spare_patch.py`` finds the base nets by function (simulated from
+random register values as in the cone patch), takes the spares nearest the
+read data flop of bit 11, and checks the gates by simulation against the
+resynthesized netlist of the metal-only RTL before it writes the patch. The
+flag flop is clocked about 0.25 ns after the register file's field registers,
+which sit behind a clock gate, and the first route of M1 left 5 ps of hold at
+the flow's fast corner on the path from write data bit 11. Its D therefore
+passes the cluster's delay cell.
+
+``flow/meco/route.tcl`` reconnects the spares on a copy of the base's final
+database, destroys the wires of every net whose pins changed (the new nets,
+the base nets that gained a load and the tie nets that lost one), and routes
+them again with incremental global routing and the detailed router. It
+neither repairs, fills nor inserts cells. An antenna miss would take the free
+spare diode nearest the gate, in at most two more rounds. The database is
+written as the fill stage of the ``meco`` flow variant, from which the flow's
+final report and GDS steps run as for the base.
