@@ -118,6 +118,22 @@ foreach line [split [read $file] "\n"] {
   if {$net ne "NULL" && ![$net isSpecial]} { dict set slew_nets [$net getName] $net }
 }
 close $file
+
+# The SRAM input pins keep their views' own limit (0.5952 ns at the slow corner), which the design's
+# limit above does not tighten, so they are held to 0.9 of it here. On R10's first layout a placement
+# buffer drove two record buffer data pins across the SRAM stack at 0.557 ns here and 0.618 ns at
+# sign-off.
+set sram_slew_limit [expr {0.9 * 0.5952}]
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isInputSignal] || $net eq "NULL" || [$net isSpecial]} continue
+    set pin [get_pins -quiet "[$inst getName]/[[$iterm getMTerm] getName]"]
+    if {[llength $pin] != 1} { error "ECO: the SRAM pin [$inst getName]/[[$iterm getMTerm] getName] matches [llength $pin] pins." }
+    if {[get_property $pin slew_max] > $sram_slew_limit} { dict set slew_nets [$net getName] $net }
+  }
+}
 set strengthened 0
 dict for {name net} $slew_nets {
   set driver ""
