@@ -19,6 +19,7 @@ sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), ".."
 import cone_patch  # noqa: E402
 
 SPARE_PREFIX = "spare_cluster"
+MAX_FANOUT = 8
 FLAG_REGISTER = "u_register_file.drop_flag"
 READ_REGISTER = "u_register_file.access_read_data[11]"
 
@@ -150,19 +151,53 @@ def main():
             return float("inf")
         x, y = places[driver[1]]
         return abs(x - anchor[0]) + abs(y - anchor[1])
-    literal_net = {}
-    for name, signature in functions.items():
-        for polarity, wanted in (("", signature), ("~", ~signature & mask)):
-            candidates = sorted(by_value.get(wanted, []), key=driver_distance)
-            if candidates:
-                literal_net[polarity + name] = candidates[0]
-        functions_value[name] = signature
-    for name, net in direct.items():
-        literal_net[name] = net
-
-    # Gates on spares
+    # A base net takes a new load only under the library's fanout limit. A literal whose nets are all
+    # full is made by a spare inverter from its complement (on R10's first layout the decode of the
+    # STATUS address drove eight loads).
     gates = [(output, *WRONG_GATE[output]) if arguments.wrong_gate and output in WRONG_GATE else (output, kind, pins)
              for output, kind, pins in GATES]
+    uses = {}
+    for _, _, pins in gates:
+        for literal in pins.values():
+            uses[literal] = uses.get(literal, 0) + 1
+
+    planned = {}
+
+    def room(net, extra):
+        return len(base.loads.get(net, [])) + planned.get(net, 0) + extra <= MAX_FANOUT
+    candidates_of = {}
+    for name, signature in functions.items():
+        for polarity, wanted in (("", signature), ("~", ~signature & mask)):
+            candidates_of[polarity + name] = sorted(by_value.get(wanted, []), key=driver_distance)
+        functions_value[name] = signature
+    for name, net in direct.items():
+        candidates_of[name] = [net] + sorted((other for other in by_value.get(base_value[net], []) if other != net),
+                                             key=driver_distance)
+    literal_net = {}
+    full = []
+    for literal, count in sorted(uses.items()):
+        if literal.lstrip("~") in [gate[0] for gate in gates]:
+            continue
+        free = [net for net in candidates_of.get(literal, []) if room(net, count)]
+        if free:
+            literal_net[literal] = free[0]
+            planned[free[0]] = planned.get(free[0], 0) + count
+        else:
+            full.append(literal)
+    inverted = []
+    for literal in full:
+        complement = literal[1:] if literal.startswith("~") else "~" + literal
+        free = [net for net in candidates_of.get(complement, []) if room(net, 1)]
+        if not free:
+            fail(f"every base net that carries {literal} or its complement is at the fanout limit")
+        planned[free[0]] = planned.get(free[0], 0) + 1
+        inverted.append((literal, free[0]))
+    for literal, net in inverted:
+        output = "inverted_" + literal.lstrip("~")
+        gates.insert(0, (output, "inv", {"A": "base:" + net}))
+        for index, (name, kind, pins) in enumerate(gates):
+            gates[index] = (name, kind, {pin: output if source == literal else source for pin, source in pins.items()})
+        print(f"MECO {literal}: every base net is at the fanout limit; a spare inverter makes it from {net}")
     used = set()
     mapping = []
     for output, kind, pins in gates:
@@ -174,7 +209,9 @@ def main():
         used.add(spare)
         connections = {}
         for pin, literal in pins.items():
-            if literal in literal_net:
+            if literal.startswith("base:"):
+                connections[pin] = ("base", literal[5:])
+            elif literal in literal_net:
                 connections[pin] = ("base", literal_net[literal])
             elif literal.lstrip("~") in [gate[0] for gate in gates] and not literal.startswith("~"):
                 connections[pin] = ("new", f"meco_{literal}")
@@ -187,7 +224,10 @@ def main():
     for output, kind, pins in gates:
         inputs = {}
         for pin, literal in pins.items():
-            inputs[pin] = (~value[literal[1:]] & mask) if literal.startswith("~") else value[literal]
+            if literal.startswith("base:"):
+                inputs[pin] = base_value[literal[5:]]
+            else:
+                inputs[pin] = (~value[literal[1:]] & mask) if literal.startswith("~") else value[literal]
         cell_type = spares[[entry[2] for entry in mapping if entry[0] == output][0]]
         pin = OUTPUT_PIN.get(kind, "Y")
         value[output] = eval(cells[cell_type]["evaluate"][pin], {"MASK": mask}, {"p": inputs}) & mask
