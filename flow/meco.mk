@@ -95,7 +95,7 @@ meco-capture-loop:
 	$(MECO_CAPTURE_LOOP) | tee build/capture_loop_meco.rpt
 
 meco-check-floorplan: meco-finish
-	CHECK_ROUTED=1 CHECK_ODB=$(MECO_RESULTS)/6_final.odb CHECK_PLAN=flow/floorplan_plan.tcl CHECK_CONFIG=flow/config.mk \
+	CHECK_ROUTED=1 CHECK_USED_SPARES="$$($(MECO_USED_SPARES))" CHECK_ODB=$(MECO_RESULTS)/6_final.odb CHECK_PLAN=flow/floorplan_plan.tcl CHECK_CONFIG=flow/config.mk \
 	  $(OPENROAD) scripts/check_floorplan.tcl | tee $(MECO_REPORTS)/check_floorplan.rpt
 
 meco-grid: meco-finish

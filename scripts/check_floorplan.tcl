@@ -595,7 +595,15 @@ result [expr {$loose == 0 && $loose_nets == 0 && $held_flops == 0}] spare_dont_t
   "$loose of $held_count gates, diodes and ties and $loose_nets of $tie_net_count tie nets without dont_touch,\
  $held_flops of [expr {[llength $spare_flops] / 3}] flops with it"
 
-# Gate inputs on their cluster's tie nets of at most 7 loads, gate outputs and diode pins open
+# Gate inputs on their cluster's tie nets of at most 7 loads, gate outputs and diode pins open.
+# Spares that a metal-only change has used (CHECK_USED_SPARES) are left out of this item and the
+# data item, and named.
+set used_spares [expr {[info exists ::env(CHECK_USED_SPARES)] ? $::env(CHECK_USED_SPARES) : ""}]
+foreach name $used_spares {
+  if {[$block findInst $name] eq "NULL" || ![string match spare_cluster* $name]} {
+    result 0 spare_used "$name is named as a used spare but is no spare of this database"
+  }
+}
 set untied 0
 set driven 0
 set heavy 0
@@ -603,7 +611,7 @@ foreach number [lsort [dict keys $clusters]] {
   set members [dict get $clusters $number]
   foreach role [lsort [dict keys $members]] {
     set inst [dict get $members $role]
-    if {[string match *flop* $role]} continue
+    if {[string match *flop* $role] || [$inst getName] in $used_spares} continue
     foreach iterm [$inst getITerms] {
       if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
       set net [$iterm getNet]
@@ -630,7 +638,8 @@ foreach number [lsort [dict keys $clusters]] {
   }
 }
 result [expr {$untied == 0 && $driven == 0 && $heavy == 0}] spare_ties \
-  "$untied gate inputs off their cluster's tie nets, $driven gate outputs or diode pins connected, $heavy tie nets over 7 loads"
+  "$untied gate inputs off their cluster's tie nets, $driven gate outputs or diode pins connected, $heavy tie nets over 7 loads,\
+ [llength $used_spares] spares used by a change left out"
 
 # Spare flops: clock, scan enable and reset from their sources through buffers and delay cells alone
 proc buffered_source {net {stop ""}} {
@@ -678,6 +687,7 @@ foreach {item pin source} {spare_clock CLK {their clock port} spare_scan_enable 
 # D tied low by a tie cell of the cluster
 set loose_data 0
 foreach {number role inst} $spare_flops {
+  if {[$inst getName] in $used_spares} continue
   set net [[$inst findITerm D] getNet]
   set tied 0
   if {$net ne "NULL"} {
