@@ -3,11 +3,13 @@ Integration notes
 
 Subotica-WDB is delivered as a hard block with a notched outline. The trigger
 block sits in the notch, against the ADC capture block on the west. The block
-is delivered in two revisions. The base revision (level ``wdb``) keeps every
-record with a failing sample. The ECO revision (level ``wdb_eco``) adds the
-fail tolerance and is built as a functional ECO on the base's routed layout,
-so the chip sees the same outline, pins, clocks and grid in both and can take
-either one. The figures below are those of the floorplan script (``flow/outline.tcl``), fixed at RTL
+is delivered in three revisions. The base revision (level ``wdb``) keeps every
+record with a failing sample and carries spare cells. The ECO revision (level
+``wdb_eco``) adds the fail tolerance and is built as a functional ECO on the
+base's routed layout. The metal-only revision (level ``wdb_meco``) adds a
+sticky drop flag in ``STATUS`` bit 11 from the base's spare cells, in metal and
+via layers alone. The chip sees the same outline, pins, clocks and grid in all
+three and can take any one. The figures below are those of the floorplan script (``flow/outline.tcl``), fixed at RTL
 freeze, and of the signed-off base layout.
 
 Outline
@@ -191,8 +193,16 @@ to the base's routed database, whose SRAMs, pins, clock tree and power grid
 stay frozen, and the ECO's sign-off holds its ports, pins, pin order, outline
 and clock tree to the base's.
 
-These are the same in both revisions, so a chip floorplan and power plan made
-for one serves the other:
+The metal-only revision changes ``STATUS`` bit 11 and nothing at the boundary
+(interface specification, Drop flag). It is made from the base's final
+database: every cell keeps its master, place and orientation, fill and taps
+included, and only the wires and vias of the nets that the change touches are
+routed again. A chip built from the base can therefore take it by new metal and
+via masks alone (see Masks of the metal-only revision below). The ECO revision
+keeps every spare of the base as well.
+
+These are the same in all three revisions, so a chip floorplan and power plan
+made for one serves the others:
 
 - outline, notch and LEF size
 - pin names, directions, places and layers, and so the pin order file
@@ -200,6 +210,7 @@ for one serves the other:
 - power grid, supply pins and feed points
 - the constraint files of both modes (``constraints/wdb_func.sdc`` and
   ``constraints/wdb_shift.sdc``)
+- the spare clusters of the base (``doc/floorplan.rst``, Spare cells)
 
 These differ:
 
