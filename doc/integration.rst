@@ -105,7 +105,7 @@ Release 1.0 (R8) gave 260 to 316 fF on ``core_clk`` and 87 to 95 fF on
 
 The exact places are in ``doc/pin_order.csv``, one line per signal pin. Its
 first line says which script and make target wrote it, and its columns are
-below. It is written from the base's routed database, and both revisions must
+below. It is written from the base's routed database, and all three revisions must
 match it line for line (see Pin order check).
 
 .. list-table::
@@ -216,48 +216,89 @@ These differ:
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 39 39
+   :widths: 16 24 30 30
 
    * - Item
      - Base (``wdb``)
      - ECO (``wdb_eco``)
+     - Metal-only (``wdb_meco``)
    * - Keep rule
      - a record is kept when any of its samples fails
      - a record is kept when its count of failing samples exceeds the
        tolerance
+     - as the base
    * - ``CONTROL`` bits 11:8
      - writes ignored, read as 0
      - ``tolerance``, read back as written, 0 after a core reset
+     - as the base
+   * - ``STATUS`` bit 11
+     - read as 0
+     - read as 0
+     - sticky drop flag, cleared by writing 1, 0 after a core reset
    * - Netlist
-     - base
+     - base with 35 spare clusters (702 cells)
      - base plus the tolerance and allowance flops and their logic
-       (281 cells added, moved or resized in E5, and 44 removed; 267 and
-       46 in E4)
+       (250 cells added, moved or resized in E6, and 33 removed; 281 and 44
+       in E5, 267 and 46 in E4), every spare kept
+     - base with eleven spares reconnected; no cell added, moved, resized or
+       removed (M1)
    * - Scan chains
-     - 8 chains, 3,266 flops (R8, R9)
+     - 8 chains, 3,338 flops with the 72 spare flops (R10; 3,266 in R8 and R9)
      - the eight new flops join ``core_clk`` chain 6 next to their
-       neighbours (8 chains, 3,274 flops, E4 and E5)
+       neighbours (8 chains, 3,346 flops in E6)
+     - as the base; the spare flop that holds the flag stays in its chain
    * - Liberty timing
      - from the base layout
      - from the ECO layout, in which the capture loop carries the new count
+     - from the metal-only layout
    * - SPEF
      - base extraction
      - ECO extraction
+     - metal-only extraction
    * - Written SDC
      - reference pins found on the base layout
      - reference pins found on the ECO layout
+     - reference pins found on the metal-only layout
 
 The written SDC files differ only where the port delays name the register
 nearest the mean clock arrival, which each layout has of its own. Each SDC
 must therefore be used with its own revision's netlist and parasitics.
 
+Masks of the metal-only revision
+--------------------------------
+
+``make meco-masks`` compares the metal-only revision's GDS with the base's of
+the same build, cell by cell and for the top cell by its own shapes and its
+instances, and names the differing layers from the kit's layer table. On M1
+against R10 they are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Layers
+     - State
+   * - Metal1, Metal2, Metal3, Metal4, Metal5
+     - changed (new and rerouted wires; the grid's shapes on Metal5 are
+       unchanged, which ``make meco-grid`` checks against the base)
+   * - Via1, Via2, Via3, Via4
+     - changed
+   * - TopVia1, TopMetal1
+     - unchanged (held by the comparison)
+   * - Activ, GatPoly, Cont, wells, implants and every front-end layer
+     - unchanged, since no cell was added, moved or resized
+
+A chip built from the base therefore takes the metal-only revision with nine
+new masks, Metal1 to Metal5 and Via1 to Via4. ``make meco-masks-fails`` shows
+the comparison failing when Metal2 is held.
+
 Views
 -----
 
-``make views`` writes the views of both revisions, each from its flow's final
+``make views`` writes the views of the three revisions, each from its flow's final
 database, GDS and netlist and from its sign-off's extracted parasitics, and
-runs the LEF check and the model check on each. ``make views-wdb`` and ``make views-wdb_eco`` write
-one revision each.
+runs the LEF check and the model check on each. ``make views-wdb``, ``make views-wdb_eco`` and
+``make views-wdb_meco`` write one revision each.
 
 .. list-table::
    :header-rows: 1
@@ -274,6 +315,10 @@ one revision each.
      - ``build/views/wdb_eco/``
      - ``build/flow/results/ihp-sg13g2/wdb/eco/`` and ``build/signoff_eco/``
        (``VIEWS_FLOW_wdb_eco`` and ``VIEWS_SIGNOFF_wdb_eco``)
+   * - metal-only
+     - ``build/views/wdb_meco/``
+     - ``build/flow/results/ihp-sg13g2/wdb/meco/`` and ``build/signoff_meco/``
+       (``VIEWS_FLOW_wdb_meco`` and ``VIEWS_SIGNOFF_wdb_meco``)
 
 Each folder holds the same files:
 
@@ -333,9 +378,9 @@ over the block.
 OVERLAP polygon has the six corners of the die polygon of the floorplan
 script and SIZE is their bounding box, no obstruction or pin shape lies inside
 the notch, every port of ``wdb.v`` has a pin, and no shape lies on TopVia2 or
-TopMetal2. ``make views`` runs it on both revisions. On the base layouts of R8
+TopMetal2. ``make views`` runs it on every revision. On the base layouts of R8
 and R9 it passes with 296 ports and the two supply pins, and on the ECO
-layouts of E4 and E5 with the same. ``make check_lef_fails`` shows it failing on the base's
+layouts of E4 and E5 with the same, as on M1's layout in release 1.2. ``make check_lef_fails`` shows it failing on the base's
 abstract as OpenROAD writes it (no polygon, shapes in the notch, one on
 TopMetal2), on a copy without the ``record_start`` pin, and on a copy with a
 malformed line.
@@ -520,6 +565,6 @@ Pin order check
 order of each revision's final database and compares it with the committed
 file, pin by pin. It fails on a missing or unreadable file, a line that is no
 pin row, and any pin whose edge, order, place or layer differs, and it needs
-both revisions to be built. ``make pin-order-check-fails`` shows the
+all three revisions to be built. ``make pin-order-check-fails`` shows the
 comparison failing on a copy of the committed file in which ``core_clk`` and
 ``core_rst_n`` are swapped, and on a missing file.

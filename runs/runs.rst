@@ -199,6 +199,42 @@ standard-cell area without the SRAMs (1,050,747 um2).
      - 0
      - 0
      - 449,690
+   * - S1
+     - 493a919
+     - GDS, first spare clusters, full sign-off (failed the record only); floorplan check found two resized spare flops and spares in kept channels
+     - +0.093
+     - 0
+     - +0.070
+     - 0
+     - 0
+     - 463,131
+   * - R10
+     - 493a919
+     - GDS, spare clusters (6f9905d), full sign-off (extracted), SIGNOFF PASS
+     - +0.014
+     - 0
+     - +0.072
+     - 0
+     - 0
+     - 464,637
+   * - E6
+     - 493a919 with eco/rtl.patch
+     - ECO on R10 with the scripts of 8cf39a1, full sign-off, SIGNOFF PASS (disturbance 250, every spare kept)
+     - +0.022
+     - 0
+     - +0.071
+     - 0
+     - 0
+     - 467,469
+   * - M1
+     - 493a919 with meco/rtl.patch
+     - metal-only change on R10's final database (8cf39a1), full sign-off, SIGNOFF PASS (no cell added, moved or resized, 78 nets rerouted)
+     - +0.015
+     - 0
+     - +0.071
+     - 0
+     - 0
+     - 464,637
 
 RTL freeze
 ----------
@@ -298,3 +334,5 @@ Records
 - ``E1.rst``: the ECO runs E1 to E4 on R8's layout, and the ECO revision's sign-off.
 - ``R9.rst``: one root buffer at each clock pin and repeaters on long clock wires (C2 and R9),
   and the ECO revision E5 on R9's layout; release 1.1.
+- ``R10.rst``: spare cells in the base (S1 and R10), the ECO revision E6 and the metal-only
+  revision M1 on R10; release 1.2.
