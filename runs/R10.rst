@@ -14,13 +14,10 @@ S1 placed 35 clusters (703 cells, 10,496 um2) with the first version of
 ``flow/spares.tcl``, which checked a box of two rows for each cluster and left
 every spare ``PLACED``. It reached GDS and a full sign-off that failed only
 the record, but the floorplan check, whose spare items were written beside it,
-failed on its placement and on its routed layout:
-
-.. code-block:: text
-
-   FAIL spare_count: ... 2 sdfrbp_2 (spare_cluster14_flop0, spare_cluster30_flop1)
-   FAIL spare_keepout: 0 spares within 5.0 um of an SRAM, 3 in one of 10 kept routing channels
-   (routed layout: 12 in kept channels)
+failed two of them on its placement and on its routed layout. ``spare_count``
+found two flops as ``sg13g2_sdfrbp_2`` (``spare_cluster14_flop0`` and
+``spare_cluster30_flop1``), and ``spare_keepout`` found three spares in a kept
+channel on the placement and twelve on the routed layout.
 
 The placement's repair had given two spare flops a stronger drive, because
 scan stitching had put each on a scan hop of 750 to 800 um. Cluster 00, the
@@ -57,8 +54,7 @@ two pins:
 
 .. code-block:: text
 
-   fail slew/func/slow_1p08V_125C: 2 pins over; worst u_record_buffers.u_buffer_b_high.u_macro/A_DIN[54]
-        0.6177 ns (at most 0.5952), u_record_buffers.u_buffer_a_high.u_macro/A_DIN[54] 0.6175 ns
+   fail slew/func/slow_1p08V_125C: 2 pins over; worst u_record_buffers.u_buffer_b_high.u_macro/A_DIN[54] 0.6177 ns (at most 0.5952), u_record_buffers.u_buffer_a_high.u_macro/A_DIN[54] 0.6175 ns (at most 0.5952)
 
 A ``buf_2`` left by placement drove bit 54 of both high record buffers across
 the SRAM stack, at 0.557 ns on the flow's extraction. The routed-layout repair

@@ -229,11 +229,10 @@ Yosys with its built-in slang front end, Verilator, Icarus Verilog, OpenSTA and 
   because the pin stands over the mask SRAM and its root buffer 362 um away.
   Only a pin move, which would change the pin order, would reach the aim.
 - The timing models are scalar in the clock slew. A chip-level tool must add
-  the block's response to a slower clock edge (up to 165 ps at the slow corner
-  for a 0.3 ns edge in release 1.2, within the model check's allowance of
-  165 ps by a fraction of a picosecond), and its hold uncertainty must cover up
-  to 25 ps of optimism on the longest input nets (`doc/integration.rst`, Model
-  check).
+  the block's response to a slower clock edge (up to 144 ps at the slow corner
+  for a 0.3 ns edge on M1's layout, 147 ps on R9's), and its hold uncertainty
+  must cover up to 25 ps of optimism on the longest input nets
+  (`doc/integration.rst`, Model check).
 - The hand-off timing models have been checked against the block in OpenSTA,
   but not read by a chip-level tool.
 - One spare flop (`spare_cluster29_flop1`) took a stronger drive
