@@ -245,3 +245,77 @@ reset (667 cycles), capture loop, floorplan (the eleven used spares left out of
 the tie and data items), grid against the base, spares against the base, the
 GDS layers, and the failing demonstrations of the patch self-check and the
 layer comparison.
+
+Release 1.2
+-----------
+
+A fresh clone of the project ran ``make signoff NUM_CORES=8`` from an empty
+``build/``. It was started at commit ``890e6b9`` at 11:22 and moved forward to
+``a74be68`` in steps while it ran, each before the first stage that reads a
+changed file:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 54 30
+
+   * - Commit
+     - Change
+     - Pulled before
+   * - ``6f9905d``
+     - SRAM input pins held to 0.9 of their slew limit in the routed-layout
+       repair
+     - the base's repair stage
+   * - ``8cf39a1``
+     - the spare patch's fanout rule
+     - the metal-only patch
+   * - ``50af2e9``
+     - R10's record
+     - the base's sign-off record check
+   * - ``53582c5``
+     - used spares left out of the floorplan check's tie and data items
+     - the project's checks on the layouts
+   * - ``e87c76c``, ``a74be68``
+     - M1's and E6's records
+     - the revisions' sign-off runs
+
+Stage times, beside this checkout's own sign-off runs and CI:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Stage
+     - Finished
+   * - base to GDS (synthesis to finish)
+     - 12:26, 64 minutes
+   * - base sign-off
+     - 12:50, 24 minutes
+   * - metal-only revision to GDS, and its sign-off
+     - 12:58 and 13:25
+   * - ECO revision to GDS, and its sign-off
+     - 13:15 and 13:37
+   * - checks and views of the three revisions
+     - 13:46, 2 hours 24 minutes in all
+
+.. code-block:: text
+
+   SIGNOFF PASS wdb: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+   SIGNOFF PASS wdb_meco: 30 passed; not applicable: lock, rebuilt, levels, faults
+   SIGNOFF PASS wdb_eco: 30 passed; not applicable: lock, rebuilt, levels, faults
+   SCAN SHIFT PASSED: 8 chains, 3338 flops          (base and metal-only; 3346 flops on the ECO layout)
+   MASKS 9: Metal1 Metal2 Metal3 Metal4 Metal5 Via1 Via2 Via3 Via4
+
+Every project check passed on the three layouts and each failing
+demonstration failed as it should; the views of the three revisions passed
+the LEF check, the model check (block response to a 0.3 ns clock edge 144,
+113 and 84 ps at the slow, typical and fast corners, within the allowances of
+165, 130 and 95 ps) and the pin order comparison. The clone's final netlists,
+DEFs and routed databases of the three levels equal R10's, E6's and M1's byte
+for byte, and ``scripts/gds_layers.py`` finds no layer that differs between
+their GDS files. The lock check reports N/A in the clone, which lies outside
+the project's workspace. In the project's checkout ``signoff run --release``
+gave ``SIGNOFF PASS wdb`` (30 passed), ``SIGNOFF PASS wdb_eco`` (31 passed) and
+``SIGNOFF PASS wdb_meco`` (31 passed).
+
+Not done: no base run after R10 to win back R9's setup margin and clock-tree
+slew; the views were not read by a chip-level tool.

@@ -27,12 +27,29 @@ spare cells in metal and via layers alone.
 | `wdb`, base, release 1.0 | R8, flow of commit `77f2bac` | **SIGNOFF PASS** | nothing |
 | `wdb_eco`, ECO revision, release 1.0 | E4, flow of commit `bcc4b99` on R8's layout | **SIGNOFF PASS** | nothing |
 
-All three levels of release 1.2 are signed off in this checkout (R10, E6 and
-M1, `runs/R10.rst`). A clean clone running `make signoff` for release 1.2 had
-given `SIGNOFF PASS wdb` on a base equal to R10 byte for byte and was still
-running at this commit; its result is recorded in `runs/R10.rst` once it ends.
+Release 1.2 is commit `a74be68`, and later commits change only documents.
 Releases 1.1 (commit `8d12a1e`) and 1.0 (commit `b68a74d`) stay buildable from
 their own commits.
+
+A fresh clone ran `make signoff` from an empty `build/` on 8 threads and gave
+`SIGNOFF PASS wdb`, `SIGNOFF PASS wdb_eco` and `SIGNOFF PASS wdb_meco`, with
+every project check passing on all three layouts, each failing demonstration
+failing as it should, and the views of the three revisions passing the LEF,
+timing model and pin order checks. Its final netlists, DEFs and routed
+databases of all three levels equal R10's, E6's and M1's byte for byte, and
+`scripts/gds_layers.py` finds no layer of their GDS files that differs. The
+clone was started at commit `890e6b9` and moved forward to `a74be68` in steps
+while it ran, each before the first stage that reads a changed file: the
+routed-layout repair's SRAM slew rule (`6f9905d`) before the base's repair, the
+spare patch's fanout rule (`8cf39a1`) before the metal-only patch, the
+floorplan check's used spares (`53582c5`) before the checks on the layouts, and
+the records of R10, M1 and E6 (`50af2e9`, `e87c76c`, `a74be68`) before the
+sign-off runs that read them. It took 2 hours 24 minutes beside this
+checkout's own sign-off runs (`runs/R10.rst`, Release 1.2). The lock check has
+nothing to compare in a clone outside the project's workspace and reports N/A
+there. In this checkout, where it applies, `signoff run --release` gave
+`SIGNOFF PASS wdb` (30 passed) on R10, `SIGNOFF PASS wdb_eco` (31 passed) on E6
+and `SIGNOFF PASS wdb_meco` (31 passed) on M1.
 
 Release 1.2 puts 35 spare clusters into the base (702 cells, 10,489 um2, 2.78%
 of the placed cell area; `doc/floorplan.rst`, Spare cells), keeps every one of
@@ -111,9 +128,9 @@ applies, `signoff run --release` gave `SIGNOFF PASS wdb` (30 passed) and
 
 Figures are from sign-off's full runs (extracted parasitics, slow corner at
 maximum RC) of R8 and E4 (release 1.0, `build/signoff_r8` and
-`build/signoff_eco` of that release) and of R9 and E5 (release 1.1,
-`build/signoff_full` and `build/signoff_eco`), unless the row names another
-source. The recorded figures are in `runs/signoff.csv`, and the runs are
+`build/signoff_eco` of that release), of R9 and E5 (release 1.1) and of R10,
+E6 and M1 (release 1.2, `build/signoff_full`, `build/signoff_eco` and
+`build/signoff_meco`), unless the row names another source. The recorded figures are in `runs/signoff.csv`, and the runs are
 described in [runs/](runs/runs.rst).
 
 | Target | Specification | Base, R8 (1.0) | ECO, E4 (1.0) | Base, R9 (1.1) | ECO, E5 (1.1) | Base, R10 (1.2) | ECO, E6 (1.2) | Metal-only, M1 (1.2) | State |
@@ -131,7 +148,7 @@ described in [runs/](runs/runs.rst).
 | DRC, LVS, antennas, router | clean | 0, clean, 0, 0 | 0, clean, 0, 0 | 0, clean, 0, 0 | 0, clean, 0, 0 | 0, clean, 0, 0 | 0, clean, 0, 0 | 0, clean, 0, 0 | met |
 | Clock-pin slew at typical | 150 ps | 73.3 ps | 73.3 ps | 56.2 ps | 56.2 ps | 79.0 ps | 79.0 ps | 79.0 ps | met |
 | Slew, capacitance, fanout | Liberty's and the SDC's limits | no miss | no miss | no miss | no miss | no miss | no miss | no miss | met |
-| Clock pin capacitance in the models, slow corner (`make views`) | about 25 fF (our aim, not a specification limit) | `core_clk` 316 fF, `reg_clk` 95 fF | 317 fF, 95 fF | 18.9 fF, 49.7 fF | 18.9 fF, 49.7 fF | 18.9 fF, 49.4 fF (`build/views`, release run) | 18.9 fF, 49.4 fF (release run) | 18.9 fF, 49.4 fF | `core_clk` met, `reg_clk` not reached |
+| Clock pin capacitance in the models, slow corner (`make views`) | about 25 fF (our aim, not a specification limit) | `core_clk` 316 fF, `reg_clk` 95 fF | 317 fF, 95 fF | 18.9 fF, 49.7 fF | 18.9 fF, 49.7 fF | 18.9 fF, 49.4 fF | 18.9 fF, 49.4 fF | 18.9 fF, 49.4 fF | `core_clk` met, `reg_clk` not reached |
 | Worst clock-tree slew, slow corner (`scripts/clock_report.tcl` on sign-off's parasitics) | under 0.25 ns (our aim) | 0.656 ns | not measured | 0.244 ns | 0.244 ns | 0.271 ns | 0.271 ns | 0.271 ns | met |
 | Register clock arrival spread, slow corner (`scripts/clock_report.tcl`, flow extraction) | about 0.4 ns (our aim, not a specification limit) | 0.862 ns (sign-off skew 0.933 ns) | 0.861 ns (sign-off skew 0.932 ns) | 0.805 ns (sign-off skew 0.867 ns) | sign-off skew 0.867 ns | 0.791 ns (sign-off skew 0.866 ns) | sign-off skew 0.861 ns | sign-off skew 0.866 ns | not reached |
 | Full scan, eight chains, no domain crossing | every chain shifts | 8 chains, 3,266 flops (`make scan_shift_sim`) | 8 chains, 3,274 flops (`make eco-scan-shift-sim`) | 8 chains, 3,266 flops | 8 chains, 3,274 flops | 8 chains, 3,338 flops with the 72 spare flops | 8 chains, 3,346 flops | 8 chains, 3,338 flops (`make meco-scan-shift-sim`) | met |
@@ -185,7 +202,7 @@ Yosys with its built-in slang front end, Verilator, Icarus Verilog, OpenSTA and 
 | `make trace-compare` | Compares the port trace of the current RTL with the trial RTL's, cycle for cycle. |
 | `make place` | Synthesis, floorplan and placement into `build/flow/`. |
 | `make signoff-function` | Sign-off's function checks alone. |
-| `make signoff` | The three levels to GDS and sign-off. The base: every stage to GDS (synthesis, floorplan, placement with the spare clusters, clock tree, global route, detailed route, three rounds of repair on the routed layout, fill, finish) and sign-off's whole run. Then, side by side: the base's own checks and views (scan shift simulation, four-state simulations, capture loop, floorplan check on the routed layout, the failing demonstrations of the clock report, the LEF check, the timing model check and the pin order comparison); the ECO revision (`make signoff-eco`: synthesis of the patched RTL, the cone patch and its self-check, the patch on a copy of the base's routed database, two rounds of routed-layout repair, fill and GDS, sign-off's whole run of `wdb_eco`, and the project's checks on the ECO layout: scan shift, four-state reset, capture loop, floorplan and layers, power grid against the base, spares against the base, each with its failing demonstration); and the metal-only revision (`make signoff-meco`: synthesis of its RTL, the spare patch and its self-check, the wires-only route on a copy of the base's final database, GDS, sign-off's whole run of `wdb_meco`, and scan shift, four-state reset, capture loop, floorplan, grid and spares against the base and the GDS layers against the base's, with their failing demonstrations). Then the views of both revisions and the pin order comparison of all three. Release 1.1 took 2 hours 11 minutes from an empty `build/` on 7 threads beside other runs, and release 1.0 1 hour 46 minutes at commit `b68a74d`. |
+| `make signoff` | The three levels to GDS and sign-off. The base: every stage to GDS (synthesis, floorplan, placement with the spare clusters, clock tree, global route, detailed route, three rounds of repair on the routed layout, fill, finish) and sign-off's whole run. Then, side by side: the base's own checks and views (scan shift simulation, four-state simulations, capture loop, floorplan check on the routed layout, the failing demonstrations of the clock report, the LEF check, the timing model check and the pin order comparison); the ECO revision (`make signoff-eco`: synthesis of the patched RTL, the cone patch and its self-check, the patch on a copy of the base's routed database, two rounds of routed-layout repair, fill and GDS, sign-off's whole run of `wdb_eco`, and the project's checks on the ECO layout: scan shift, four-state reset, capture loop, floorplan and layers, power grid against the base, spares against the base, each with its failing demonstration); and the metal-only revision (`make signoff-meco`: synthesis of its RTL, the spare patch and its self-check, the wires-only route on a copy of the base's final database, GDS, sign-off's whole run of `wdb_meco`, and scan shift, four-state reset, capture loop, floorplan, grid and spares against the base and the GDS layers against the base's, with their failing demonstrations). Then the views of both revisions and the pin order comparison of all three. From an empty `build/` on 8 threads, beside other runs: 64 minutes to the base's GDS, 24 for its sign-off, then 25 for the ECO to GDS and 8 for the metal-only revision side by side, 35 and 27 for their sign-offs, and the checks and views, 2 hours 24 minutes in all (release 1.2; release 1.1 took 2 hours 11 minutes for two levels on 7 threads, and release 1.0 1 hour 46 minutes). |
 | `make eco-bench` | The ECO revision's testbench runs on the patched copy (12 runs, the tolerance runs among them). |
 | `make eco-trace-compare` | The port trace of the patched RTL at tolerance 0 against the trial RTL's, over the base's runs; `make eco-trace-compare-fails` shows it failing on a copy whose tolerance resets to 1. |
 | `make eco-finish` | The ECO revision to GDS from the base's routed database, in saved stages (`eco-synth`, `eco-patch`, `eco-apply`, `eco-route`, `eco-finish`). |
@@ -230,7 +247,7 @@ Yosys with its built-in slang front end, Verilator, Icarus Verilog, OpenSTA and 
   Only a pin move, which would change the pin order, would reach the aim.
 - The timing models are scalar in the clock slew. A chip-level tool must add
   the block's response to a slower clock edge (up to 144 ps at the slow corner
-  for a 0.3 ns edge on M1's layout, 147 ps on R9's), and its hold uncertainty
+  for a 0.3 ns edge in every revision of release 1.2, 147 ps on R9), and its hold uncertainty
   must cover up to 25 ps of optimism on the longest input nets
   (`doc/integration.rst`, Model check).
 - The hand-off timing models have been checked against the block in OpenSTA,
