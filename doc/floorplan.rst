@@ -468,7 +468,8 @@ the extracted layout showed hold at -0.16 ns on the record buffers' data
 inputs. ``flow/route_eco.tcl`` therefore repairs the routed layout in three
 rounds. Each round extracts the layout in one session and, in a second,
 strengthens the driver of every net whose extracted slew is over 0.9 of the
-limit, puts a buffer on any port left without one, repairs slew, setup (0.2 ns
+limit (an SRAM input pin over 0.9 of its own limit of 0.5952 ns since R10),
+puts a buffer on any port left without one, repairs slew, setup (0.2 ns
 margin, for sign-off's maximum RC) and hold (0.1 ns), legalizes only the
 changed cells and routes their nets again. A repair buffer of the smallest
 size is not used, because its wire is estimated without its detour.
@@ -496,4 +497,9 @@ size is not used, because its wire is estimated without its detour.
 
 The flow also holds the capture loop to about 4.5 ns with a maximum delay in
 its own SDC (``flow/wdb_flow.sdc``), against the plan's budget of 4.75 ns. On
-the routed layout of R8 the loop arrives at 4.40 ns.
+the routed layout of R8 the loop arrives at 4.40 ns, and on R10's at 4.56 ns.
+
+In R10 the tree stage's hold repair put a 0.65 ns delay cell on the segment of
+``rd_ready`` that also feeds the readout FIFO's clock-gate enables, and the
+sign-off setup slack of that path fell to +0.014 ns, the block's worst, against
++0.768 ns in R9 (``runs/R10.rst``).
