@@ -450,10 +450,17 @@ tree's sample branch run longer than their global routes
 (``runs/R9.rst``). Timing closes over it in the repair on the routed layout
 (see Timing closure).
 
+In R10 the 70 core spare flops join the ungated tree like any other register
+(1,030 ungated registers, 3,253 in all). The spread after routing is 0.791 ns
+against R9's 0.805 ns, but the mean arrival is 0.23 ns later at sign-off, and
+the sample branch's repeated net into ``clkbuf_repeat_1110620``, which crosses
+the buffer column, has the worst clock-tree slew, 0.271 ns at the slow corner on
+sign-off's parasitics against 0.244 ns in R9 (``runs/R10.rst``).
+
 After the tree the constraints are read again with the tree built, so that the
 port budgets count from the mean clock arrival, and setup and hold are repaired
-at the slow and fast corners. reg_clk has 83 registers and a skew of 0.02 ns
-at the slow corner. The free space is measured over the box of the middle 80%
+at the slow and fast corners. reg_clk has 83 registers (85 with the two
+spare flops of R10) and a skew of 0.02 ns at the slow corner. The free space is measured over the box of the middle 80%
 of the capture control's registers, widened by 20 um, and placement runs at a
 target density of 0.55 to leave it. The figures after routing rest on the
 flow's own extraction.
