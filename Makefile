@@ -346,7 +346,7 @@ signoff: finish
 
 signoff-base-checks:
 	$(MAKE) -j1 scan_shift_sim scan_shift_sim_fails four-state four-state-final four-state-fails capture-loop capture-loop-fails \
-	  clock-report-fails check_floorplan_routed views-wdb check_lef_fails check_model_fails pin-order-check-fails
+	  clock-report-fails check_floorplan_routed views-wdb check_lef_fails lef-frame-fails check_model_fails pin-order-check-fails
 
 # Floorplan check on the routed base layout: utilization is given, not judged
 check_floorplan_routed: finish

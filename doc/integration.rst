@@ -385,6 +385,21 @@ abstract as OpenROAD writes it (no polygon, shapes in the notch, one on
 TopMetal2), on a copy without the ``record_start`` pin, and on a copy with a
 malformed line.
 
+The LEF's outline and pins must stay as they were in release 1.2.
+``doc/lef_frame.txt`` holds them: the macro's class, foreign cell, origin,
+size, symmetry and OVERLAP polygon, and each pin's direction, use and port
+shapes. ``scripts/lef_frame.py`` wrote it from the release 1.2 LEFs of the
+three revisions, whose frames are equal. ``make views`` compares each
+revision's LEF with it (``python3 scripts/lef_frame.py compare LEF
+doc/lef_frame.txt``), and the comparison fails on any difference, on a
+missing pin or file, and on a line in those parts of the LEF that it cannot
+parse. The obstructions other than the outline are not compared, because
+they change with every route. The release 1.2 LEFs of all three revisions
+pass. ``make lef-frame-fails`` shows the comparison failing on a copy of the
+base's LEF with ``core_clk`` moved east by one Metal2 track (0.48 um), on a
+copy without ``record_start``, on a copy with a pin shape of three
+coordinates, and on a missing file.
+
 Timing models
 ~~~~~~~~~~~~~
 

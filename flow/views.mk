@@ -16,6 +16,7 @@ VIEW_MODES = func shift
 VIEW_CELL_LEF = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef
 PIN_ORDER_DIR = build/pin_order
 PIN_ORDER = doc/pin_order.csv
+LEF_FRAME = doc/lef_frame.txt
 
 # Liberty of one corner: $(1) corner. The SRAM models stop at -55 C, which the fast view takes for -40 C.
 views_liberty = $(STDCELL_LIB_DIR)/sg13g2_stdcell_$(1).lib \
@@ -32,9 +33,9 @@ VIEWS_$(1) = $(addprefix $(VIEWS_DIR)/$(1)/wdb,.gds .odb .def .lef .v) \
   $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(1)/wdb_$(corner).spef) \
   $(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/$(1)/wdb_$(mode).sdc)
 
-.PHONY: views-$(1) check_lef-$(1)
+.PHONY: views-$(1) check_lef-$(1) lef-frame-$(1)
 
-views-$(1): $$(VIEWS_$(1)) check_lef-$(1) check_model-$(1)
+views-$(1): $$(VIEWS_$(1)) check_lef-$(1) lef-frame-$(1) check_model-$(1)
 
 $(VIEWS_DIR)/$(1)/wdb.gds: $(VIEWS_FLOW_$(1))/6_final.gds
 	mkdir -p $$(@D)
@@ -80,6 +81,11 @@ $(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/$(1)/wdb_$(mode).sdc): $(VIEWS_DIR)/$(
 check_lef-$(1): $(VIEWS_DIR)/$(1)/wdb.lef $(VIEWS_DIR)/$(1)/wdb.v
 	mkdir -p $(VIEWS_WORK)/$(1)
 	tclsh scripts/check_lef.tcl $$^ | tee $(VIEWS_WORK)/$(1)/check_lef.rpt
+
+# Outline and pin shapes as released in 1.2, the same at every level
+lef-frame-$(1): $(VIEWS_DIR)/$(1)/wdb.lef $(LEF_FRAME) scripts/lef_frame.py
+	mkdir -p $(VIEWS_WORK)/$(1)
+	python3 scripts/lef_frame.py compare $$< $(LEF_FRAME) | tee $(VIEWS_WORK)/$(1)/lef_frame.rpt
 
 $(PIN_ORDER_DIR)/$(1).csv: $(VIEWS_FLOW_$(1))/6_final.odb scripts/write_pin_order.tcl
 	mkdir -p $$(@D)
@@ -149,7 +155,7 @@ $(foreach level,$(VIEW_LEVELS),$(eval $(call level_model_check,$(level))))
 $(foreach level,$(VIEW_LEVELS),$(foreach corner,$(VIEW_CORNERS),$(foreach mode,$(VIEW_MODES),\
   $(eval $(call model_view,$(level),$(corner),$(mode))) $(eval $(call model_check_sessions,$(level),$(corner),$(mode))))))
 
-.PHONY: views check_lef check_lef_fails check_model check_model_fails
+.PHONY: views check_lef check_lef_fails lef-frame-fails check_model check_model_fails
 
 views: $(addprefix views-,$(VIEW_LEVELS))
 
@@ -177,6 +183,33 @@ check_lef_fails: $(BASE_VIEWS)/wdb.lef $(BASE_VIEWS_WORK)/wdb_abstract_notch.lef
 	! tclsh scripts/check_lef.tcl $(BASE_VIEWS_WORK)/wdb_malformed.lef $(BASE_VIEWS)/wdb.v \
 	  > $(BASE_VIEWS_WORK)/check_lef_parse.rpt
 	grep '^FAIL parse: 1 unparsed, first line [0-9]*: RECT 0 0 1 ;$$' $(BASE_VIEWS_WORK)/check_lef_parse.rpt
+
+# The frame comparison on copies of the base's LEF with core_clk moved east by one Metal2 track
+# (0.48 um), without the record_start pin, and with a RECT of three numbers, and on a missing file
+LEF_FRAME_FAILS = $(BASE_VIEWS_WORK)/lef_frame_fails
+
+lef-frame-fails: $(BASE_VIEWS)/wdb.lef $(LEF_FRAME) scripts/lef_frame.py
+	rm -rf $(LEF_FRAME_FAILS)
+	mkdir -p $(LEF_FRAME_FAILS)
+	awk '/^  PIN core_clk$$/ { inside = 1 } /^  END core_clk$$/ { inside = 0 } \
+	  inside && $$1 == "RECT" { printf "        RECT %.3f %s %.3f %s ;\n", $$2 + 0.48, $$3, $$4 + 0.48, $$5; next } \
+	  { print }' $(BASE_VIEWS)/wdb.lef > $(LEF_FRAME_FAILS)/wdb_moved.lef
+	test $$(diff $(BASE_VIEWS)/wdb.lef $(LEF_FRAME_FAILS)/wdb_moved.lef | grep -c '^>') = 1
+	! python3 scripts/lef_frame.py compare $(LEF_FRAME_FAILS)/wdb_moved.lef $(LEF_FRAME) > $(LEF_FRAME_FAILS)/moved.rpt
+	grep '^FAIL pin core_clk: differs from the reference$$' $(LEF_FRAME_FAILS)/moved.rpt
+	grep '^  LEF: *PORT core_clk 1 Metal2 RECT ' $(LEF_FRAME_FAILS)/moved.rpt
+	grep '^LEF FRAME CHECK FAILED: 1 of 299 items differ$$' $(LEF_FRAME_FAILS)/moved.rpt
+	awk '/^  PIN record_start$$/, /^  END record_start$$/ { next } { print }' $(BASE_VIEWS)/wdb.lef \
+	  > $(LEF_FRAME_FAILS)/wdb_no_record_start.lef
+	! python3 scripts/lef_frame.py compare $(LEF_FRAME_FAILS)/wdb_no_record_start.lef $(LEF_FRAME) \
+	  > $(LEF_FRAME_FAILS)/missing_pin.rpt
+	grep '^FAIL pin record_start: in the reference, missing from the LEF$$' $(LEF_FRAME_FAILS)/missing_pin.rpt
+	sed '/^  PIN record_start$$/,/^  END record_start$$/ s/^\( *RECT .*\) [0-9.]* ;$$/\1 ;/' $(BASE_VIEWS)/wdb.lef \
+	  > $(LEF_FRAME_FAILS)/wdb_malformed.lef
+	! python3 scripts/lef_frame.py compare $(LEF_FRAME_FAILS)/wdb_malformed.lef $(LEF_FRAME) > $(LEF_FRAME_FAILS)/parse.rpt
+	grep '^FAIL parse: .* line [0-9]*: unparsed: RECT [0-9. ]* ;$$' $(LEF_FRAME_FAILS)/parse.rpt
+	! python3 scripts/lef_frame.py compare $(LEF_FRAME_FAILS)/missing.lef $(LEF_FRAME) > $(LEF_FRAME_FAILS)/missing_file.rpt
+	grep '^FAIL setup: .*missing.lef' $(LEF_FRAME_FAILS)/missing_file.rpt
 
 # The model check on copies of the base's slow functional model, one without the clock-to-output arc
 # of capture_flag and one with the setup of record_start 0.1 ns longer, and on the block's figures

@@ -202,21 +202,21 @@ Yosys with its built-in slang front end, Verilator, Icarus Verilog, OpenSTA and 
 | `make trace-compare` | Compares the port trace of the current RTL with the trial RTL's, cycle for cycle. |
 | `make place` | Synthesis, floorplan and placement into `build/flow/`. |
 | `make signoff-function` | Sign-off's function checks alone. |
-| `make signoff` | The three levels to GDS and sign-off. The base: every stage to GDS (synthesis, floorplan, placement with the spare clusters, clock tree, global route, detailed route, three rounds of repair on the routed layout, fill, finish) and sign-off's whole run. Then, side by side: the base's own checks and views (scan shift simulation, four-state simulations, capture loop, floorplan check on the routed layout, the failing demonstrations of the clock report, the LEF check, the timing model check and the pin order comparison); the ECO revision (`make signoff-eco`: synthesis of the patched RTL, the cone patch and its self-check, the patch on a copy of the base's routed database, two rounds of routed-layout repair, fill and GDS, sign-off's whole run of `wdb_eco`, and the project's checks on the ECO layout: scan shift, four-state reset, capture loop, floorplan and layers, power grid against the base, spares against the base, each with its failing demonstration); and the metal-only revision (`make signoff-meco`: synthesis of its RTL, the spare patch and its self-check, the wires-only route on a copy of the base's final database, GDS, sign-off's whole run of `wdb_meco`, and scan shift, four-state reset, capture loop, floorplan, grid and spares against the base and the GDS layers against the base's, with their failing demonstrations). Then the views of both revisions and the pin order comparison of all three. From an empty `build/` on 8 threads, beside other runs: 64 minutes to the base's GDS, 24 for its sign-off, then 25 for the ECO to GDS and 8 for the metal-only revision side by side, 35 and 27 for their sign-offs, and the checks and views, 2 hours 24 minutes in all (release 1.2; release 1.1 took 2 hours 11 minutes for two levels on 7 threads, and release 1.0 1 hour 46 minutes). |
+| `make signoff` | The three levels to GDS and sign-off. The base: every stage to GDS (synthesis, floorplan, placement with the spare clusters, clock tree, global route, detailed route, three rounds of repair on the routed layout, fill, finish) and sign-off's whole run. Then, side by side: the base's own checks and views (scan shift simulation, four-state simulations, capture loop, floorplan check on the routed layout, the failing demonstrations of the clock report, the LEF check, the LEF frame comparison, the timing model check and the pin order comparison); the ECO revision (`make signoff-eco`: synthesis of the patched RTL, the cone patch and its self-check, the patch on a copy of the base's routed database, two rounds of routed-layout repair, fill and GDS, sign-off's whole run of `wdb_eco`, and the project's checks on the ECO layout: scan shift, four-state reset, capture loop, floorplan and layers, power grid against the base, spares against the base, each with its failing demonstration); and the metal-only revision (`make signoff-meco`: synthesis of its RTL, the spare patch and its self-check, the wires-only route on a copy of the base's final database, GDS, sign-off's whole run of `wdb_meco`, and scan shift, four-state reset, capture loop, floorplan, grid and spares against the base and the GDS layers against the base's, with their failing demonstrations). Then the views of both revisions and the pin order comparison of all three. From an empty `build/` on 8 threads, beside other runs: 64 minutes to the base's GDS, 24 for its sign-off, then 25 for the ECO to GDS and 8 for the metal-only revision side by side, 35 and 27 for their sign-offs, and the checks and views, 2 hours 24 minutes in all (release 1.2; release 1.1 took 2 hours 11 minutes for two levels on 7 threads, and release 1.0 1 hour 46 minutes). |
 | `make eco-bench` | The ECO revision's testbench runs on the patched copy (12 runs, the tolerance runs among them). |
 | `make eco-trace-compare` | The port trace of the patched RTL at tolerance 0 against the trial RTL's, over the base's runs; `make eco-trace-compare-fails` shows it failing on a copy whose tolerance resets to 1. |
 | `make eco-finish` | The ECO revision to GDS from the base's routed database, in saved stages (`eco-synth`, `eco-patch`, `eco-apply`, `eco-route`, `eco-finish`). |
 | `make meco-bench` | The metal-only revision's testbench runs on its patched copy (12 runs, `drop_flag` and `drop_flag_race` among them). |
 | `make meco-trace-compare` | The port trace of the metal-only RTL against the base RTL's over the base's runs, equal but for bit 11 of `STATUS` reads; `make meco-trace-compare-fails` shows it failing on a copy with the flag in bit 12. |
 | `make meco-finish` | The metal-only revision to GDS from the base's final database, in saved stages (`meco-synth`, `meco-patch`, `meco-route`, `meco-finish`); `make meco-masks` lists the GDS layers that differ from the base's. |
-| `make views` | The hand-off views of the three revisions in `build/views/wdb/`, `build/views/wdb_eco/` and `build/views/wdb_meco/` (GDS, routed database and DEF, LEF with the outline polygon, Liberty per corner and mode, SPEF per corner, netlist, SDC per mode), the LEF check and the timing model check on each; `make views-wdb`, `make views-wdb_eco` or `make views-wdb_meco` makes one. See `doc/integration.rst`. |
+| `make views` | The hand-off views of the three revisions in `build/views/wdb/`, `build/views/wdb_eco/` and `build/views/wdb_meco/` (GDS, routed database and DEF, LEF with the outline polygon, Liberty per corner and mode, SPEF per corner, netlist, SDC per mode), the LEF check, the comparison of the LEF's outline and pins with release 1.2's (`doc/lef_frame.txt`) and the timing model check on each; `make views-wdb`, `make views-wdb_eco` or `make views-wdb_meco` makes one. See `doc/integration.rst`. |
 | `make pin-order-check` | Compares the pin order of each revision's routed database with `doc/pin_order.csv`, which `make pin-order` regenerates into `build/pin_order/`. |
 
 ## Layout of the repository
 
 | Path | Contents |
 |---|---|
-| `doc/` | The plan (`plan.rst`) and its floorplan derivation (`floorplan.rst`), the port and register specification (`interface.rst`), the design review (`design_review.rst`), the integration notes (`integration.rst`) and the pin order (`pin_order.csv`) |
+| `doc/` | The plan (`plan.rst`) and its floorplan derivation (`floorplan.rst`), the port and register specification (`interface.rst`), the design review (`design_review.rst`), the integration notes (`integration.rst`), the pin order (`pin_order.csv`) and the LEF frame of release 1.2 (`lef_frame.txt`) |
 | `rtl/` | SystemVerilog, one module per file |
 | `tb/` | Self-checking testbench |
 | `model/`, `tests/` | Python reference model, its tests, generated cases (`tests/cases/`) and the port-trace recorder |
