@@ -267,9 +267,13 @@ bench:
 	tb/run_bench.sh build
 	tb/run_bench.sh run
 
-# Port trace of the current RTL against the trial RTL, cycle for cycle
+# Port trace of the current RTL against the trial RTL, cycle for cycle. Every comparison keeps its
+# benches and traces in one cache under the digest of their inputs, so a side that another comparison
+# has built and run is read back, not built again.
+TRACE_CACHE = $(CURDIR)/build/trace/cache
+
 trace-compare:
-	$(PYTHON) scripts/trace_compare.py
+	$(PYTHON) scripts/trace_compare.py --cache $(TRACE_CACHE)
 
 # The same comparison on a copy whose readout issues reads against five places, not six:
 # the trace must differ.
@@ -277,7 +281,7 @@ trace-compare-fails:
 	rm -rf build/trace/slower_readout && mkdir -p build/trace/slower_readout
 	cp -r rtl designs build/trace/slower_readout/
 	sed -i 's/localparam int CREDITS = 6;/localparam int CREDITS = 5;/' build/trace/slower_readout/rtl/wdb_readout.sv
-	! $(PYTHON) scripts/trace_compare.py build/trace/slower_readout > build/trace/slower_readout.log
+	! $(PYTHON) scripts/trace_compare.py --cache $(TRACE_CACHE) build/trace/slower_readout > build/trace/slower_readout.log
 	grep 'TRACE FAIL: port traces differ' build/trace/slower_readout.log
 
 # Four-state simulation of the synthesized netlist, and of a copy whose flops have lost their resets
@@ -325,11 +329,22 @@ signoff-function:
 signoff-early: ci-place
 	signoff run signoff/wdb.toml --early $(FLOW_RESULTS)/3_place.odb -j $(SIGNOFF_JOBS) --out build/signoff_early
 
-# The README's test command
-ci: model-test signoff-function trace-compare trace-compare-fails ci-place check_floorplan check_floorplan_fails \
-  check_place_fails four-state four-state-fails signoff-early \
-  eco-signoff-function eco-trace-compare eco-trace-compare-fails eco-signoff-early \
-  meco-signoff-function meco-trace-compare meco-trace-compare-fails
+# The README's test command. The layout checks run in a make of their own, whose chain through
+# placement is the longest and must never wait for a job slot, and the function checks and trace
+# comparisons run beside it.
+CI_JOBS ?= 5
+
+.PHONY: ci-checks ci-layout
+ci:
+	$(MAKE) --no-print-directory -j$(CI_JOBS) --output-sync=target ci-checks
+
+ci-checks: ci-layout eco-signoff-function meco-signoff-function signoff-function eco-signoff-early \
+  trace-compare trace-compare-fails eco-trace-compare eco-trace-compare-fails meco-trace-compare meco-trace-compare-fails \
+  model-test
+
+ci-layout:
+	$(MAKE) --no-print-directory -j4 signoff-early ci-place check_floorplan check_floorplan_fails check_place_fails \
+	  four-state four-state-fails
 
 # ---------------------------------------------------------------------------
 # Sign-off of the base revision: every stage to GDS, the command, and the project's own checks

@@ -41,23 +41,23 @@ eco-bench: eco-src
 
 # Port trace of the patched RTL against the trial RTL over the base's runs. The comparison
 # runs in a tree that holds the patched bench, whose base runs keep the tolerance at 0 (the
-# frozen bench writes bits 11:8 of CONTROL at random and checks that they read 0).
-define eco_trace_tree
-	rm -rf $(1) && mkdir -p $(1)/scripts $(1)/tests
-	cp -r $(ECO_SRC)/rtl $(ECO_SRC)/tb designs $(1)/
-	cp scripts/trace_compare.py $(1)/scripts/
-	cp -r tests/trace tests/cases $(1)/tests/
-endef
+# frozen bench writes bits 11:8 of CONTROL at random and checks that they read 0). The tree is
+# written once for each make, and both comparisons read it.
+.PHONY: eco-trace-tree
+eco-trace-tree: eco-src
+	rm -rf $(ECO_TRACE)/root && mkdir -p $(ECO_TRACE)/root/scripts $(ECO_TRACE)/root/tests
+	cp -r $(ECO_SRC)/rtl $(ECO_SRC)/tb designs $(ECO_TRACE)/root/
+	cp scripts/trace_compare.py $(ECO_TRACE)/root/scripts/
+	cp -r tests/trace tests/cases $(ECO_TRACE)/root/tests/
 
-ECO_TRACE_COMPARE = GIT_DIR=$(ECO_GIT_DIR) TRACE_JOBS=$(ECO_JOBS) $(PYTHON) $(ECO_TRACE)/root/scripts/trace_compare.py
+ECO_TRACE_COMPARE = GIT_DIR=$(ECO_GIT_DIR) TRACE_JOBS=$(ECO_JOBS) $(PYTHON) $(ECO_TRACE)/root/scripts/trace_compare.py \
+  --cache $(TRACE_CACHE)
 
-eco-trace-compare: eco-src
-	$(call eco_trace_tree,$(ECO_TRACE)/root)
+eco-trace-compare: eco-trace-tree
 	$(ECO_TRACE_COMPARE) | tee $(ECO_TRACE)/compare.log
 
 # The same comparison on a copy whose tolerance resets to 1: the trace must differ
-eco-trace-compare-fails: eco-src
-	$(call eco_trace_tree,$(ECO_TRACE)/root)
+eco-trace-compare-fails: eco-trace-tree
 	rm -rf $(ECO_TRACE)/tolerance_one && mkdir -p $(ECO_TRACE)/tolerance_one
 	cp -r $(ECO_SRC)/rtl designs $(ECO_TRACE)/tolerance_one/
 	sed -i "s/tolerance <= 4'd0;/tolerance <= 4'd1;/" $(ECO_TRACE)/tolerance_one/rtl/wdb_register_file.sv

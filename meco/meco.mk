@@ -44,25 +44,24 @@ meco-bench: meco-src
 # bit 11 of reg_rdata left out where it answers a read of STATUS. The comparison runs in a tree
 # that holds the patched bench, and its trial_commit names HEAD, so that trace_compare.py takes
 # the base RTL in place of the trial RTL. Both sides run the patched bench, so the base RTL
-# fails its drop flag checks there, which the comparison does not read.
-define meco_trace_tree
-	rm -rf $(1) && mkdir -p $(1)/scripts $(1)/tests
-	cp -r $(MECO_SRC)/rtl $(MECO_SRC)/tb designs $(1)/
-	cp scripts/trace_compare.py $(1)/scripts/
-	cp -r tests/trace tests/cases $(1)/tests/
-	echo "HEAD  base RTL of the checkout, written by meco/meco.mk" > $(1)/tests/trace/trial_commit
-endef
+# fails its drop flag checks there, which the comparison does not read. The tree is written once
+# for each make, and both comparisons read it.
+.PHONY: meco-trace-tree
+meco-trace-tree: meco-src
+	rm -rf $(MECO_TRACE)/root && mkdir -p $(MECO_TRACE)/root/scripts $(MECO_TRACE)/root/tests
+	cp -r $(MECO_SRC)/rtl $(MECO_SRC)/tb designs $(MECO_TRACE)/root/
+	cp scripts/trace_compare.py $(MECO_TRACE)/root/scripts/
+	cp -r tests/trace tests/cases $(MECO_TRACE)/root/tests/
+	echo "HEAD  base RTL of the checkout, written by meco/meco.mk" > $(MECO_TRACE)/root/tests/trace/trial_commit
 
 MECO_TRACE_COMPARE = GIT_DIR=$(MECO_GIT_DIR) TRACE_JOBS=$(MECO_JOBS) $(PYTHON) $(MECO_TRACE)/root/scripts/trace_compare.py \
-  --ignore-status-bit 11
+  --ignore-status-bit 11 --cache $(TRACE_CACHE)
 
-meco-trace-compare: meco-src
-	$(call meco_trace_tree,$(MECO_TRACE)/root)
+meco-trace-compare: meco-trace-tree
 	$(MECO_TRACE_COMPARE) | tee $(MECO_TRACE)/compare.log
 
 # The same comparison on a copy whose drop flag reads in bit 12: the trace must differ
-meco-trace-compare-fails: meco-src
-	$(call meco_trace_tree,$(MECO_TRACE)/root)
+meco-trace-compare-fails: meco-trace-tree
 	rm -rf $(MECO_TRACE)/flag_bit_12 && mkdir -p $(MECO_TRACE)/flag_bit_12
 	cp -r $(MECO_SRC)/rtl designs $(MECO_TRACE)/flag_bit_12/
 	sed -i "s/{20'b0, drop_flag, tag_valid,/{19'b0, drop_flag, 1'b0, tag_valid,/" $(MECO_TRACE)/flag_bit_12/rtl/wdb_register_file.sv

@@ -2,12 +2,16 @@
 """Compare the port trace of the current RTL with the trial RTL's, run by run."""
 
 import argparse
+import concurrent.futures
+import fcntl
+import hashlib
 import json
 import os
 import pathlib
 import shutil
 import subprocess
 import sys
+import tempfile
 
 ROOT = pathlib.Path(__file__).resolve().parents[1]
 BUILD = ROOT / "build" / "trace"
@@ -15,13 +19,16 @@ TRIAL_COMMIT_FILE = ROOT / "tests" / "trace" / "trial_commit"
 TRACE_MODULE = ROOT / "tests" / "trace" / "wdb_port_trace.sv"
 CLOCK_GATE_MODEL = ROOT / "tests" / "trace" / "sg13g2_slgcp_1_model.sv"
 SRAM_MODELS = pathlib.Path(os.environ.get("PDK_ROOT", "/opt/pdk")) / "ihp-sg13g2/libs.ref/sg13g2_sram/verilog"
-JOBS = os.environ.get("TRACE_JOBS", "4")
+JOBS = int(os.environ.get("TRACE_JOBS", "4"))
 STATUS_ADDRESS = 0x002
 
 
+class TraceFailure(Exception):
+    pass
+
+
 def fail(message):
-    print(f"TRACE FAIL: {message}")
-    sys.exit(1)
+    raise TraceFailure(message)
 
 
 def design(tree):
@@ -29,63 +36,138 @@ def design(tree):
         return json.load(handle)
 
 
-def trial_tree():
+def file_digest(path):
+    if not path.is_file():
+        fail(f"{path} is missing")
+    return hashlib.sha256(path.read_bytes()).hexdigest()
+
+
+def folder_digest(folder):
+    if not folder.is_dir():
+        fail(f"{folder} is missing")
+    files = sorted(path for path in folder.rglob("*") if path.is_file())
+    return [[str(path.relative_to(folder)), file_digest(path)] for path in files]
+
+
+def digest(value):
+    return hashlib.sha256(json.dumps(value, sort_keys=True).encode()).hexdigest()
+
+
+def verilator_version():
+    try:
+        result = subprocess.run(["verilator", "--version"], capture_output=True, text=True)
+    except FileNotFoundError:
+        fail("verilator is missing")
+    if result.returncode != 0:
+        fail(f"verilator --version failed: {result.stderr.strip()}")
+    return result.stdout.strip()
+
+
+def extract_trial(work):
     if not TRIAL_COMMIT_FILE.exists():
         fail(f"{TRIAL_COMMIT_FILE.relative_to(ROOT)} is missing")
     commit = TRIAL_COMMIT_FILE.read_text().split()[0]
-    tree = BUILD / "trial_tree"
-    shutil.rmtree(tree, ignore_errors=True)
-    tree.mkdir(parents=True)
     archive = subprocess.run(["git", "-C", str(ROOT), "archive", commit, "rtl", "designs"],
                              capture_output=True)
     if archive.returncode != 0:
         fail(f"trial commit {commit} cannot be read: {archive.stderr.decode().strip()}")
-    subprocess.run(["tar", "-x", "-C", str(tree)], input=archive.stdout, check=True)
-    return tree
+    subprocess.run(["tar", "-x", "-C", str(work)], input=archive.stdout, check=True)
+    return work
 
 
-def build(name, rtl_tree, bench):
-    work = BUILD / name
-    shutil.rmtree(work, ignore_errors=True)
-    work.mkdir(parents=True)
-    rtl = design(rtl_tree)
-    models = [SRAM_MODELS / f"{macro}.v" for macro in rtl["macros"]]
-    models.append(SRAM_MODELS / "RM_IHPSG13_1P_core_behavioral_bm_bist.v")
-    sources = [str(path) for path in models]
-    sources.append(str(CLOCK_GATE_MODEL))
-    sources += [str(rtl_tree / path) for path in rtl["files"]]
-    sources.append(str(TRACE_MODULE))
-    sources += [str(ROOT / path) for path in bench["files"]]
-    includes = [f"-I{ROOT / path}" for path in bench.get("inc", [])]
-    includes += sorted({f"-I{(ROOT / path).parent}" for path in bench["files"]})
-    command = ["verilator", "--binary", "--timing", "-j", JOBS, "-Wno-fatal", "-Wno-lint", "-Wno-style",
-               "-DFUNCTIONAL", "--timescale", bench.get("timescale", "1ns/1ps"),
-               "--top-module", bench["top"], "--Mdir", str(work / "obj"), "-o", "bench"]
-    log = work / "build.log"
-    with open(log, "w") as handle:
-        result = subprocess.run(command + includes + sources, stdout=handle, stderr=subprocess.STDOUT, cwd=ROOT)
-    if result.returncode != 0:
-        fail(f"the {name} RTL does not build with the bench, see {log.relative_to(ROOT)}")
-    return work / "obj" / "bench"
+class Bench:
+    """The bench built on one RTL tree, and its runs, kept in the cache under the digest of their inputs."""
 
+    def __init__(self, name, rtl_tree, bench, version, cache):
+        self.name = name
+        self.bench = bench
+        rtl = design(rtl_tree)
+        models = [SRAM_MODELS / f"{macro}.v" for macro in rtl["macros"]]
+        models.append(SRAM_MODELS / "RM_IHPSG13_1P_core_behavioral_bm_bist.v")
+        sources = models + [CLOCK_GATE_MODEL]
+        sources += [rtl_tree / path for path in rtl["files"]]
+        sources.append(TRACE_MODULE)
+        sources += [ROOT / path for path in bench["files"]]
+        include_folders = [ROOT / path for path in bench.get("inc", [])]
+        include_folders += sorted({(ROOT / path).parent for path in bench["files"]})
+        self.options = ["--binary", "--timing", "-Wno-fatal", "-Wno-lint", "-Wno-style", "-DFUNCTIONAL",
+                        "--timescale", bench.get("timescale", "1ns/1ps"), "--top-module", bench["top"]]
+        self.sources = [str(path) for path in sources]
+        self.includes = [f"-I{folder}" for folder in include_folders]
 
-def run(name, binary, plusargs, period_ns):
-    work = BUILD / name
-    traces = {}
-    for entry in plusargs:
-        label = entry.replace("+", "").replace(" ", ",").replace("=", "_") or "default"
-        trace = work / f"{label}.trace"
-        log = work / f"{label}.log"
-        arguments = entry.split() + [f"+trace={trace}", f"+period_ns={period_ns}"]
+        # Paths stay out of the key, so that the same files in another tree give the same bench.
+        key = digest({
+            "verilator": version,
+            "options": self.options,
+            "sources": [[path.name, file_digest(path)] for path in sources],
+            "includes": [folder_digest(folder) for folder in include_folders],
+        })
+        self.work = cache / key
+        self.lock_path = cache / f"{key}.lock"
+        self.lines = []
+
+    def build(self):
+        binary = self.work / "bench"
+        if binary.exists():
+            self.lines.append(f"{self.name:8s} bench {self.work.name[:12]} from the cache")
+            return binary
+        objects = self.work / "obj"
+        shutil.rmtree(objects, ignore_errors=True)
+        command = ["verilator", *self.options, "-j", str(JOBS), "--Mdir", str(objects), "-o", "bench"]
+        log = self.work / "build.log"
         with open(log, "w") as handle:
-            result = subprocess.run([str(binary)] + arguments, stdout=handle, stderr=subprocess.STDOUT,
-                                    cwd=ROOT, timeout=600)
+            result = subprocess.run(command + self.includes + self.sources, stdout=handle, stderr=subprocess.STDOUT,
+                                    cwd=ROOT)
+        if result.returncode != 0 or not (objects / "bench").exists():
+            fail(f"the {self.name} RTL does not build with the bench, see {log}")
+
+        # Keep the binary alone
+        (objects / "bench").rename(binary)
+        shutil.rmtree(objects)
+        self.lines.append(f"{self.name:8s} bench {self.work.name[:12]} built")
+        return binary
+
+    def run_one(self, binary, entry, period_ns, data):
+        label = entry.replace("+", "").replace(" ", ",").replace("=", "_") or "default"
+        stem = f"{label}.{digest({'plusargs': entry, 'period_ns': period_ns, 'data': data})[:16]}"
+        trace = self.work / "runs" / f"{stem}.trace"
+        log = self.work / "runs" / f"{stem}.log"
+        verdict_file = self.work / "runs" / f"{stem}.verdict"
+        if trace.exists() and verdict_file.exists():
+            return label, trace, verdict_file.read_text().strip(), True
+
+        # The trace is renamed into place last, so that only a finished run is found in the cache.
+        partial = trace.with_suffix(".partial")
+        partial.unlink(missing_ok=True)
+        arguments = entry.split() + [f"+trace={partial}", f"+period_ns={period_ns}"]
+        try:
+            with open(log, "w") as handle:
+                result = subprocess.run([str(binary)] + arguments, stdout=handle, stderr=subprocess.STDOUT,
+                                        cwd=ROOT, timeout=600)
+        except subprocess.TimeoutExpired:
+            fail(f"run {label} of the {self.name} RTL timed out after 600 s")
+        if not partial.exists() or partial.stat().st_size == 0:
+            fail(f"run {label} of the {self.name} RTL left no trace")
         verdict = "pass" if result.returncode == 0 and "BENCH PASS" in log.read_text() else "fail"
-        print(f"{name:8s} {label:32s} {verdict}")
-        if not trace.exists() or trace.stat().st_size == 0:
-            fail(f"run {label} of the {name} RTL left no trace")
-        traces[label] = trace
-    return traces
+        verdict_file.write_text(verdict + "\n")
+        partial.rename(trace)
+        return label, trace, verdict, False
+
+    def simulate(self, period_ns, data):
+        self.work.mkdir(parents=True, exist_ok=True)
+        with open(self.lock_path, "w") as lock:
+            # Wait here while another comparison builds or runs the same bench, then read its results.
+            fcntl.flock(lock, fcntl.LOCK_EX)
+            binary = self.build()
+            (self.work / "runs").mkdir(exist_ok=True)
+            with concurrent.futures.ThreadPoolExecutor(JOBS) as pool:
+                results = list(pool.map(lambda entry: self.run_one(binary, entry, period_ns, data),
+                                        self.bench["plusargs"]))
+        traces = {}
+        for label, trace, verdict, cached in results:
+            self.lines.append(f"{self.name:8s} {label:32s} {verdict}{' (from the cache)' if cached else ''}")
+            traces[label] = trace
+        return traces
 
 
 def status_read(line, bit):
@@ -137,18 +219,37 @@ def main():
                         help="tree whose rtl/ and designs/ are compared, by default the checkout")
     parser.add_argument("--ignore-status-bit", type=int, metavar="BIT",
                         help="leave this bit of reg_rdata out where it answers a read of STATUS")
+    parser.add_argument("--cache", type=pathlib.Path, default=BUILD / "cache",
+                        help="folder of built benches and their traces, shared between comparisons")
     arguments = parser.parse_args()
     current_tree = arguments.tree.resolve()
+    cache = arguments.cache.resolve()
+    cache.mkdir(parents=True, exist_ok=True)
+    BUILD.mkdir(parents=True, exist_ok=True)
     current_design = design(ROOT)
     bench = current_design["bench"]
     period_ns = current_design["clocks"][0]["period_ns"]
-    trial_binary = build("trial", trial_tree(), bench)
-    current_binary = build("current", current_tree, bench)
-    trial = run("trial", trial_binary, bench["plusargs"], period_ns)
-    current = run("current", current_binary, bench["plusargs"], period_ns)
+    data = [folder_digest(ROOT / path) for path in bench.get("data", [])]
+    version = verilator_version()
+
+    # Trial and current sides build and run side by side.
+    with tempfile.TemporaryDirectory(dir=BUILD, prefix="trial_tree.") as trial_folder:
+        trial_bench = Bench("trial", extract_trial(pathlib.Path(trial_folder)), bench, version, cache)
+        current_bench = Bench("current", current_tree, bench, version, cache)
+        with concurrent.futures.ThreadPoolExecutor(2) as pool:
+            trial_job = pool.submit(trial_bench.simulate, period_ns, data)
+            current_job = pool.submit(current_bench.simulate, period_ns, data)
+            trial = trial_job.result()
+            current = current_job.result()
+    for line in trial_bench.lines + current_bench.lines:
+        print(line)
     compare(trial, current, arguments.ignore_status_bit)
     print("TRACE PASS")
 
 
 if __name__ == "__main__":
-    main()
+    try:
+        main()
+    except TraceFailure as failure:
+        print(f"TRACE FAIL: {failure}")
+        sys.exit(1)
