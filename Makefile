@@ -30,7 +30,7 @@ OPENROAD = openroad -no_init -threads $(NUM_CORES) -exit
 
 CONSTRAINTS = flow/wdb_flow.sdc $(wildcard constraints/*.sdc)
 MODE_SDC = constraints/wdb_func.sdc constraints/wdb_shift.sdc
-GRT_SCRIPTS = flow/global_route.tcl
+GRT_SCRIPTS = flow/pre_global_route.tcl flow/global_route.tcl
 SRAM_MASTERS = RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist \
   RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x16_c2_bm_bist
 SRAM_LIB_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib

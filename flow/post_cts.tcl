@@ -144,8 +144,11 @@ estimate_parasitics -placement
 # Clock wires between the channels of the SRAM columns go round the columns' ends, and one trunk
 # net ran 1.9 mm for 0.2 mm between its pins, with 0.5 ns of slew at the slow corner. Each clock
 # net whose slew on global-route parasitics is over the limit gets a repeater halfway along the
-# routed path to its farthest pin that is over, and the tree is routed again, up to four times.
-set repeat_slew 0.18
+# routed path to its farthest pin that is over, and the tree is routed again, up to five times.
+# Global-route parasitics read low against sign-off's extraction at maximum RC: the net that R10
+# judged at 0.172 ns here, under the old bar of 0.18 ns, had 0.271 ns at sign-off (1.58 times).
+# The bar of 0.15 ns keeps such a net under the 0.25 ns aim for the clock tree.
+set repeat_slew 0.15
 source $::env(WDB_ROOT)/flow/routing_layers.tcl
 source $::env(WDB_ROOT)/flow/global_route.tcl
 
@@ -222,7 +225,7 @@ proc ::wdb_by_distance {distance a b} {
 
 set ::repeaters 0
 set report [open $::env(REPORTS_DIR)/4_clock_repeaters.rpt w]
-for {set round 1} {$round <= 4} {incr round} {
+for {set round 1} {$round <= 5} {incr round} {
   global_route -congestion_iterations 30
   estimate_parasitics -global_routing
   set slow_nets [dict create]
@@ -235,7 +238,8 @@ for {set round 1} {$round <= 4} {incr round} {
   }
   puts $report [format "round %d: worst clock-tree slew %.3f ns on global-route parasitics, %d nets over %.2f ns" \
     $round $worst [dict size $slow_nets] $repeat_slew]
-  if {![dict size $slow_nets] || $round == 4} break
+  if {![dict size $slow_nets] || $round == 5} break
+  set inserted $::repeaters
 
   dict for {net_name pins} $slow_nets {
     set net [$block findNet $net_name]
@@ -263,6 +267,13 @@ for {set round 1} {$round <= 4} {incr round} {
         set far_node $node
       }
     }
+    # A short net is slow because of its driver (a clock gate's output), and a repeater there only
+    # adds a stage, as R11's first trial showed with four repeaters in a row on one gate.
+    if {$far_length < 300000} {
+      puts $report [format "  %-60s routed %.0f um to its farthest slow pin, driver-limited, left as it is" \
+        $net_name [expr {$far_length / 1000.0}]]
+      continue
+    }
     set middle $far_node
     while {[lindex $previous $middle] >= 0 && [lindex $distance [lindex $previous $middle]] >= $far_length / 2.0} {
       set middle [lindex $previous $middle]
@@ -289,6 +300,7 @@ for {set round 1} {$round <= 4} {incr round} {
     puts $report [format "  %-60s routed %.0f um to its farthest slow pin, repeater %d at (%.0f, %.0f) um for %d loads" \
       $net_name [expr {$far_length / 1000.0}] $::repeaters [expr {$rx / 1000.0}] [expr {$ry / 1000.0}] [llength $loads]]
   }
+  if {$::repeaters == $inserted} break
   detailed_placement
 }
 close $report
@@ -668,8 +680,17 @@ foreach inst [$block getInsts] {
 close $report
 
 # Timing repair, setup at the slow corner and hold at both
+# Hold repair puts its delay on the first driver of the path whose hold-failing loads have setup
+# slack above its setup margin, which is often an input's shared segment. In R10 a 0.65 ns delay
+# cell sat right behind rd_ready's input buffer, before the readout FIFO's clock-gate enables, and
+# left them 0.014 ns of setup at sign-off. The first hold pass keeps a setup floor of 0.7 ns, 0.2 ns
+# above the 0.5 ns aim at sign-off, so that it delays the branches of the late registers instead.
+# A second pass at the flow's margin mends only what the first could not.
 estimate_parasitics -placement
-repair_timing_helper
+repair_timing_helper -setup
+set hold_setup_floor 0.7
+repair_timing -hold -setup_margin $hold_setup_floor -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+repair_timing -hold -setup_margin $::env(SETUP_SLACK_MARGIN) -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 detailed_placement
 global_connect
 estimate_parasitics -placement

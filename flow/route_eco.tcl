@@ -24,6 +24,9 @@ set hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MA
 # Sign-off times the slow corner at maximum RC, 12% over the nominal extraction used here; the
 # layout of c7297d4 read +0.063 ns here and -0.118 ns at sign-off.
 set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 0.2}]
+# The first hold pass keeps the setup floor of the tree stage (flow/post_cts.tcl), so that hold
+# delay goes on the late registers' branches rather than on a segment that setup-critical loads share.
+set hold_setup_floor [expr {[info exists ::env(ECO_HOLD_SETUP_FLOOR)] ? $::env(ECO_HOLD_SETUP_FLOOR) : 0.7}]
 
 proc ::wdb_eco_report {label} {
   puts "ECO $label: worst slack over the corners"
@@ -193,6 +196,7 @@ puts "ECO port nets held: [llength $port_nets]"
 est::set_parasitics_src placement
 repair_design -slew_margin 25 -cap_margin 20
 repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal
+repair_timing -hold -hold_margin $hold_margin -setup_margin $hold_setup_floor
 repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
 
 # Hold buffers are weak: mend the slew that they leave on long wires
