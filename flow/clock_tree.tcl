@@ -11,6 +11,20 @@ foreach inst [$block getInsts] {
 }
 puts "SRAM clock pins held out of the tree: $held"
 
+# Spare flops stay out of the tree as well. They sit at the far ends of the free rows, and as sinks
+# they gave R10's register tree 237 clusters against R9's 215: the tree builder stops dividing at
+# fewer than 8 clusters a region, so 237 over 32 regions took a sixth level of 64 buffers for every
+# register (1.94 mW at sign-off) and 0.23 ns more latency. After the tree, post_cts.tcl clocks each
+# cluster's flops from the tree's last trunk level through a buffer of their own.
+set ::wdb_spare_flops {}
+foreach inst [$block getInsts] {
+  if {![string match spare_* [$inst getName]] || ![[$inst getMaster] isSequential]} continue
+  set clock_pin [$inst findITerm CLK]
+  lappend ::wdb_spare_flops [list [$inst getName] [[$clock_pin getNet] getName]]
+  $clock_pin disconnect
+}
+puts "Spare flops held out of the tree: [llength $::wdb_spare_flops]"
+
 # Registers across an SRAM from the rest of their clock gate's branch
 # The tree builder roots a gated branch at the middle of its registers' box. When one register of
 # the extrema column branch sat south of the record buffer above it and the other fifteen north,

@@ -13,6 +13,93 @@ set_propagated_clock [all_clocks]
 set_wire_rc -clock -layers {Metal4 Metal5}
 estimate_parasitics -placement
 
+# Spare flops on the register tree
+# Each cluster's spare flops get one buf_2 beside them, fed from the nearest net of the register tree
+# whose loads are leaf buffers. That tap plus the buffer arrive about when a leaf does, so the spares
+# need no balancing. The distance counts the detour round the end of an SRAM that lies between, since
+# the SRAMs block Metal1 to Metal4 and Metal5 runs east-west.
+set block [ord::get_db_block]
+set sram_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} { lappend sram_boxes [$inst getBBox] }
+}
+proc ::wdb_clock_distance {sram_boxes x1 y1 x2 y2} {
+  set distance [expr {abs($x1 - $x2) + abs($y1 - $y2)}]
+  foreach sram $sram_boxes {
+    if {!(($y1 < [$sram yMin] && $y2 > [$sram yMax]) || ($y2 < [$sram yMin] && $y1 > [$sram yMax]))} continue
+    set low [expr {min($x1, $x2)}]
+    set high [expr {max($x1, $x2)}]
+    if {$low < [$sram xMin] || $high > [$sram xMax]} continue
+    set distance [expr {$distance + 2 * min($low - [$sram xMin], [$sram xMax] - $high)}]
+  }
+  return $distance
+}
+
+# Taps: nets of each register tree that drive leaf buffers, with their pins' places
+set taps {}
+foreach inst [$block getInsts] {
+  if {![regexp {^clkbuf_.*_(core|reg)_clk_regs$} [$inst getName] -> clock]} continue
+  set net [[$inst findITerm X] getNet]
+  set points {}
+  set leaf_loads 0
+  foreach iterm [$net getITerms] {
+    lappend points [lrange [$iterm getAvgXY] 1 2]
+    if {[$iterm isInputSignal] && [regexp {^clkbuf_leaf_|__f_} [[$iterm getInst] getName]]} { incr leaf_loads }
+  }
+  if {$leaf_loads} { lappend taps [list $net ${clock}_clk $points] }
+}
+
+# Spare flops by cluster and clock
+set clusters [dict create]
+foreach entry $::wdb_spare_flops {
+  lassign $entry name source
+  regexp {^(spare_cluster\d+)_} $name -> cluster
+  dict lappend clusters [list $cluster $source] $name
+}
+set hung 0
+set farthest 0
+set spare_buffers {}
+dict for {key names} $clusters {
+  lassign $key cluster source
+  set xs {}
+  set ys {}
+  foreach name $names {
+    set box [[$block findInst $name] getBBox]
+    lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+    lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+  set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+  set best ""
+  set best_distance Inf
+  foreach tap $taps {
+    lassign $tap net clock points
+    if {$clock ne $source} continue
+    foreach point $points {
+      set distance [wdb_clock_distance $sram_boxes $x $y {*}$point]
+      if {$distance < $best_distance} {
+        set best $net
+        set best_distance $distance
+      }
+    }
+  }
+  if {$best eq ""} { utl::error FLW 932 "No $source tree net to clock the spare flops of $cluster." }
+  foreach name $names { [[$block findInst $name] findITerm CLK] connect $best }
+  lappend spare_buffers [list $names $x $y [string range $cluster 6 end]_$source]
+  set farthest [expr {max($farthest, $best_distance)}]
+  incr hung [llength $names]
+}
+estimate_parasitics -placement
+foreach entry $spare_buffers {
+  lassign $entry names x y label
+  insert_buffer -buffer_cell sg13g2_buf_2 -load_pins [lmap name $names {get_pins $name/CLK}] \
+    -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] -buffer_name clkbuf_spare_$label
+}
+puts [format "Spare flops clocked from the register tree: %d in %d clusters, farthest tap %.0f um away" \
+  $hung [dict size $clusters] [expr {$farthest / 1000.0}]]
+detailed_placement
+estimate_parasitics -placement
+
 # One root buffer beside each clock pin
 # The tree builder roots each tree in the middle of its sinks and leaves the port net unbuffered,
 # about 1 mm of wire to two roots on core_clk, which the chip's clock driver would see as 0.3 pF.
@@ -144,7 +231,7 @@ estimate_parasitics -placement
 # Clock wires between the channels of the SRAM columns go round the columns' ends, and one trunk
 # net ran 1.9 mm for 0.2 mm between its pins, with 0.5 ns of slew at the slow corner. Each clock
 # net whose slew on global-route parasitics is over the limit gets a repeater halfway along the
-# routed path to its farthest pin that is over, and the tree is routed again, up to five times.
+# routed path to its farthest pin that is over, and the tree is routed again, up to eight times.
 # Global-route parasitics read low against sign-off's extraction at maximum RC: the net that R10
 # judged at 0.172 ns here, under the old bar of 0.18 ns, had 0.271 ns at sign-off (1.58 times).
 # The bar of 0.15 ns keeps such a net under the 0.25 ns aim for the clock tree.
@@ -225,7 +312,7 @@ proc ::wdb_by_distance {distance a b} {
 
 set ::repeaters 0
 set report [open $::env(REPORTS_DIR)/4_clock_repeaters.rpt w]
-for {set round 1} {$round <= 5} {incr round} {
+for {set round 1} {$round <= 8} {incr round} {
   global_route -congestion_iterations 30
   estimate_parasitics -global_routing
   set slow_nets [dict create]
@@ -238,7 +325,7 @@ for {set round 1} {$round <= 5} {incr round} {
   }
   puts $report [format "round %d: worst clock-tree slew %.3f ns on global-route parasitics, %d nets over %.2f ns" \
     $round $worst [dict size $slow_nets] $repeat_slew]
-  if {![dict size $slow_nets] || $round == 5} break
+  if {![dict size $slow_nets] || $round == 8} break
   set inserted $::repeaters
 
   dict for {net_name pins} $slow_nets {
