@@ -14,10 +14,12 @@ set_wire_rc -clock -layers {Metal4 Metal5}
 estimate_parasitics -placement
 
 # Spare flops on the register tree
-# Each cluster's spare flops get one buf_2 beside them, fed from the nearest net of the register tree
-# whose loads are leaf buffers. That tap plus the buffer arrive about when a leaf does, so the spares
-# need no balancing. The distance counts the detour round the end of an SRAM that lies between, since
-# the SRAMs block Metal1 to Metal4 and Metal5 runs east-west.
+# Each cluster's spare flops get one buf_2 beside them, fed through a buf_4 at the nearest pin of a
+# register-tree net that drives only buffers and has fewer than 8 loads, so that it stays within the
+# fanout limit of 8 and the leaves keep their room. The buf_4 keeps the wire to the cluster off the tree:
+# hung on the tree net directly, such wires slowed the leaves behind them, drew repeaters and made
+# balancing raise 190 groups of registers in trial T3. The distance counts the detour round the end
+# of an SRAM that lies between, since the SRAMs block Metal1 to Metal4 and Metal5 runs east-west.
 set block [ord::get_db_block]
 set sram_boxes {}
 foreach inst [$block getInsts] {
@@ -35,18 +37,24 @@ proc ::wdb_clock_distance {sram_boxes x1 y1 x2 y2} {
   return $distance
 }
 
-# Taps: nets of each register tree that drive leaf buffers, with their pins' places
+# Taps: trunk nets of each register tree, with their pins' places
 set taps {}
 foreach inst [$block getInsts] {
   if {![regexp {^clkbuf_.*_(core|reg)_clk_regs$} [$inst getName] -> clock]} continue
   set net [[$inst findITerm X] getNet]
   set points {}
-  set leaf_loads 0
+  set registers 0
   foreach iterm [$net getITerms] {
     lappend points [lrange [$iterm getAvgXY] 1 2]
-    if {[$iterm isInputSignal] && [regexp {^clkbuf_leaf_|__f_} [[$iterm getInst] getName]]} { incr leaf_loads }
+    if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] isSequential]} { incr registers }
   }
-  if {$leaf_loads} { lappend taps [list $net ${clock}_clk $points] }
+  if {!$registers} { lappend taps [list $net ${clock}_clk $points] }
+}
+set tap_loads [dict create]
+foreach tap $taps {
+  set loads 0
+  foreach iterm [[lindex $tap 0] getITerms] { incr loads [$iterm isInputSignal] }
+  dict set tap_loads [[lindex $tap 0] getName] $loads
 }
 
 # Spare flops by cluster and clock
@@ -74,26 +82,33 @@ dict for {key names} $clusters {
   set best_distance Inf
   foreach tap $taps {
     lassign $tap net clock points
-    if {$clock ne $source} continue
+    if {$clock ne $source || [dict get $tap_loads [$net getName]] >= 8} continue
     foreach point $points {
       set distance [wdb_clock_distance $sram_boxes $x $y {*}$point]
       if {$distance < $best_distance} {
         set best $net
         set best_distance $distance
+        set best_point $point
       }
     }
   }
   if {$best eq ""} { utl::error FLW 932 "No $source tree net to clock the spare flops of $cluster." }
   foreach name $names { [[$block findInst $name] findITerm CLK] connect $best }
-  lappend spare_buffers [list $names $x $y [string range $cluster 6 end]_$source]
+  dict incr tap_loads [$best getName]
+  lappend spare_buffers [list $names $x $y [string range $cluster 6 end]_$source $best_point]
   set farthest [expr {max($farthest, $best_distance)}]
   incr hung [llength $names]
 }
 estimate_parasitics -placement
 foreach entry $spare_buffers {
-  lassign $entry names x y label
+  lassign $entry names x y label point
   insert_buffer -buffer_cell sg13g2_buf_2 -load_pins [lmap name $names {get_pins $name/CLK}] \
     -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] -buffer_name clkbuf_spare_$label
+  foreach iterm [[[[$block findInst [lindex $names 0]] findITerm CLK] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} { set cluster_buffer [[$iterm getInst] getName] }
+  }
+  insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [get_pins $cluster_buffer/A] \
+    -location [list [expr {[lindex $point 0] / 1000.0}] [expr {[lindex $point 1] / 1000.0}]] -buffer_name clkbuf_spare_tap_$label
 }
 puts [format "Spare flops clocked from the register tree: %d in %d clusters, farthest tap %.0f um away" \
   $hung [dict size $clusters] [expr {$farthest / 1000.0}]]

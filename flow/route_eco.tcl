@@ -189,14 +189,21 @@ foreach bterm [$block getBTerms] {
 puts "ECO port nets held: [llength $port_nets]"
 
 # Nets that a repair changes are timed on placement estimates until the next extraction. The
-# source must be set before each repair_design: repair_timing switches to routed parasitics whenever
-# no net lacks a wire, and repair_design then builds its buffer trees from global routes, which this
+# source must be set before each repair: repair_timing switches to routed parasitics whenever no
+# net lacks a wire, and a later repair then builds its buffer trees from global routes, which this
 # session holds only for the nets that it has routed itself (RSZ-0074 on net10027 in the third
-# round of R6, after a first pass that had changed nothing).
+# round of R6, after a first pass that had changed nothing, and on _06310_ in the first hold pass
+# of trial B).
 est::set_parasitics_src placement
 repair_design -slew_margin 25 -cap_margin 20
-repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal
+# Setup is repaired by sizing, pin swaps and cloning only. Rebuffering here builds its trees from
+# global routes, and in trial B's second round it stopped on a net of the capture loop whose route
+# this session did not hold (RSZ-0074 on _06310_).
+est::set_parasitics_src placement
+repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal -skip_buffering
+est::set_parasitics_src placement
 repair_timing -hold -hold_margin $hold_margin -setup_margin $hold_setup_floor
+est::set_parasitics_src placement
 repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
 
 # Hold buffers are weak: mend the slew that they leave on long wires
