@@ -273,7 +273,9 @@ Review of the spare cells and the metal-only revision
        while DROPPED counts it.
      - serious
      - Spare flops take the ungated ``core_clk`` before the tree is built, so
-       they join only branches that no clock gate controls.
+       they join only branches that no clock gate controls. Since R11 the tree
+       builder does not see them, and each cluster is tapped after the tree
+       from a trunk net of the ungated register tree through two buffers.
      - Floorplan check ``spare_clock``; ``drop_flag`` run of the metal-only
        bench (drops with no access open); sign-off's ``equiv`` and ``rtl`` on
        ``wdb_meco``

@@ -389,10 +389,15 @@ detour. These rules keep such detours off the tree or buffer them:
 * Trunk nets between the channels of the buffer column still go round the
   column's ends. In R8 one such net ran 1.9 mm for 0.2 mm between its pins,
   with 0.5 ns of slew. The tree is routed globally, and every clock net whose
-  slew on global-route parasitics is over 0.18 ns gets a repeater halfway
+  slew on global-route parasitics is over 0.15 ns gets a repeater halfway
   along its routed path to its farthest slow pin, found on the net's
-  global-route guides. This repeats until no net is over (three rounds and 12
-  repeaters in R9, worst slew 0.631 to 0.164 ns on global-route parasitics).
+  global-route guides. This repeats until no net is over, at most eight
+  times (six rounds and 32 repeaters in R11, worst slew 0.147 ns on
+  global-route parasitics at the end). The bar was 0.18 ns up to R10, but
+  sign-off's extraction at maximum RC reads such a net about 1.6 times as
+  slow: R10's worst clock net read 0.172 ns here and 0.271 ns at sign-off. A
+  net routed shorter than 300 um is slow because of its driver, a clock
+  gate's output, and gets no repeater.
 
 .. list-table::
    :header-rows: 1
@@ -450,12 +455,21 @@ tree's sample branch run longer than their global routes
 (``runs/R9.rst``). Timing closes over it in the repair on the routed layout
 (see Timing closure).
 
-In R10 the 70 core spare flops join the ungated tree like any other register
-(1,030 ungated registers, 3,253 in all). The spread after routing is 0.791 ns
-against R9's 0.805 ns, but the mean arrival is 0.23 ns later at sign-off, and
-the sample branch's repeated net into ``clkbuf_repeat_1110620``, which crosses
-the buffer column, has the worst clock-tree slew, 0.271 ns at the slow corner on
-sign-off's parasitics against 0.244 ns in R9 (``runs/R10.rst``).
+In R10 the 70 core spare flops joined the ungated tree like any other
+register. They sit at the far ends of the free rows, so they grew the register
+tree's sink region and its sink clusters from 215 to 237. The tree builder
+divides the region until each part holds fewer than 8 clusters, and 237 over 32
+parts took a sixth level of 64 buffers for every register: 0.23 ns more mean
+latency and 1.94 mW at sign-off (``runs/R11.rst``). Since R11 the spare flops
+are disconnected before the tree is built, so the register tree has R9's
+five levels (221 clusters). Afterwards each cluster's flops get a ``buf_2``
+beside them, fed by a ``buf_4`` placed at the nearest pin of a trunk net of
+the ungated register tree with fewer than 8 loads, where the distance counts
+the detour round an SRAM between them. The ``buf_4`` keeps the wire to a
+remote cluster off the tree, and the spare flops are balanced with the other
+registers. Hung straight on the tree, the long spare wires slowed the leaves
+behind them and drew repeaters, and balancing then raised more than 180 groups
+of registers (trial T3).
 
 After the tree the constraints are read again with the tree built, so that the
 port budgets count from the mean clock arrival, and setup and hold are repaired
@@ -470,7 +484,11 @@ Timing closure
 
 The flow repairs setup and hold after the tree on placement estimates and
 again after global routing on global-route parasitics, with margins of
-0.05 ns. Neither sees the detailed router's detours round the SRAMs, and in R3
+0.05 ns. Hold is repaired in two passes there and on the routed layout. The
+first keeps a setup floor of 0.7 ns on every path that it delays, so that a
+hold-failing path gets its delay on the branch of its late register rather
+than on a segment that a setup-critical load shares. The second, at the
+stage's own setup margin, mends only what the first could not. Neither sees the detailed router's detours round the SRAMs, and in R3
 the extracted layout showed hold at -0.16 ns on the record buffers' data
 inputs. ``flow/route_eco.tcl`` therefore repairs the routed layout in three
 rounds. Each round extracts the layout in one session and, in a second,
@@ -506,7 +524,10 @@ The flow also holds the capture loop to about 4.5 ns with a maximum delay in
 its own SDC (``flow/wdb_flow.sdc``), against the plan's budget of 4.75 ns. On
 the routed layout of R8 the loop arrives at 4.40 ns, and on R10's at 4.56 ns.
 
-In R10 the tree stage's hold repair put a 0.65 ns delay cell on the segment of
-``rd_ready`` that also feeds the readout FIFO's clock-gate enables, and the
-sign-off setup slack of that path fell to +0.014 ns, the block's worst, against
-+0.768 ns in R9 (``runs/R10.rst``).
+In R10 the first round of the routed-layout repair put a 0.65 ns delay cell on
+the segment of ``rd_ready`` that also feeds the readout FIFO's clock-gate
+enables, which are clocked 1.1 ns before the mean, and the sign-off setup
+slack of that path fell to +0.014 ns, the block's worst, against +0.768 ns in
+R9. The repair's setup margin of 0.2 ns on nominal extraction had allowed it.
+The setup floor of the first hold pass keeps such delay off shared segments
+(``runs/R11.rst``).

@@ -118,7 +118,8 @@ sample branch drives it from (1,290, 958) um across the buffer column to
 which the repeater pass judged it (0.18 ns). The setup slack fell from +0.606
 to +0.014 ns. The worst path runs from ``rd_ready`` through a 0.65 ns hold
 delay cell (``hold12168``), which the tree stage's hold repair put on the
-segment right after the input buffer, to the enable of
+segment right after the input buffer (R11's diagnosis found that the first
+round of the routed-layout repair put it there, ``runs/R11.rst``), to the enable of
 ``u_readout.fifo_entry[0].u_entry_gate``; in R9 that path had no delay cell
 and 0.768 ns of slack. The mean register clock arrival, to which the port
 budgets count, is also 0.23 ns later. Both were seen only at sign-off, after

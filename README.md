@@ -69,9 +69,10 @@ The base's sign-off passes, but two figures of release 1.1 were not kept
 (`runs/R10.rst`). The worst clock-tree slew at the slow corner is 0.271 ns
 against R9's 0.244 ns and the 0.25 ns aim, on a repeated branch of the counter
 tree whose detailed route runs longer than its global route. The setup slack
-is +0.014 ns against R9's +0.606 ns: the hold repair of the tree stage put a
-0.65 ns delay cell on the `rd_ready` input's shared segment, ahead of the
-readout FIFO's clock-gate enables. Both were found in sign-off after the
+is +0.014 ns against R9's +0.606 ns: a hold repair put a 0.65 ns delay cell
+on the `rd_ready` input's shared segment, ahead of the readout FIFO's
+clock-gate enables (the first round of the routed-layout repair, as R11's
+diagnosis found, not the tree stage as first recorded). Both were found in sign-off after the
 release run had started, and no further base run was made.
 
 Release 1.1 puts one root buffer beside each clock pin, so that the chip's
