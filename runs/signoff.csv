@@ -4,19 +4,19 @@ wdb,bench_capture_latency_cycles,4
 wdb,bench_cycles,20466
 wdb,bench_replay_end_ns,138046
 wdb,bench_replay_start_ns,48957
-wdb,cell_area_um2,464637
+wdb,cell_area_um2,465731
 wdb,core_area_um2,3.20143e+06
 wdb,die_area_um2,3.2856e+06
-wdb,excepted_endpoints,1192
+wdb,excepted_endpoints,1190
 wdb,exceptions,8
-wdb,hold_slack_ns,0.071551
+wdb,hold_slack_ns,0.078968
 wdb,max_delays_ns,48.695
 wdb,period_ns,8.695
-wdb,power_mw,47.8095
-wdb,setup_slack_ns,0.014325
+wdb,power_mw,47.4186
+wdb,setup_slack_ns,0.637658
 wdb,synth_cells,16824
-wdb,timed_endpoints,15678
-wdb,wire_length_um,1.981e+06
+wdb,timed_endpoints,15677
+wdb,wire_length_um,1.99656e+06
 wdb_eco,bench_capture_interval_cycles,1024
 wdb_eco,bench_capture_latency_cycles,4
 wdb_eco,bench_cycles,20466
