@@ -231,3 +231,141 @@ clusters had chosen the same tap net, and the spare flops, not raised, arrived
 up to 0.34 ns before the mean (core clock spread 0.814 ns on the estimates).
 R11 takes T4 with both mended: a tap net takes taps only while it has fewer
 than seven loads, and the spare flops are balanced with the rest.
+
+R11
+---
+
+R11 is the base built with the flow of commit ``9486752`` from R10's
+placement, which none of the changes touches (its stamps are content hashes
+and did not move), on 8 threads. The tree stage took six rounds and 32
+repeaters to reach 0.147 ns on global-route parasitics, and balancing raised
+81 groups with 181 cells. The hold passes inserted 665 cells after the tree,
+50 at global route and 401 on the routed layout. In every stage the first
+pass, under the setup floor, mended every hold miss, and the fallback pass
+found none left (``RSZ-0033``). Sign-off
+(``signoff run signoff/wdb.toml --record``) gave:
+
+.. code-block:: text
+
+   SIGNOFF PASS wdb: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   figures: ... cell_area_um2=4.6573e+05 wire_length_um=1.9966e+06 power_mw=47.419 period_ns=8.695
+            setup_slack_ns=0.63766 hold_slack_ns=0.078968 ...
+
+The worst setup endpoints no longer pass a hold cell (``scripts/timing_diagnosis.tcl``
+on R11's sign-off database):
+
+.. code-block:: text
+
+   rank endpoint                                          startpoint     slack  hold cells on the path
+   1    u_capture_input.u_s1_clock_gate.u_cell/GATE       sample_valid   0.638  none
+   2    u_readout.fifo_entry[0].u_entry_gate.u_cell/GATE  rd_ready       0.757  none
+   3    u_readout.fifo_entry[4].u_entry_gate.u_cell/GATE  rd_ready       0.785  none
+
+   stage          count   delay ns   area um2  setup through < floor of them shared
+   tree             665     436.37    10851.9                      0            0
+   global_route      50      34.99      816.5                      0            0
+   routed           401     270.41     6548.2                      0            0
+   all             1116     741.77    18216.6                      0            0
+
+.. list-table:: R11 against R9 and R10 (sign-off's full runs, slow corner at maximum RC, hold at the fast corner)
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure
+     - R9
+     - R10
+     - R11
+   * - Setup slack, ``func``
+     - +0.606 ns
+     - +0.014 ns
+     - +0.638 ns
+   * - Hold slack
+     - +0.075 ns
+     - +0.072 ns
+     - +0.079 ns
+   * - Worst clock-tree slew, sign-off's parasitics
+     - 0.244 ns
+     - 0.271 ns
+     - 0.253 ns
+   * - Register clock-pin slew, typical corner (sign-off)
+     - 56.2 ps
+     - 79.0 ps
+     - 67.3 ps
+   * - Mean register clock arrival, sign-off
+     - 2.554 ns
+     - 2.779 ns
+     - 2.641 ns
+   * - Register spread, flow extraction (sign-off skew)
+     - 0.805 ns (0.867 ns)
+     - 0.791 ns (0.866 ns)
+     - 1.036 ns (1.122 ns)
+   * - Register-tree buffers from the tree builder, buffers on a path
+     - 277, 10 to 11
+     - 361, 13 to 14
+     - 277, 10 to 11
+   * - Clock repeaters, balance groups and cells
+     - 12; 13 and 18
+     - 11; 3 and 10
+     - 32; 81 and 181
+   * - Hold cells (tree, global route, routed layout)
+     - 1,000 (729, 25, 246)
+     - 1,109 (567, 95, 447)
+     - 1,116 (665, 50, 401)
+   * - Power, sustained workload
+     - 45.48 mW
+     - 47.81 mW
+     - 47.42 mW
+   * - Standard-cell area
+     - 446,691 um2
+     - 464,637 um2
+     - 465,731 um2
+   * - Utilization over the notched core, placed (routed)
+     - 51.7% (54.6%)
+     - 52.1% (55.3%)
+     - R10's placement (55.3%)
+   * - Static IR drop, worst rail
+     - 0.14%
+     - 0.135% (1.45 mV)
+     - 0.124% (1.34 mV)
+   * - Capture loop against 4.75 ns
+     - 4.46 ns
+     - 4.56 ns
+     - 4.53 ns
+   * - ``core_clk`` and ``reg_clk`` pin capacitance, slow model
+     - 18.9 fF, 49.7 fF
+     - 18.9 fF, 49.4 fF
+     - 18.9 fF, 49.5 fF
+
+Power by group (``scripts/power_groups.py``):
+
+.. code-block:: text
+
+   group                      R9 mW    R10 mW    R11 mW   R11 count
+   clock tree buffers        12.121    14.128    13.249        1710
+   clock repeaters            0.291     0.248     0.731          32
+   spare flop clock pins      0.000     0.282     0.280          72
+   hold cells                 0.384     0.496     0.419        1116
+   other logic                2.355     2.348     2.420
+   total                     45.477    47.810    47.419
+   tree cells for spares only 0.000     0.445     0.758         132
+
+R11 takes 0.39 mW less than R10 and 1.94 mW more than R9. Of the difference
+from R9 the spares cost 1.04 mW: their flops' clock pins (0.28 mW) and the 132
+tree cells that clock only spare flops (0.76 mW, the taps, the cluster buffers
+and their balance cells and repeaters, on 2.0 pF of wire). The other 0.90 mW
+is the 20 more repeaters of the lower bar (+0.44 mW) and the balance cells
+that the five-level tree needed against the sample branch. The sixth level
+of R10 (1.94 mW) is gone.
+
+Two figures were not reached. The worst clock-tree slew is 0.253 ns, 3 ps over
+the 0.25 ns aim, on the input of ``clkbuf_spare_cluster12_core_clk10641``, the
+``buf_2`` of spare cluster 12 at the end of its tap wire (0.234 ns on the
+flow's extraction, where the worst was a repeater input). The repeater pass
+read that wire under its bar of 0.15 ns on global-route parasitics, so a
+``buf_8`` tap, or a repeater bar for spare wires of their own, would take it
+under the aim. The register spread rose to 1.036 ns (1.122 ns sign-off skew)
+from R10's 0.791 ns: with the five-level tree the mean arrival is 0.14 ns
+earlier, but the counter tree's sample branch, whose detailed routes run
+longer than their global routes, still ends at 3.40 ns (3.33 ns in R10), and
+the balance step, which judges on global-route estimates, cannot see that.
+Timing closes over both, and sign-off passes. No fourth base run was made.

@@ -235,6 +235,60 @@ standard-cell area without the SRAMs (1,050,747 um2).
      - 0
      - 0
      - 464,637
+   * - T1
+     - 493a919
+     - tree stage, stopped: spare flops hung straight on leaves; 41 to 45 repeaters in five rounds, worst 0.426 and 1.367 ns on global-route parasitics
+     -
+     -
+     -
+     -
+     -
+     -
+   * - T2
+     - 493a919
+     - tree builder, stopped: spares in the tree without ``-balance_levels``; the same six-level register tree
+     -
+     -
+     -
+     -
+     -
+     -
+   * - B
+     - 493a919
+     - detailed route, stopped: spares in the tree, hold floor, repeater bar 0.15 ns; 16 repeaters, 32 groups and 42 cells balanced; its routed-layout repair stopped twice on RSZ-0074, mended in 9486752, and then ran its three rounds
+     - -0.23 (global route)
+     -
+     - +0.009 (tree)
+     - 0
+     -
+     -
+   * - T3
+     - 493a919
+     - tree stage, stopped: spare clusters on the trunk without a tap buffer; 37 repeaters, more than 180 groups raised
+     -
+     -
+     -
+     -
+     -
+     -
+   * - T4
+     - 493a919
+     - tree stage: tap buffers, spares out of the balance; clock report failed leaf fanout (14 loads)
+     - +0.054 (tree)
+     -
+     - -0.057 (tree)
+     -
+     -
+     -
+   * - R11
+     - 493a919
+     - GDS, flow of 9486752 from R10's placement, full sign-off (extracted), SIGNOFF PASS
+     - +0.638
+     - 0
+     - +0.079
+     - 0
+     - 0
+     - 465,731
 
 RTL freeze
 ----------
@@ -336,3 +390,5 @@ Records
   and the ECO revision E5 on R9's layout; release 1.1.
 - ``R10.rst``: spare cells in the base (S1 and R10), the ECO revision E6 and the metal-only
   revision M1 on R10; release 1.2.
+- ``R11.rst``: diagnosis of R10's setup margin, clock tree and power, the tree-stage trials T1
+  to T4 and B, the base R11, and the revisions E7 and M2 on it.
