@@ -64,8 +64,10 @@ $(ECO_STAMPS)/apply.done: $(ECO_STAMPS)/apply.inputs
 	touch $@
 
 # Repair and incremental routing in two rounds of flow/route_eco.tcl: the first routes the new nets,
-# the second repairs what their extracted wires show
-ECO_LAYOUT_RUN = $(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/route_eco.tcl
+# the second repairs what their extracted wires show. The setup margin is 0.45 ns here, against the
+# base's 0.2 ns, because the new capture-loop paths run long wires: on E7 the worst of them read
+# +0.292 ns on this nominal extraction and -0.015 ns at sign-off's maximum RC.
+ECO_LAYOUT_RUN = ECO_SETUP_MARGIN=0.45 $(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/route_eco.tcl
 
 define eco_layout_round
 	ECO_STEP=extract ECO_INPUT=$(2) ECO_OUTPUT=$(3) $(ECO_LAYOUT_RUN) RUN_LOG_NAME_STEM=5_2_route_eco$(1)_extract
@@ -74,7 +76,7 @@ define eco_layout_round
 endef
 
 $(ECO_STAMPS)/route.inputs: FORCE | $(ECO_STAMPS)/apply.done
-	$(call content_stamp,$(ECO_RESULTS)/5_2_route_patched.odb flow/route_eco.tcl,Finish)
+	$(call content_stamp,$(ECO_RESULTS)/5_2_route_patched.odb flow/route_eco.tcl flow/eco.mk,Finish)
 
 $(ECO_STAMPS)/route.done: $(ECO_STAMPS)/route.inputs
 	$(call eco_layout_round,1,5_2_route_patched.odb,5_2_route_eco1.odb)
