@@ -42,17 +42,17 @@ wdb_meco,bench_capture_latency_cycles,4
 wdb_meco,bench_cycles,20466
 wdb_meco,bench_replay_end_ns,138046
 wdb_meco,bench_replay_start_ns,48957
-wdb_meco,cell_area_um2,464637
+wdb_meco,cell_area_um2,465731
 wdb_meco,core_area_um2,3.20143e+06
 wdb_meco,die_area_um2,3.2856e+06
 wdb_meco,disturbance,0
-wdb_meco,excepted_endpoints,1192
+wdb_meco,excepted_endpoints,1190
 wdb_meco,exceptions,8
-wdb_meco,hold_slack_ns,0.070876
+wdb_meco,hold_slack_ns,0.08023
 wdb_meco,max_delays_ns,48.695
 wdb_meco,period_ns,8.695
-wdb_meco,power_mw,47.8109
-wdb_meco,setup_slack_ns,0.014836
+wdb_meco,power_mw,47.4187
+wdb_meco,setup_slack_ns,0.637898
 wdb_meco,synth_cells,17812
-wdb_meco,timed_endpoints,15680
-wdb_meco,wire_length_um,1.98311e+06
+wdb_meco,timed_endpoints,15679
+wdb_meco,wire_length_um,1.9987e+06
