@@ -87,7 +87,7 @@ driver sees these pin capacitances, as the models give them:
    :header-rows: 1
    :widths: 28 24 24 24
 
-   * - Pin (R9 and E5)
+   * - Pin (R11)
      - Slow
      - Typical
      - Fast
@@ -96,9 +96,9 @@ driver sees these pin capacitances, as the models give them:
      - 19.7 fF
      - 20.7 fF
    * - ``reg_clk``
-     - 49.7 fF
-     - 47.2 fF
-     - 45.0 fF
+     - 49.5 fF
+     - 47.0 fF
+     - 44.7 fF
 
 Release 1.0 (R8) gave 260 to 316 fF on ``core_clk`` and 87 to 95 fF on
 ``reg_clk``, because the tree builder left each port net unbuffered.
@@ -438,8 +438,8 @@ share and no more:
 * The arcs assume a sharp clock edge at the pin. A slower edge clocks the
   block's registers later, through the root buffer. A chip-level tool must add
   that delay to clock-to-output and hold and take it from setup: at a 0.3 ns
-  edge, up to 147 ps at the slow corner, 115 ps at the typical and 85 ps at the
-  fast one (R9). ``test_mode`` and ``scan_en`` have no arcs and must be held at
+  edge, up to 146 ps at the slow corner, 115 ps at the typical and 85 ps at the
+  fast one (R11; 147, 115 and 85 ps on R9). ``test_mode`` and ``scan_en`` have no arcs and must be held at
   0 in the functional mode and at 1 in shift.
 
 The table gives a few arcs of the functional models, as ``make views`` wrote
@@ -492,9 +492,9 @@ The tolerances at the sharp edge are 50 ps for setup and hold (the hold
 uncertainty), 10 ps for clock-to-output and 1 ps for the clock-tree arcs.
 Setup and hold come no closer because the model folds a port's wire into its
 pin capacitance and times it from an ideal ramp at the pin. The worst are the
-long input nets (``scan_in[7]``, ``record_start``, ``reg_rst_n``), where the
-model is optimistic on hold by up to 25 ps, which the chip's hold uncertainty
-must cover. Clock-to-output differs by the interpolation between the delay
+long input nets (``scan_in[7]``, ``record_start``, ``reg_rst_n`` on R9, and
+``scan_in[6]`` on R11), where the model is optimistic on hold by up to 25 ps on
+R9 and 40 ps on R11, which the chip's hold uncertainty must cover. Clock-to-output differs by the interpolation between the delay
 tables' load points. At the 0.3 ns edge each tolerance grows by the
 clock-edge allowance of its corner (165, 130 and 95 ps), and the block's own
 response to the slower edge must stay within that allowance, since it is the
@@ -504,7 +504,7 @@ figure a chip-level tool must add.
    :header-rows: 1
    :widths: 16 10 13 13 18 14 16
 
-   * - Corner (R9)
+   * - Corner (R11)
      - Edge
      - Setup
      - Hold
@@ -513,50 +513,52 @@ figure a chip-level tool must add.
      - Block's response
    * - slow
      - sharp
-     - -30.9 ps
-     - +25.4 ps
-     - -4.8, -3.6 ps
-     - 0.0 ps
+     - -39.2 ps
+     - +40.3 ps
+     - -4.2, -3.2 ps
+     - 0.1 ps
      -
    * - slow
      - 0.3 ns
-     - -159.0 ps
-     - +167.0 ps
-     - -151.5, -136.3 ps
-     - -142.9 ps
-     - 146.7 ps
+     - -171.6 ps
+     - +186.7 ps
+     - -150.6, -135.6 ps
+     - -142.7 ps
+     - 146.4 ps
    * - typical
      - sharp
-     - -23.1 ps
-     - +20.6 ps
-     - -4.2, -3.7 ps
+     - -31.4 ps
+     - +29.6 ps
+     - -4.2, -3.1 ps
      - 0.0 ps
      -
    * - typical
      - 0.3 ns
-     - -124.8 ps
-     - +130.5 ps
-     - -118.6, -107.3 ps
+     - -135.4 ps
+     - +144.5 ps
+     - -119.1, -107.0 ps
      - -110.1 ps
-     - 114.5 ps
+     - 114.9 ps
    * - fast
      - sharp
-     - -19.1 ps
-     - +15.3 ps
-     - -4.6, -4.4 ps
+     - -25.4 ps
+     - +21.8 ps
+     - -3.6, -3.4 ps
      - 0.0 ps
      -
    * - fast
      - 0.3 ns
-     - -94.4 ps
-     - +100.2 ps
-     - -89.6, -81.3 ps
-     - -82.5 ps
-     - 85.0 ps
+     - -102.5 ps
+     - +106.9 ps
+     - -88.8, -80.4 ps
+     - -82.4 ps
+     - 85.2 ps
 
 Differences are model less block, the worst of each kind over the ports, in
-the functional mode. The shift mode gives the same worst figures within
-0.1 ps, and E5's models give the same worst figures within 0.1 ps.
+the functional mode, from ``make views`` on R11. The shift mode gives the same
+worst figures within 0.1 ps. On R9 the slow corner's sharp edge read -30.9 ps
+of setup and +25.4 ps of hold, and the block's response was 146.7, 114.5 and
+85.0 ps.
 ``make check_model_fails`` shows the
 check failing on a copy of the base's slow model without the clock-to-output
 arc of ``capture_flag``, on a copy with one setup value moved by 0.1 ns, and

@@ -369,3 +369,61 @@ earlier, but the counter tree's sample branch, whose detailed routes run
 longer than their global routes, still ends at 3.40 ns (3.33 ns in R10), and
 the balance step, which judges on global-route estimates, cannot see that.
 Timing closes over both, and sign-off passes. No fourth base run was made.
+
+M2: the metal-only revision on R11
+----------------------------------
+
+M2 is the metal-only revision of ``meco/rtl.patch``, unchanged, on R11's final
+database, with ``flow/meco/spare_patch.py`` and ``flow/meco/route.tcl``
+unchanged since M1. The patch took the same eleven spares as on R10, ten in
+cluster 00 and the NOR2, AOI21 and inverter of the read path in cluster 33.
+R11 forced no change to its scripts. The flag flop ``spare_cluster00_flop0`` is
+now clocked through its cluster's two buffers, and the patch again puts the
+cluster's delay cell on its D input, as on M1.
+
+.. code-block:: text
+
+   MECO patch self-check: the flag's next state and read data bit 11 equal the new netlist
+   MECO flag register: spare_cluster00_flop0, 49 um from u_register_file.access_read_data[11]$_SDFF_PP0_
+   MECO spares used: 11
+   MECO nets to route: 26
+   MECO antenna rounds with spare diodes: 0
+   SIGNOFF PASS wdb_meco: 30 passed; not applicable: rebuilt, levels, faults, record
+   MASKS 9: Metal1 Metal2 Metal3 Metal4 Metal5 Via1 Via2 Via3 Via4
+
+.. list-table:: M2 against M1
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Figure
+     - M1 (on R10)
+     - M2 (on R11)
+   * - Cells added, moved, resized, removed (sign-off's ``frozen``)
+     - 0, 0, 0, 0
+     - 0, 0, 0, 0
+   * - Nets rerouted (sign-off's figure; 26 nets touched by the patch)
+     - 78
+     - 72
+   * - Flag flop D, setup and hold (sign-off's parasitics, ``func``)
+     - +4.655 ns, +0.347 ns
+     - +4.721 ns, +0.426 ns
+   * - Read data bit 11 flop D, setup and hold
+     - +1.437 ns, +0.250 ns
+     - +1.191 ns, +0.227 ns
+   * - Setup, hold slack of the block
+     - +0.015 ns, +0.071 ns
+     - +0.638 ns, +0.080 ns
+   * - Capture loop against 4.75 ns
+     - 4.567 ns
+     - 4.577 ns
+   * - GDS layers that differ from the base's GDS
+     - Metal1 to Metal5, Via1 to Via4
+     - Metal1 to Metal5, Via1 to Via4; TopVia1 and TopMetal1 held
+
+The setup slack of each new path is read at the slow corner and its hold at
+the fast corner, with sign-off's extracted parasitics and the ``func``
+constraints. Every check of the metal-only revision passed on M2: the patch
+self-check and its failing demonstration, scan shift (8 chains, 3,338 flops),
+four-state reset, capture loop, floorplan, grid against the base, GDS layers
+with their failing demonstration, and the spares against the base (11 used,
+none missing, moved or with another master).
