@@ -23,20 +23,20 @@ wdb_eco,bench_cycles,20466
 wdb_eco,bench_replay_end_ns,138046
 wdb_eco,bench_replay_start_ns,48957
 wdb_eco,bench_tolerance_flag_latency_cycles,4
-wdb_eco,cell_area_um2,467469
+wdb_eco,cell_area_um2,468373
 wdb_eco,core_area_um2,3.20143e+06
 wdb_eco,die_area_um2,3.2856e+06
 wdb_eco,disturbance,250
-wdb_eco,excepted_endpoints,1210
+wdb_eco,excepted_endpoints,1206
 wdb_eco,exceptions,8
-wdb_eco,hold_slack_ns,0.070628
+wdb_eco,hold_slack_ns,0.076805
 wdb_eco,max_delays_ns,48.695
 wdb_eco,period_ns,8.695
-wdb_eco,power_mw,47.8698
-wdb_eco,setup_slack_ns,0.021947
+wdb_eco,power_mw,47.4786
+wdb_eco,setup_slack_ns,0.126972
 wdb_eco,synth_cells,16610
-wdb_eco,timed_endpoints,15727
-wdb_eco,wire_length_um,1.99407e+06
+wdb_eco,timed_endpoints,15725
+wdb_eco,wire_length_um,2.00992e+06
 wdb_meco,bench_capture_interval_cycles,1024
 wdb_meco,bench_capture_latency_cycles,4
 wdb_meco,bench_cycles,20466
