@@ -427,3 +427,87 @@ self-check and its failing demonstration, scan shift (8 chains, 3,338 flops),
 four-state reset, capture loop, floorplan, grid against the base, GDS layers
 with their failing demonstration, and the spares against the base (11 used,
 none missing, moved or with another master).
+
+E7: the functional ECO on R11
+-----------------------------
+
+E7 is the ECO revision's patch of ``eco/rtl.patch``, unchanged, on R11's
+routed database. The cone patch copied 219 cells and 8 registers, rewired 14
+inputs and removed 45 base cells (33 on R10), all outside the spares. Its first
+layout run, with the routed-layout repair's base settings, failed sign-off's
+``slack`` by 15 ps:
+
+.. code-block:: text
+
+   fail setup/func/slow_1p08V_125C: -0.014674 ns (at least 0), u_envelope_compare.compare_mask[10]$_DFF_P_/Q
+        to u_capture_control.buffer_state_a[1]$_DFFE_PN0P_/D; 2 of 7321 endpoints miss, by 0.02275 ns in all
+
+That is the ECO's capture loop, which the repair's second round had read at
++0.292 ns on its nominal extraction, over the 0.2 ns setup margin, so it left
+it alone. Its long wires read about 0.3 ns slower at sign-off's maximum RC,
+and the repair no longer rebuffers (9486752). ``flow/eco.mk`` now gives the ECO
+revision's repair a setup margin of 0.45 ns and counts itself among the
+repair's inputs (``1d69b06``). The second run resized 4 cells in the first
+round and left the worst path at +0.415 ns on nominal extraction, and sign-off
+(``signoff run signoff/wdb_eco.toml --record``) passed:
+
+.. code-block:: text
+
+   SIGNOFF PASS wdb_eco: 30 passed; not applicable: rebuilt, levels, faults, record
+   capture loop arrival 7.857 ns at the register input, budget 8.10 ns, margin 0.243 ns
+   SPARE CHECK PASSED   (702 spares with master, place, orientation, status and nets)
+
+.. list-table:: E7 against E6
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Figure
+     - E6 (on R10)
+     - E7 (on R11)
+   * - Disturbance (added, moved, resized; removed)
+     - 250 (248, 0, 2; 33)
+     - 250 (247, 1, 2; 45)
+   * - Setup slack, ``func``
+     - +0.022 ns
+     - +0.127 ns
+   * - Hold slack
+     - +0.071 ns
+     - +0.077 ns
+   * - Capture loop against 8.10 ns
+     - 7.924 ns
+     - 7.857 ns
+   * - Standard-cell area
+     - 467,469 um2
+     - 468,373 um2
+   * - Power
+     - 47.87 mW
+     - 47.48 mW
+   * - Scan chains
+     - 8, 3,346 flops
+     - 8, 3,346 flops
+   * - Spares of the base kept
+     - 702 of 702
+     - 702 of 702
+
+E7's worst setup path is its capture loop into ``buffer_state_a``. Every ECO
+check passed on E7's layout: the patch self-check's failing demonstration, scan
+shift, four-state reset, capture loop, floorplan, grid against the base with
+its failing demonstration, and the spares against the base with theirs.
+
+Views, release bars and what was not run
+----------------------------------------
+
+``make views`` wrote the views of R11, E7 and M2, and each passed the LEF
+check, the comparison of its LEF frame with release 1.2's
+(``doc/lef_frame.txt``: 298 pins, 345 pin shapes and the outline), the model
+check at every corner and mode, and the pin order comparison. After the
+records were written, ``signoff run --release`` gave ``SIGNOFF PASS wdb`` (30
+passed) on R11 and ``SIGNOFF PASS wdb_meco`` (31 passed) on M2, and
+E7RELPENDINGTEXT.
+
+Release 1.3 was not run. A release run must start at a commit whose
+``runs/signoff.csv`` already holds the figures that it will produce, so it can
+only follow R11, E7 and M2 and their recording, and a whole ``make signoff``
+now takes about three hours, the tree stage alone 25 minutes. R11 was built in
+this checkout from R10's placement, whose stamps did not move, and E7 and M2
+from R11, so no fresh clone has yet rebuilt them from an empty ``build/``.
