@@ -401,39 +401,47 @@ detour. These rules keep such detours off the tree or buffer them:
 
 .. list-table::
    :header-rows: 1
-   :widths: 34 22 22 22
+   :widths: 30 17 17 17 19
 
    * - core_clk, slow corner
      - R8
      - R9
+     - R11
      - Note
    * - Pin capacitance in the models
      - 0.26 to 0.32 pF
      - 19 to 21 fF
-     - ``reg_clk`` 87 to 95 and 45 to 50 fF
+     - 19 to 21 fF
+     - ``reg_clk`` 87 to 95, 45 to 50 and 45 to 50 fF
    * - Worst clock-tree slew after routing
      - 0.594 ns at ``clkbuf_0_core_clk/A``
      - 0.219 ns
-     - flow extraction; 0.656 and 0.244 ns on sign-off's
+     - 0.234 ns
+     - flow extraction; 0.656, 0.244 and 0.253 ns on sign-off's
    * - Register insertion delay after routing
      - 2.30 to 3.17 ns
      - 2.32 to 3.13 ns
-     - mean 2.49 ns in both
+     - 2.36 to 3.40 ns
+     - mean 2.49, 2.49 and 2.58 ns
    * - Register spread after routing
      - 0.862 ns
      - 0.805 ns
-     - fast corner 0.694 and 0.524 ns
+     - 1.036 ns
+     - fast corner 0.694, 0.524 and 0.683 ns
    * - Gated branches, worst mean offset
      - +0.254 ns
      - +0.199 ns
+     - +0.270 ns
      - from the ungated registers
    * - SRAM lead after routing
      - 0.42 to 0.77 ns
      - 0.54 to 0.67 ns
+     - 0.53 to 0.67 ns
      - planned about 0.5 ns
    * - Free space around the capture control
      - 32%
      - 34%
+     - 29%
      - planned about 40%
 
 The root buffer and the repeaters shift whole subtrees. With them the free
