@@ -289,6 +289,24 @@ standard-cell area without the SRAMs (1,050,747 um2).
      - 0
      - 0
      - 465,731
+   * - E7
+     - 493a919 with eco/rtl.patch
+     - ECO on R11: first run failed sign-off's slack (-0.015 ns, capture loop); with the ECO repair's setup margin of 0.45 ns (1d69b06) full sign-off, SIGNOFF PASS (disturbance 250, every spare kept)
+     - +0.127
+     - 0
+     - +0.077
+     - 0
+     - 0
+     - 468,373
+   * - M2
+     - 493a919 with meco/rtl.patch
+     - metal-only change on R11's final database (8cf39a1's spare patch), full sign-off, SIGNOFF PASS (no cell added, moved, resized or removed, 72 nets rerouted)
+     - +0.638
+     - 0
+     - +0.080
+     - 0
+     - 0
+     - 465,731
 
 RTL freeze
 ----------
