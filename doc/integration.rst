@@ -238,14 +238,14 @@ These differ:
    * - Netlist
      - base with 35 spare clusters (702 cells)
      - base plus the tolerance and allowance flops and their logic
-       (250 cells added, moved or resized in E6, and 33 removed; 281 and 44
-       in E5, 267 and 46 in E4), every spare kept
+       (250 cells added, moved or resized in E7, and 45 removed; 250 and 33
+       in E6, 281 and 44 in E5, 267 and 46 in E4), every spare kept
      - base with eleven spares reconnected; no cell added, moved, resized or
-       removed (M1)
+       removed (M1 and M2)
    * - Scan chains
-     - 8 chains, 3,338 flops with the 72 spare flops (R10; 3,266 in R8 and R9)
+     - 8 chains, 3,338 flops with the 72 spare flops (R10 and R11; 3,266 in R8 and R9)
      - the eight new flops join ``core_clk`` chain 6 next to their
-       neighbours (8 chains, 3,346 flops in E6)
+       neighbours (8 chains, 3,346 flops in E6 and E7)
      - as the base; the spare flop that holds the flag stays in its chain
    * - Liberty timing
      - from the base layout
@@ -270,7 +270,7 @@ Masks of the metal-only revision
 ``make meco-masks`` compares the metal-only revision's GDS with the base's of
 the same build, cell by cell and for the top cell by its own shapes and its
 instances, and names the differing layers from the kit's layer table. On M1
-against R10 they are:
+against R10, and on M2 against R11, they are:
 
 .. list-table::
    :header-rows: 1
@@ -380,7 +380,8 @@ script and SIZE is their bounding box, no obstruction or pin shape lies inside
 the notch, every port of ``wdb.v`` has a pin, and no shape lies on TopVia2 or
 TopMetal2. ``make views`` runs it on every revision. On the base layouts of R8
 and R9 it passes with 296 ports and the two supply pins, and on the ECO
-layouts of E4 and E5 with the same, as on M1's layout in release 1.2. ``make check_lef_fails`` shows it failing on the base's
+layouts of E4 and E5 with the same, as on every layout of release 1.2 and on
+R11, E7 and M2. ``make check_lef_fails`` shows it failing on the base's
 abstract as OpenROAD writes it (no polygon, shapes in the notch, one on
 TopMetal2), on a copy without the ``record_start`` pin, and on a copy with a
 malformed line.
