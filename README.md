@@ -229,12 +229,12 @@ Yosys with its built-in slang front end, Verilator, Icarus Verilog, OpenSTA and 
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: model tests, sign-off's lock, design, bench, coverage and mutant checks, the port-trace comparison with the trial RTL (and its failing demonstration), synthesis through global placement with the placement and floorplan checks and their failing demonstrations, the four-state reset simulation of the synthesized netlist, and sign-off's early run on the placed database. For the ECO revision it adds sign-off's lock, design, bench, coverage and mutant checks on the patched copy, the port-trace comparison at tolerance 0 with its failing demonstration, and sign-off's early run on the ECO's synthesized netlist. For the metal-only revision it adds sign-off's lock, design, bench, coverage and mutant checks on its patched copy and the port-trace comparison against the base RTL, equal but for `STATUS` bit 11, with its failing demonstration. `.ci/run` installs what it needs and calls it. The layout checks run in a make of their own beside up to four of the other checks (`CI_JOBS`, 5 in all), and the trace comparisons keep their benches and traces in `build/trace/cache` under the digest of their inputs, so a side that one comparison has run is read back by the next. In a fresh clone with an empty HOME it passed in 6 minutes at commit `c6bda44` beside another 8-thread flow run (load average up to 18). The same checks one at a time took 28 minutes at `309c9ca` under a lighter load. |
+| `make ci` | The test command: model tests, sign-off's lock, design, bench, coverage and mutant checks, the port-trace comparison with the trial RTL (and its failing demonstration), synthesis through global placement with the placement and floorplan checks and their failing demonstrations, the four-state reset simulation of the synthesized netlist, and sign-off's early run on the placed database. For the ECO revision it adds sign-off's lock, design, bench, coverage and mutant checks on the patched copy, the port-trace comparison at tolerance 0 with its failing demonstration, and sign-off's early run on the ECO's synthesized netlist. For the metal-only revision it adds sign-off's lock, design, bench, coverage and mutant checks on its patched copy and the port-trace comparison against the base RTL, equal but for `STATUS` bit 11, with its failing demonstration. `.ci/run` installs what it needs and calls it. The layout checks run in a make of their own beside up to four of the other checks (`CI_JOBS`, 5 in all), and the trace comparisons keep their benches and traces in `build/trace/cache` under the digest of their inputs, so a side that one comparison has run is read back by the next. In a fresh clone with an empty HOME it passed in 6 minutes at commit `c6bda44` beside another 8-thread flow run (load average up to 18), and in 10 minutes at `aa3a910` beside three sign-off runs. The same checks one at a time took 28 minutes at `309c9ca` under a lighter load. |
 | `make bench` | Builds and runs the testbench runs of the base revision. |
 | `make trace-compare` | Compares the port trace of the current RTL with the trial RTL's, cycle for cycle. |
 | `make place` | Synthesis, floorplan and placement into `build/flow/`. |
 | `make signoff-function` | Sign-off's function checks alone. |
-| `make signoff` | The three levels to GDS and sign-off. The base: every stage to GDS (synthesis, floorplan, placement with the spare clusters, clock tree, global route, detailed route, three rounds of repair on the routed layout, fill, finish) and sign-off's whole run. Then, side by side: the base's own checks and views (scan shift simulation, four-state simulations, capture loop, floorplan check on the routed layout, the failing demonstrations of the clock report, the LEF check, the LEF frame comparison, the timing model check and the pin order comparison); the ECO revision (`make signoff-eco`: synthesis of the patched RTL, the cone patch and its self-check, the patch on a copy of the base's routed database, two rounds of routed-layout repair, fill and GDS, sign-off's whole run of `wdb_eco`, and the project's checks on the ECO layout: scan shift, four-state reset, capture loop, floorplan and layers, power grid against the base, spares against the base, each with its failing demonstration); and the metal-only revision (`make signoff-meco`: synthesis of its RTL, the spare patch and its self-check, the wires-only route on a copy of the base's final database, GDS, sign-off's whole run of `wdb_meco`, and scan shift, four-state reset, capture loop, floorplan, grid and spares against the base and the GDS layers against the base's, with their failing demonstrations). Then the views of both revisions and the pin order comparison of all three. From an empty `build/` on 8 threads, beside other runs: 64 minutes to the base's GDS, 24 for its sign-off, then 25 for the ECO to GDS and 8 for the metal-only revision side by side, 35 and 27 for their sign-offs, and the checks and views, 2 hours 24 minutes in all (release 1.2; release 1.1 took 2 hours 11 minutes for two levels on 7 threads, and release 1.0 1 hour 46 minutes). |
+| `make signoff` | The three levels to GDS and sign-off. The base: every stage to GDS (synthesis, floorplan, placement with the spare clusters, clock tree, global route, detailed route, three rounds of repair on the routed layout, fill, finish) and sign-off's whole run. Then, side by side: the base's own checks and views (scan shift simulation, four-state simulations, capture loop, floorplan check on the routed layout, the failing demonstrations of the clock report, the LEF check, the LEF frame comparison, the timing model check and the pin order comparison); the ECO revision (`make signoff-eco`: synthesis of the patched RTL, the cone patch and its self-check, the patch on a copy of the base's routed database, two rounds of routed-layout repair, fill and GDS, sign-off's whole run of `wdb_eco`, and the project's checks on the ECO layout: scan shift, four-state reset, capture loop, floorplan and layers, power grid against the base, spares against the base, each with its failing demonstration); and the metal-only revision (`make signoff-meco`: synthesis of its RTL, the spare patch and its self-check, the wires-only route on a copy of the base's final database, GDS, sign-off's whole run of `wdb_meco`, and scan shift, four-state reset, capture loop, floorplan, grid and spares against the base and the GDS layers against the base's, with their failing demonstrations). Then the views of both revisions and the pin order comparison of all three. From an empty `build/` on 8 threads, beside other runs: 64 minutes to the base's GDS, 24 for its sign-off, then 25 for the ECO to GDS and 8 for the metal-only revision side by side, 35 and 27 for their sign-offs, and the checks and views, 2 hours 24 minutes in all (release 1.2; since R11 the tree stage takes 25 minutes against 9, because balancing raises about 80 groups; release 1.1 took 2 hours 11 minutes for two levels on 7 threads, and release 1.0 1 hour 46 minutes). |
 | `make eco-bench` | The ECO revision's testbench runs on the patched copy (12 runs, the tolerance runs among them). |
 | `make eco-trace-compare` | The port trace of the patched RTL at tolerance 0 against the trial RTL's, over the base's runs; `make eco-trace-compare-fails` shows it failing on a copy whose tolerance resets to 1. |
 | `make eco-finish` | The ECO revision to GDS from the base's routed database, in saved stages (`eco-synth`, `eco-patch`, `eco-apply`, `eco-route`, `eco-finish`). |
