@@ -263,10 +263,11 @@ Yosys with its built-in slang front end, Verilator, Icarus Verilog, OpenSTA and 
 
 - Release 1.3 has not been run. The record check compares every sign-off run
   with `runs/signoff.csv`, so a release run must start at a commit that holds
-  the figures of R11, E7 and M2, and those were written by their own sign-off
-  runs only at the end of this session; a whole `make signoff` takes about
-  three hours since R11's tree stage takes 25 minutes. Until a fresh clone has
-  run it at one commit, R11, E7 and M2 are signed off in this checkout only.
+  the figures of R11, E7 and M2, which their own sign-off runs wrote once they
+  had been built, and a whole `make signoff` takes about three hours since
+  R11's tree stage takes 25 minutes. That run was not made. Until a fresh clone
+  has run it at one commit, R11, E7 and M2 are signed off in this checkout
+  only, built from R10's placement rather than from an empty `build/`.
 - The worst clock-tree slew at the slow corner is 0.253 ns on sign-off's
   parasitics in R11 (R10 0.271 ns, R9 0.244 ns), over the 0.25 ns aim, at the
   input of spare cluster 12's clock buffer, the far end of its tap wire. The
