@@ -502,8 +502,8 @@ check, the comparison of its LEF frame with release 1.2's
 (``doc/lef_frame.txt``: 298 pins, 345 pin shapes and the outline), the model
 check at every corner and mode, and the pin order comparison. After the
 records were written, ``signoff run --release`` gave ``SIGNOFF PASS wdb`` (30
-passed) on R11 and ``SIGNOFF PASS wdb_meco`` (31 passed) on M2, and
-E7RELPENDINGTEXT.
+passed) on R11, ``SIGNOFF PASS wdb_eco`` (31 passed) on E7 and
+``SIGNOFF PASS wdb_meco`` (31 passed) on M2.
 
 Release 1.3 was not run. A release run must start at a commit whose
 ``runs/signoff.csv`` already holds the figures that it will produce, so it can

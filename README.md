@@ -55,7 +55,7 @@ counter tree's sample branch still ends as late as in R10 while the mean
 arrives 0.14 ns earlier. E7 (disturbance 250 against 300, every spare kept) and M2 (nothing added, moved,
 resized or removed; 72 nets rerouted; nine masks) were made on R11 and pass
 sign-off. `signoff run --release` gave `SIGNOFF PASS` on all three in this
-checkout (30, E7RELPENDING and 31 passed).
+checkout (30, 31 and 31 passed).
 
 For release 1.2, a fresh clone ran `make signoff` from an empty `build/` on 8 threads and gave
 `SIGNOFF PASS wdb`, `SIGNOFF PASS wdb_eco` and `SIGNOFF PASS wdb_meco`, with
