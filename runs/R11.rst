@@ -181,8 +181,8 @@ Spare flops off the tree builder. ``flow/clock_tree.tcl`` disconnects the 72
 spare flops before the tree is built, so the register tree has R9's 960 sinks
 and five levels. After the tree, ``flow/post_cts.tcl`` gives each cluster's
 flops one ``buf_2`` beside them, fed through a ``buf_4`` placed at the nearest
-pin of a register-tree net that drives leaf buffers and has fewer than seven
-loads. The distance counts the detour round any SRAM between them. The
+pin of a trunk net of the register tree (one that drives only buffers) with
+fewer than eight loads. The distance counts the detour round any SRAM between them. The
 ``buf_4`` keeps the wire to a remote cluster off the register tree, and the
 balance step treats the spare flops as any other group. The flops stay on the
 ungated ``core_clk`` (``reg_clk`` in cluster 00), as R14 requires.
@@ -212,7 +212,10 @@ B kept the spares in the tree, with the hold floor and the repeater bar of
 repeaters, but balancing then raised 32 groups with 42 cells (R10: 3 groups,
 10 cells), on top of R10's sixth level. It was stopped during detailed routing
 once T3 showed the five-level tree, because its power could only be above
-R10's.
+R10's. Its routed layout then served to try the repair changes: its
+routed-layout repair stopped on ``RSZ-0074`` in the first hold pass and, with
+the parasitics source reset, in the second round's setup repair, and ran its
+three rounds once setup repair no longer rebuffered (``9486752``).
 
 T3 clocked each cluster's buf_2 straight from the nearest register-tree net
 that drives leaf buffers. The register tree had 277 buffers and 10 to 11 on
@@ -230,7 +233,10 @@ leaf fanout on ``clknet_5_29_0_core_clk_regs`` with 14 loads, because several
 clusters had chosen the same tap net, and the spare flops, not raised, arrived
 up to 0.34 ns before the mean (core clock spread 0.814 ns on the estimates).
 R11 takes T4 with both mended: a tap net takes taps only while it has fewer
-than seven loads, and the spare flops are balanced with the rest.
+than eight loads, and the spare flops are balanced with the rest. Limited to
+the nets that drive leaves, with fewer than seven loads, the tap search first
+found no net for cluster 16, so every trunk net of the register tree is a
+candidate.
 
 R11
 ---
