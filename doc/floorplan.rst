@@ -347,7 +347,9 @@ The gates, ties and diodes are FIRM, so the later stages leave them in place.
 The flops are left free for the tree builder and repair, which gave one of
 them (``spare_cluster29_flop1``, on a scan hop of several hundred um) a
 stronger drive in the placement's repair. The floorplan check counts it as
-planned and names it.
+planned and names it. Since R11 the tree builder does not see the flops; each
+cluster is clocked after the tree through two buffers of its own (see Clock
+trees).
 
 Clock trees
 -----------
