@@ -500,8 +500,8 @@ check passed on E7's layout: the patch self-check's failing demonstration, scan
 shift, four-state reset, capture loop, floorplan, grid against the base with
 its failing demonstration, and the spares against the base with theirs.
 
-Views, release bars and what was not run
-----------------------------------------
+Views and release bars
+----------------------
 
 ``make views`` wrote the views of R11, E7 and M2, and each passed the LEF
 check, the comparison of its LEF frame with release 1.2's
@@ -511,9 +511,57 @@ records were written, ``signoff run --release`` gave ``SIGNOFF PASS wdb`` (30
 passed) on R11, ``SIGNOFF PASS wdb_eco`` (31 passed) on E7 and
 ``SIGNOFF PASS wdb_meco`` (31 passed) on M2.
 
-Release 1.3 was not run. A release run must start at a commit whose
-``runs/signoff.csv`` already holds the figures that it will produce, so it can
-only follow R11, E7 and M2 and their recording, and a whole ``make signoff``
-now takes about three hours, the tree stage alone 25 minutes. R11 was built in
-this checkout from R10's placement, whose stamps did not move, and E7 and M2
-from R11, so no fresh clone has yet rebuilt them from an empty ``build/``.
+Release 1.3
+-----------
+
+Release 1.3 is commit ``cd539f7``, which holds R11's flow, E7's ECO scripts,
+M2's spare patch and the three levels' records in ``runs/signoff.csv``. A
+fresh clone of that commit ran ``make signoff NUM_CORES=8`` from an empty
+``build/``, started at the commit and not moved, beside the tree-stage trials
+of ``runs/R12.rst`` on 7 threads:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Step (UTC, 2026-12-26)
+     - Done at
+   * - start
+     - 20:06
+   * - placement
+     - 20:10
+   * - tree stage
+     - 20:35
+   * - base to GDS, and its sign-off
+     - 21:17 and 21:44
+   * - metal-only revision to GDS, and its sign-off
+     - 21:51 and 22:19
+   * - ECO revision to GDS, and its sign-off
+     - 22:07 and 22:33
+   * - checks and views of the three revisions
+     - 22:42, 2 hours 36 minutes in all
+
+.. code-block:: text
+
+   SIGNOFF PASS wdb: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+   SIGNOFF PASS wdb_meco: 30 passed; not applicable: lock, rebuilt, levels, faults
+   SIGNOFF PASS wdb_eco: 30 passed; not applicable: lock, rebuilt, levels, faults
+   SCAN SHIFT PASSED: 8 chains, 3338 flops          (base and metal-only; 3346 flops on the ECO layout)
+   LEF FRAME CHECK PASSED                           (each of the three views)
+   MODEL CHECK PASSED                               (each of the three views)
+   PIN ORDER CHECK PASSED                           (each of the three views)
+
+The record check passed in each of the three runs. Every project check passed
+on the three layouts and each failing demonstration failed as it should. The
+clone's final netlists, DEFs and routed databases of the three levels equal
+R11's, E7's and M2's byte for byte (``cmp``), and ``scripts/gds_layers.py``
+finds no layer that differs between their GDS files (``LAYERS 0``, for each
+level). The clone built every stage from the RTL, where R11 in this checkout
+had started from R10's placement, so its equal databases also show that R11's
+placement is the one that the flow makes from an empty ``build/``. The lock
+check reports N/A in the clone, which lies outside the project's workspace.
+The ``--release`` runs above were made in this checkout on the same databases
+with the same version of ``signoff`` (1.6d).
+
+The two clock-tree figures that R11 missed are worked on in ``runs/R12.rst``;
+release 1.3 carries them as open items.

@@ -409,4 +409,7 @@ Records
 - ``R10.rst``: spare cells in the base (S1 and R10), the ECO revision E6 and the metal-only
   revision M1 on R10; release 1.2.
 - ``R11.rst``: diagnosis of R10's setup margin, clock tree and power, the tree-stage trials T1
-  to T4 and B, the base R11, and the revisions E7 and M2 on it.
+  to T4 and B, the base R11, and the revisions E7 and M2 on it; release 1.3.
+- ``R12.rst``: the causes of R11's clock-tree slew and register spread (global-route parasitics
+  against extraction, a clock leaf hung across an SRAM), fitted layer values, and the tree-stage
+  trials T5 to T8 with their flow in ``R12/flow.patch``.

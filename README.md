@@ -19,9 +19,9 @@ spare cells in metal and via layers alone.
 
 | Level | Run | Verdict | Open |
 |---|---|---|---|
-| `wdb`, base with spare cells | R11, flow of commit `9486752` | **SIGNOFF PASS**, and with `--release` | worst clock-tree slew 0.253 ns over the 0.25 ns aim; register spread 1.036 ns |
-| `wdb_eco`, ECO revision | E7, ECO scripts of commit `1d69b06` on R11's layout | **SIGNOFF PASS**, and with `--release` | nothing |
-| `wdb_meco`, metal-only revision | M2, spare patch of commit `8cf39a1` on R11's final database | **SIGNOFF PASS**, and with `--release` | nothing |
+| `wdb`, base with spare cells, release 1.3 | R11, flow of commit `9486752` | **SIGNOFF PASS**, and with `--release` | worst clock-tree slew 0.253 ns over the 0.25 ns aim; register spread 1.036 ns |
+| `wdb_eco`, ECO revision, release 1.3 | E7, ECO scripts of commit `1d69b06` on R11's layout | **SIGNOFF PASS**, and with `--release` | nothing |
+| `wdb_meco`, metal-only revision, release 1.3 | M2, spare patch of commit `8cf39a1` on R11's final database | **SIGNOFF PASS**, and with `--release` | nothing |
 | `wdb`, base with spare cells, release 1.2 | R10, flow of commit `6f9905d` | **SIGNOFF PASS** | worst clock-tree slew 0.271 ns over the 0.25 ns aim; setup margin +0.014 ns |
 | `wdb_eco`, ECO revision, release 1.2 | E6, ECO scripts of commit `8cf39a1` on R10's layout | **SIGNOFF PASS** | nothing |
 | `wdb_meco`, metal-only revision, release 1.2 | M1, spare patch of commit `8cf39a1` on R10's final database | **SIGNOFF PASS** | nothing |
@@ -30,11 +30,10 @@ spare cells in metal and via layers alone.
 | `wdb`, base, release 1.0 | R8, flow of commit `77f2bac` | **SIGNOFF PASS** | nothing |
 | `wdb_eco`, ECO revision, release 1.0 | E4, flow of commit `bcc4b99` on R8's layout | **SIGNOFF PASS** | nothing |
 
-R11, E7 and M2 are the base and its two revisions as this checkout builds
-them. They are not a release: release 1.3, one `make signoff` in a fresh clone
-of one commit, has not been run (see Open items). Release 1.2 is commit
-`a74be68`, release 1.1 commit `8d12a1e` and release 1.0 commit `b68a74d`, and
-each stays buildable from its own commit.
+Release 1.3 is commit `cd539f7`: R11, E7 and M2, the base and its two
+revisions as that commit builds them. Later commits change documents only.
+Release 1.2 is commit `a74be68`, release 1.1 commit `8d12a1e` and release 1.0
+commit `b68a74d`, and each stays buildable from its own commit.
 
 R11 wins back the base's setup margin at its cause (`runs/R11.rst`). In R10 the
 first round of the routed-layout repair had put a 0.65 ns hold delay cell on
@@ -56,6 +55,25 @@ arrives 0.14 ns earlier. E7 (disturbance 250 against 300, every spare kept) and 
 resized or removed; 72 nets rerouted; nine masks) were made on R11 and pass
 sign-off. `signoff run --release` gave `SIGNOFF PASS` on all three in this
 checkout (30, 31 and 31 passed).
+
+For release 1.3, a fresh clone of commit `cd539f7` ran `make signoff` from an
+empty `build/` on 8 threads, started at that commit and not moved, beside two
+tree-stage trials on 7 threads (`runs/R12.rst`), in 2 hours 36 minutes
+(20:06 to 22:42 UTC on 2026-12-26). It gave `SIGNOFF PASS wdb` (29 passed),
+`SIGNOFF PASS wdb_eco` (30 passed) and `SIGNOFF PASS wdb_meco` (30 passed),
+with the record check passing on all three; every project check passed on the
+three layouts (scan shift 8 chains of 3,338 flops, 3,346 on the ECO layout),
+each failing demonstration failed as it should, and the views of the three
+revisions passed the LEF, LEF frame, timing model and pin order checks. Its
+final netlists, DEFs and routed databases of all three levels equal R11's,
+E7's and M2's byte for byte, and `scripts/gds_layers.py` finds no layer that
+differs between their GDS files. Unlike R11, which this checkout built from
+R10's placement, the clone built every stage from the RTL, so R11, E7 and M2
+now rebuild from one commit. The lock check reports N/A in the clone, which
+lies outside the project's workspace. In this checkout, where it applies,
+`signoff run --release` gave `SIGNOFF PASS wdb` (30 passed) on R11,
+`SIGNOFF PASS wdb_eco` (31 passed) on E7 and `SIGNOFF PASS wdb_meco`
+(31 passed) on M2 (signoff 1.6d, on the same databases as the clone's).
 
 For release 1.2, a fresh clone ran `make signoff` from an empty `build/` on 8 threads and gave
 `SIGNOFF PASS wdb`, `SIGNOFF PASS wdb_eco` and `SIGNOFF PASS wdb_meco`, with
@@ -234,7 +252,7 @@ Yosys with its built-in slang front end, Verilator, Icarus Verilog, OpenSTA and 
 | `make trace-compare` | Compares the port trace of the current RTL with the trial RTL's, cycle for cycle. |
 | `make place` | Synthesis, floorplan and placement into `build/flow/`. |
 | `make signoff-function` | Sign-off's function checks alone. |
-| `make signoff` | The three levels to GDS and sign-off. The base: every stage to GDS (synthesis, floorplan, placement with the spare clusters, clock tree, global route, detailed route, three rounds of repair on the routed layout, fill, finish) and sign-off's whole run. Then, side by side: the base's own checks and views (scan shift simulation, four-state simulations, capture loop, floorplan check on the routed layout, the failing demonstrations of the clock report, the LEF check, the LEF frame comparison, the timing model check and the pin order comparison); the ECO revision (`make signoff-eco`: synthesis of the patched RTL, the cone patch and its self-check, the patch on a copy of the base's routed database, two rounds of routed-layout repair, fill and GDS, sign-off's whole run of `wdb_eco`, and the project's checks on the ECO layout: scan shift, four-state reset, capture loop, floorplan and layers, power grid against the base, spares against the base, each with its failing demonstration); and the metal-only revision (`make signoff-meco`: synthesis of its RTL, the spare patch and its self-check, the wires-only route on a copy of the base's final database, GDS, sign-off's whole run of `wdb_meco`, and scan shift, four-state reset, capture loop, floorplan, grid and spares against the base and the GDS layers against the base's, with their failing demonstrations). Then the views of both revisions and the pin order comparison of all three. From an empty `build/` on 8 threads, beside other runs: 64 minutes to the base's GDS, 24 for its sign-off, then 25 for the ECO to GDS and 8 for the metal-only revision side by side, 35 and 27 for their sign-offs, and the checks and views, 2 hours 24 minutes in all (release 1.2; since R11 the tree stage takes 25 minutes against 9, because balancing raises about 80 groups; release 1.1 took 2 hours 11 minutes for two levels on 7 threads, and release 1.0 1 hour 46 minutes). |
+| `make signoff` | The three levels to GDS and sign-off. The base: every stage to GDS (synthesis, floorplan, placement with the spare clusters, clock tree, global route, detailed route, three rounds of repair on the routed layout, fill, finish) and sign-off's whole run. Then, side by side: the base's own checks and views (scan shift simulation, four-state simulations, capture loop, floorplan check on the routed layout, the failing demonstrations of the clock report, the LEF check, the LEF frame comparison, the timing model check and the pin order comparison); the ECO revision (`make signoff-eco`: synthesis of the patched RTL, the cone patch and its self-check, the patch on a copy of the base's routed database, two rounds of routed-layout repair, fill and GDS, sign-off's whole run of `wdb_eco`, and the project's checks on the ECO layout: scan shift, four-state reset, capture loop, floorplan and layers, power grid against the base, spares against the base, each with its failing demonstration); and the metal-only revision (`make signoff-meco`: synthesis of its RTL, the spare patch and its self-check, the wires-only route on a copy of the base's final database, GDS, sign-off's whole run of `wdb_meco`, and scan shift, four-state reset, capture loop, floorplan, grid and spares against the base and the GDS layers against the base's, with their failing demonstrations). Then the views of both revisions and the pin order comparison of all three. From an empty `build/` on 8 threads, beside other runs: 71 minutes to the base's GDS (25 of them in the tree stage, where balancing raises about 80 groups), 27 for its sign-off, then 23 for the ECO to GDS and 7 for the metal-only revision side by side, 26 and 28 for their sign-offs, and the checks and views, 2 hours 36 minutes in all (release 1.3; release 1.2 took 2 hours 24 minutes, release 1.1 2 hours 11 minutes for two levels on 7 threads, and release 1.0 1 hour 46 minutes). |
 | `make eco-bench` | The ECO revision's testbench runs on the patched copy (12 runs, the tolerance runs among them). |
 | `make eco-trace-compare` | The port trace of the patched RTL at tolerance 0 against the trial RTL's, over the base's runs; `make eco-trace-compare-fails` shows it failing on a copy whose tolerance resets to 1. |
 | `make eco-finish` | The ECO revision to GDS from the base's routed database, in saved stages (`eco-synth`, `eco-patch`, `eco-apply`, `eco-route`, `eco-finish`). |
@@ -261,13 +279,6 @@ Yosys with its built-in slang front end, Verilator, Icarus Verilog, OpenSTA and 
 
 ## Open items
 
-- Release 1.3 has not been run. The record check compares every sign-off run
-  with `runs/signoff.csv`, so a release run must start at a commit that holds
-  the figures of R11, E7 and M2, which their own sign-off runs wrote once they
-  had been built, and a whole `make signoff` takes about three hours since
-  R11's tree stage takes 25 minutes. That run was not made. Until a fresh clone
-  has run it at one commit, R11, E7 and M2 are signed off in this checkout
-  only, built from R10's placement rather than from an empty `build/`.
 - The worst clock-tree slew at the slow corner is 0.253 ns on sign-off's
   parasitics in R11 (R10 0.271 ns, R9 0.244 ns), over the 0.25 ns aim, at the
   input of spare cluster 12's clock buffer, the far end of its tap wire. The
