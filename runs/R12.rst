@@ -6,8 +6,8 @@ clock-tree slew was 0.253 ns on sign-off's parasitics at the slow corner,
 against the 0.25 ns aim, and the register arrival spread was 1.036 ns on the
 flow's extraction (1.122 ns sign-off skew), against R10's 0.791 ns. This
 record reads both from R11's sign-off database and parasitics, traces them to
-two causes, and tries the fixes in four tree-stage trials (T5 to T8) from
-R11's placement. The flow changes are not part of release 1.3: they stand in
+two causes, and tries the fixes in tree-stage trials T5 to T10 from R11's
+placement, three of which were routed and signed off as R12, R13 and R14. The flow changes are not part of release 1.3: they stand in
 ``runs/R12/flow.patch`` against the release commit, and a later release
 applies them.
 
@@ -94,7 +94,7 @@ Trials at the tree stage
 ------------------------
 
 Each trial ran the tree stage and global route from R11's placement on 7
-threads, in a build of its own, beside the release 1.3 run. Figures marked
+threads, in a build of its own, T5 to T8 beside the release 1.3 run. Figures marked
 "fitted" were read from the trial's ``5_1_grt.odb`` on global-route
 parasitics with the fitted layer values at the slow corner in ``func``, by the
 same copy of the clock report as above; R11's own global-route database read
@@ -155,16 +155,251 @@ repair ended at +0.047 ns. Fitted: spread 0.381 ns (2.789 to 3.170 ns), mean
 ``clknet_5_30_0_core_clk_regs``, which lie across an SRAM from their driver
 with no nearer net on their side. T8 went on to detailed routing as R12.
 
+R12
+---
+
+R12 is T8 routed and finished on 7 threads (``make finish`` in T8's build),
+and signed off with ``signoff run signoff/wdb.toml --record`` in a checkout of
+its own flow, so that the record check compared nothing and release 1.3's
+record in ``runs/signoff.csv`` stayed as it is:
+
+.. code-block:: text
+
+   SIGNOFF PASS wdb: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   figures: cell_area_um2=4.6151e+05 wire_length_um=1.9567e+06 power_mw=46.657 period_ns=8.695
+            setup_slack_ns=0.47475 hold_slack_ns=0.081738 ...
+
+.. list-table:: R12 against R10 and R11 (sign-off's full runs, slow corner at maximum RC, hold at the fast corner)
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure
+     - R10
+     - R11
+     - R12
+   * - Setup slack, ``func`` (aim at least +0.50 ns)
+     - +0.014 ns
+     - +0.638 ns
+     - +0.475 ns
+   * - Hold slack
+     - +0.072 ns
+     - +0.079 ns
+     - +0.082 ns
+   * - Worst clock-tree slew, sign-off's parasitics (aim under 0.25 ns)
+     - 0.271 ns
+     - 0.253 ns
+     - 0.270 ns
+   * - Register spread, flow extraction (sign-off skew; aim no worse than R10)
+     - 0.791 ns (0.866 ns)
+     - 1.036 ns (1.122 ns)
+     - 0.479 ns (0.534 ns)
+   * - Mean register clock arrival, sign-off
+     - 2.779 ns
+     - 2.641 ns
+     - 2.906 ns
+   * - Register clock-pin slew, typical corner
+     - 79.0 ps
+     - 67.3 ps
+     - 68.0 ps
+   * - Power, sustained workload (aim no higher than R10)
+     - 47.81 mW
+     - 47.42 mW
+     - 46.66 mW
+   * - Standard-cell area
+     - 464,637 um2
+     - 465,731 um2
+     - 461,510 um2
+   * - Static IR drop, worst rail
+     - 0.135% (1.45 mV)
+     - 0.124% (1.34 mV)
+     - 0.287% (3.10 mV), at spare cluster 24's tap
+   * - ``core_clk`` port skew, slow corner
+     - 0.158 ns
+     - 0.238 ns
+     - 0.173 ns
+
+The spread came down to 0.479 ns (0.534 ns sign-off skew), below R10's and
+near the 0.4 ns first aimed for, and power fell 0.76 mW below R11's. Two
+figures were missed. The worst clock-tree slew is 0.270 ns, at the inputs of
+the five leaves on ``clknet_5_30_0_core_clk_regs``, which lie north of the
+record buffers ``a_high`` and ``b_low`` while their driver stands in the gap
+below them, with no net of that tree on their side; global-route parasitics
+had read them at 0.200 ns, just under the bar, and the flow's extraction at
+0.252 ns. The next are the sample branch's trunk round the buffer column
+(0.243 and 0.239 ns at the two ends of its repeater, read at 0.166 ns on
+global-route parasitics) and an SRAM clock tap (0.226 ns). Setup is +0.475 ns
+on the path from ``sample_valid`` to the S1 clock gate's enable: its last
+driver, a ``buf_1``, drives seven loads with 0.41 ns of slew, which costs
+0.08 ns of library setup time at the gate against R11, and the routed-layout
+repair, whose setup margin is 0.2 ns on nominal extraction, did not size it.
+
+R13 and R14
+-----------
+
+Two further runs took R12's flow with the changes that its sign-off
+justified, each from R11's placement on 7 threads, through sign-off with
+``--record`` in a checkout of its own flow:
+
+- T9 and its run R13: the repeater bar at 0.17 ns, since the five leaves of
+  ``clknet_5_30_0`` went from 0.200 ns on global-route parasitics to
+  0.270 ns at sign-off; and the routed-layout repair (``flow/route_eco.tcl``)
+  sizing up to a setup margin of 0.65 ns on nominal extraction instead of
+  0.2 ns, since the base aims at +0.50 ns at sign-off, which reads about
+  0.15 ns lower at maximum RC. The repeater pass took four rounds and 8
+  repeaters; balancing raised 35 groups with 103 cells; hold cells 635 after
+  the tree and 96 at global route.
+- T10 and its run R14: the repeater bar at 0.15 ns, since R12's sample trunk
+  went from 0.166 ns on global-route parasitics to 0.243 ns at sign-off (1.46
+  times), so that 0.17 ns leaves no margin for such a wire. The pass took
+  three rounds and 16 repeaters and left one net at 0.164 ns that it could
+  not divide; balancing raised 34 groups with 64 cells; hold cells 606 after
+  the tree and 129 at global route.
+
+R13's sign-off:
+
+.. code-block:: text
+
+   SIGNOFF PASS wdb: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   figures: cell_area_um2=4.638e+05 wire_length_um=1.9389e+06 power_mw=46.639 period_ns=8.695
+            setup_slack_ns=0.68503 hold_slack_ns=0.067861 ...
+
+   CLOCK core_clk wdb_func slow: 3253 registers, insertion delay 2.785 to 3.344 ns (mean 3.007), skew 0.559 ns
+   CLOCK core_clk wdb_func slow: worst clock-tree slew 0.255 ns at clkbuf_repeat_810688/A
+   next: clkbuf_repeat_610686/A 0.222 ns, sram_clock_delay_1_1665610845/A 0.214 ns, clkbuf_spare_cluster34/A 0.212 ns
+
+R13 meets the setup aim (+0.685 ns, on an input path from ``sample_valid`` to
+the S1 clock gate as in R11), the spread (0.548 ns on the flow's extraction,
+0.559 ns sign-off skew) and power (46.64 mW), but the worst clock-tree slew
+is 0.255 ns, 5 ps over the aim, on the second half of the sample branch's
+trunk round the buffer column: that net ran 2,567 um on its global route to
+the first repeater at (425, 1292) um, and the second repeater's input read
+under the bar on global-route parasitics (the worst there was 0.166 ns). Its IR drop is 0.131% (1.42 mV) on VDD, its worst
+register clock-pin slew at the typical corner 86.8 ps (limit 150 ps), and its
+``core_clk`` port skew 0.137 ns.
+
+R14's sign-off:
+
+.. code-block:: text
+
+   SIGNOFF PASS wdb: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   figures: cell_area_um2=4.6104e+05 wire_length_um=1.9425e+06 power_mw=46.764 period_ns=8.695
+            setup_slack_ns=0.71614 hold_slack_ns=0.086221 ...
+
+   CLOCK core_clk wdb_func slow: 3253 registers, insertion delay 2.784 to 3.306 ns (mean 2.982), skew 0.522 ns
+   CLOCK core_clk wdb_func slow: worst clock-tree slew 0.226 ns at clkbuf_1_1_1_u_density_accumulator.u_counter_tree.sample_clock/A
+   next: sram_clock_delay_1_1665610824/A 0.223 ns, sram_clock_delay_1_1665410813/A 0.179 ns
+
+.. list-table:: The trial bases against R10 and R11 (sign-off's full runs, slow corner at maximum RC, hold at the fast corner)
+   :header-rows: 1
+   :widths: 28 12 12 12 12 12 12
+
+   * - Figure (aim)
+     - R10
+     - R11
+     - R12
+     - R13
+     - R14
+     - R14 against the aim
+   * - Setup slack, ``func`` (at least +0.50 ns)
+     - +0.014 ns
+     - +0.638 ns
+     - +0.475 ns
+     - +0.685 ns
+     - +0.716 ns
+     - met
+   * - Hold slack (at least 0)
+     - +0.072 ns
+     - +0.079 ns
+     - +0.082 ns
+     - +0.068 ns
+     - +0.086 ns
+     - met
+   * - Worst clock-tree slew, sign-off's parasitics (under 0.25 ns)
+     - 0.271 ns
+     - 0.253 ns
+     - 0.270 ns
+     - 0.255 ns
+     - 0.226 ns
+     - met
+   * - Register spread, flow extraction (no worse than R10's 0.791 ns)
+     - 0.791 ns
+     - 1.036 ns
+     - 0.479 ns
+     - 0.548 ns
+     - 0.512 ns
+     - met
+   * - Sign-off skew, ``core_clk``
+     - 0.866 ns
+     - 1.122 ns
+     - 0.534 ns
+     - 0.559 ns
+     - 0.522 ns
+     -
+   * - Power, sustained workload (no higher than R10's 47.81 mW)
+     - 47.81 mW
+     - 47.42 mW
+     - 46.66 mW
+     - 46.64 mW
+     - 46.76 mW
+     - met
+   * - Standard-cell area
+     - 464,637 um2
+     - 465,731 um2
+     - 461,510 um2
+     - 463,800 um2
+     - 461,040 um2
+     -
+   * - Static IR drop, worst rail
+     - 0.135%
+     - 0.124%
+     - 0.287%
+     - 0.131%
+     - 0.116%
+     - met (3%)
+   * - Register clock-pin slew, typical corner (150 ps)
+     - 79.0 ps
+     - 67.3 ps
+     - 68.0 ps
+     - 86.8 ps
+     - 91.0 ps
+     - within the limit, worse than R10
+   * - ``core_clk`` port skew, slow corner (0.5 ns)
+     - 0.158 ns
+     - 0.238 ns
+     - 0.173 ns
+     - 0.137 ns
+     - 0.150 ns
+     - met
+
+R14 meets every aim of the base that R11 missed, with R11's RTL,
+placement, spares, outline and pins: the worst clock-tree slew is 0.226 ns,
+the spread 0.512 ns, setup +0.716 ns and power 46.76 mW, 1.05 mW below R10.
+Its worst register clock-pin slew at the typical corner rose to 91.0 ps, at
+``u_density_accumulator.pin_address[18]``, within the 150 ps limit but above
+R10's 79.0 ps; it was not traced. R14 is not a release: its ECO and metal-only
+revisions were not run, and a release needs R14's records in
+``runs/signoff.csv`` before one ``make signoff`` of one commit, which did not
+fit in this session after release 1.3's run.
+
+Against R9 (45.48 mW), R14 takes 1.28 mW more. The spare clusters' own clock
+cost of R11 (1.04 mW: their flops' clock pins and the tree cells that clock
+only them) is not split out for R14; ``scripts/power_groups.py`` was not run
+on it.
+
 The flow of the trials
 ----------------------
 
-``runs/R12/flow.patch`` holds T8's flow against release 1.3's commit:
-``scripts/fit_layer_rc.py`` and the file it wrote, ``flow/layer_rc.tcl``
-(``python3 scripts/fit_layer_rc.py --def 6_final.def --spef 6_final.spef
---out flow/layer_rc.tcl --run R11`` on R11's flow results), the layer values
-sourced in ``flow/post_cts.tcl`` and ``flow/pre_global_route.tcl``, the
-repeater bar of 0.20 ns, the step that moves clock buffers off wires across
-an SRAM, the ``buf_8`` spare taps and ``buf_16`` SRAM taps, and the two new
-inputs of the stage stamps in the ``Makefile``. It applies to ``cd539f7``
-with ``git apply``. It is kept as a record and not committed into the flow,
-because commits after release 1.3's change documents only.
+``runs/R12/flow.patch`` holds R14's flow against release 1.3's commit
+``cd539f7`` and applies to it with ``git apply``: ``scripts/fit_layer_rc.py``
+and the file it wrote, ``flow/layer_rc.tcl`` (``python3
+scripts/fit_layer_rc.py --def 6_final.def --spef 6_final.spef --out
+flow/layer_rc.tcl --run R11`` on R11's flow results), the layer values
+sourced in ``flow/post_cts.tcl`` and ``flow/pre_global_route.tcl``, the step
+that moves clock buffers off wires across an SRAM, the ``buf_8`` spare taps
+and ``buf_16`` SRAM taps, the repeater bar of 0.15 ns, the routed-layout
+repair's setup margin of 0.65 ns, and the two new inputs of the stage stamps
+in the ``Makefile``. R12 had the bar at 0.20 ns and the margin at 0.2 ns, R13
+the bar at 0.17 ns and the margin at 0.65 ns; the patch's comments record
+why each changed. The patch is kept as a record and not committed into the
+flow, because commits after release 1.3's change documents only. The ECO and
+metal-only revisions were not run on R12, R13 or R14.

@@ -307,6 +307,69 @@ standard-cell area without the SRAMs (1,050,747 um2).
      - 0
      - 0
      - 465,731
+   * - T5
+     - 493a919
+     - global route, from R11's placement: fitted layer values from the tree stage on, repeater bar 0.20 ns; stopped (spread 0.935 ns and slew 0.249 ns on global-route parasitics with the fitted values)
+     - +0.08 (global route)
+     - 0
+     - 
+     - 
+     - 
+     - 
+   * - T6a
+     - 493a919
+     - tree stage, stopped while balancing: clock buffers moved off detoured wires, first version (26 moves, Steiner trees taken for detours)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - T6
+     - 493a919
+     - global route: buffers moved off detoured wires across an SRAM (14), buf_8 spare taps; leaf 43 not moved (spread 0.682 ns on global-route parasitics)
+     - +0.07 (global route)
+     - 0
+     - 
+     - 
+     - 
+     - 
+   * - T7
+     - 493a919
+     - global route: buffers moved off wires across an SRAM by place alone (16, leaf 43 among them); spread 0.353 ns, slew 0.220 ns at SRAM taps on global-route parasitics
+     - +0.06 (global route)
+     - 0
+     - 
+     - 
+     - 
+     - 
+   * - R12
+     - 493a919
+     - GDS, T7 with buf_16 SRAM taps (trial T8), full sign-off with --record, SIGNOFF PASS; slew 0.270 ns and setup +0.475 ns miss their aims
+     - +0.475 (sign-off)
+     - 0
+     - +0.082 (sign-off)
+     - 0
+     - 0
+     - 461,510
+   * - R13
+     - 493a919
+     - GDS, R12 with repeater bar 0.17 ns and routed-layout repair margin 0.65 ns (trial T9), full sign-off with --record, SIGNOFF PASS; slew 0.255 ns misses
+     - +0.685 (sign-off)
+     - 0
+     - +0.068 (sign-off)
+     - 0
+     - 0
+     - 463,800
+   * - R14
+     - 493a919
+     - GDS, R13 with repeater bar 0.15 ns (trial T10; runs/R12/flow.patch), full sign-off with --record, SIGNOFF PASS; every aim of the base met, not a release
+     - +0.716 (sign-off)
+     - 0
+     - +0.086 (sign-off)
+     - 0
+     - 0
+     - 461,040
 
 RTL freeze
 ----------

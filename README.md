@@ -22,6 +22,7 @@ spare cells in metal and via layers alone.
 | `wdb`, base with spare cells, release 1.3 | R11, flow of commit `9486752` | **SIGNOFF PASS**, and with `--release` | worst clock-tree slew 0.253 ns over the 0.25 ns aim; register spread 1.036 ns |
 | `wdb_eco`, ECO revision, release 1.3 | E7, ECO scripts of commit `1d69b06` on R11's layout | **SIGNOFF PASS**, and with `--release` | nothing |
 | `wdb_meco`, metal-only revision, release 1.3 | M2, spare patch of commit `8cf39a1` on R11's final database | **SIGNOFF PASS**, and with `--release` | nothing |
+| `wdb`, trial base after release 1.3, not a release | R14, release 1.3's flow with `runs/R12/flow.patch` | **SIGNOFF PASS** (with `--record`, in a checkout of that flow) | ECO and metal-only revisions not run on it; no release run |
 | `wdb`, base with spare cells, release 1.2 | R10, flow of commit `6f9905d` | **SIGNOFF PASS** | worst clock-tree slew 0.271 ns over the 0.25 ns aim; setup margin +0.014 ns |
 | `wdb_eco`, ECO revision, release 1.2 | E6, ECO scripts of commit `8cf39a1` on R10's layout | **SIGNOFF PASS** | nothing |
 | `wdb_meco`, metal-only revision, release 1.2 | M1, spare patch of commit `8cf39a1` on R10's final database | **SIGNOFF PASS** | nothing |
@@ -32,6 +33,21 @@ spare cells in metal and via layers alone.
 
 Release 1.3 is commit `cd539f7`: R11, E7 and M2, the base and its two
 revisions as that commit builds them. Later commits change documents only.
+
+After release 1.3, R11's two missed clock-tree figures were traced to their
+causes (`runs/R12.rst`): the flow judged clock wires on global-route
+parasitics whose per-layer values put half the extracted capacitance on
+Metal5, and one leaf of the counter tree's sample branch hung on a net across
+a record buffer, whose wire went round the buffer column and alone set the
+spread. Three trial bases on R11's placement carry the fixes: fitted layer
+values (`scripts/fit_layer_rc.py`), clock buffers moved off wires across an
+SRAM, stronger spare and SRAM clock taps, a repeater bar of 0.15 ns and a
+routed-layout repair that sizes up to 0.65 ns of setup margin. The last, R14,
+passes sign-off with setup +0.716 ns, worst clock-tree slew 0.226 ns,
+register spread 0.512 ns (sign-off skew 0.522 ns) and 46.76 mW, meeting every
+aim that R11 missed. Its flow is recorded as `runs/R12/flow.patch` against
+`cd539f7` and is not in the flow of this repository; its ECO and metal-only
+revisions were not run, and it is not a release.
 Release 1.2 is commit `a74be68`, release 1.1 commit `8d12a1e` and release 1.0
 commit `b68a74d`, and each stays buildable from its own commit.
 
@@ -211,12 +227,12 @@ described in [runs/](runs/runs.rst).
 
 The register spread after routing is 1.036 ns at the slow corner in R11,
 0.791 ns in R10, 0.805 ns in R9, 0.862 ns in R8 and 1.086 ns with R6's tree
-scripts (run R7). R11's tree is a level shallower than R10's, so its mean
-arrives 0.14 ns earlier, while the counter tree's sample branch ends as late
-as before (3.40 ns, R10 3.33 ns). The aim of
-0.4 ns was not reached, because the detailed routes of the counter tree's
-sample branch run longer than their global routes (`runs/R8.rst`,
-`runs/R9.rst`). The `reg_clk` pin capacitance misses the 25 fF aim because the
+scripts (run R7). In R11 one leaf of the counter tree's sample branch, six
+registers south of the record buffer `b_high` hung on a net north of it,
+arrives 0.42 ns after the rest of the branch and sets the spread; without it
+the spread would be 0.705 ns (`runs/R12.rst`). The trial base R14, not a
+release, reaches 0.512 ns. The first aim of 0.4 ns was not reached in any
+signed-off run. The `reg_clk` pin capacitance misses the 25 fF aim because the
 pin stands over the mask SRAM and its root buffer 362 um away; moving the pin
 would change the pin order that the chip holds.
 
@@ -279,15 +295,16 @@ Yosys with its built-in slang front end, Verilator, Icarus Verilog, OpenSTA and 
 
 ## Open items
 
-- The worst clock-tree slew at the slow corner is 0.253 ns on sign-off's
-  parasitics in R11 (R10 0.271 ns, R9 0.244 ns), over the 0.25 ns aim, at the
-  input of spare cluster 12's clock buffer, the far end of its tap wire. The
-  repeater pass read that wire under its bar on global-route parasitics.
-- The register arrival spread is 1.036 ns at the slow corner in R11, worse than
-  R10's 0.791 ns and above the 0.4 ns aimed for. The counter tree's sample
-  branch, whose detailed routes run longer than the global routes on which
-  the balance step judges it, ends at 3.40 ns while the five-level tree's mean
-  is 0.14 ns earlier than R10's. Timing closes over it, and sign-off passes.
+- In release 1.3 (R11) the worst clock-tree slew at the slow corner is
+  0.253 ns on sign-off's parasitics (R10 0.271 ns, R9 0.244 ns), over the
+  0.25 ns aim, and the register arrival spread is 1.036 ns, worse than R10's
+  0.791 ns. Both causes are found and fixed in the trial base R14 (0.226 ns,
+  0.512 ns; `runs/R12.rst`), whose flow stands as `runs/R12/flow.patch`. A
+  release with it needs its ECO and metal-only revisions, its records in
+  `runs/signoff.csv`, and one `make signoff` of one commit (about 2 hours 40
+  minutes); none of these was made.
+- R14's worst register clock-pin slew at the typical corner is 91.0 ps, within
+  the 150 ps limit but above R10's 79.0 ps and R11's 67.3 ps; it was not traced.
 - The `reg_clk` pin capacitance of 45 to 49 fF is above the 25 fF aimed for,
   because the pin stands over the mask SRAM and its root buffer 362 um away.
   Only a pin move, which would change the pin order, would reach the aim.
