@@ -489,6 +489,16 @@ of the capture control's registers, widened by 20 um, and placement runs at a
 target density of 0.55 to leave it. The figures after routing rest on the
 flow's own extraction.
 
+This is the tree of release 1.3 (R11). ``runs/R12.rst`` traces R11's two
+missed clock figures to the platform's Metal5 capacitance, half the
+extracted value, in the global-route parasitics on which the repeater pass
+and the balance step judge the tree, and to a leaf of the counter tree's
+sample branch hung across a record buffer. The trial base R14, with fitted
+layer values, clock buffers moved off wires across an SRAM, stronger spare
+and SRAM taps and a repeater bar of 0.15 ns (``runs/R12/flow.patch``), reached
+a worst clock-tree slew of 0.226 ns and a spread of 0.512 ns; it is not in
+this flow.
+
 Timing closure
 --------------
 
