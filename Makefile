@@ -30,7 +30,7 @@ OPENROAD = openroad -no_init -threads $(NUM_CORES) -exit
 
 CONSTRAINTS = flow/wdb_flow.sdc $(wildcard constraints/*.sdc)
 MODE_SDC = constraints/wdb_func.sdc constraints/wdb_shift.sdc
-GRT_SCRIPTS = flow/pre_global_route.tcl flow/global_route.tcl
+GRT_SCRIPTS = flow/pre_global_route.tcl flow/global_route.tcl flow/layer_rc.tcl
 SRAM_MASTERS = RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist \
   RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x16_c2_bm_bist
 SRAM_LIB_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
@@ -103,7 +103,7 @@ $(FLOW_STAMPS)/place.done: $(FLOW_STAMPS)/place.inputs
 
 $(FLOW_STAMPS)/cts.inputs: FORCE | $(FLOW_STAMPS)/place.done
 	$(call content_stamp,$(FLOW_RESULTS)/3_place.odb $(FLOW_RESULTS)/3_place.sdc $(CONSTRAINTS) \
-	  flow/clock_tree.tcl flow/post_cts.tcl,Global route)
+	  flow/clock_tree.tcl flow/post_cts.tcl flow/layer_rc.tcl,Global route)
 
 $(FLOW_STAMPS)/cts.done: $(FLOW_STAMPS)/cts.inputs
 	$(ORFS) do-cts

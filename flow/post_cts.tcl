@@ -6,6 +6,13 @@ set ::clock_tree_built 1
 read_sdc $::env(WDB_ROOT)/flow/wdb_flow.sdc
 set_propagated_clock [all_clocks]
 
+# Wire resistance and capacitance per layer as fitted to the flow's extraction of R11's routed
+# layout (flow/layer_rc.tcl, written by scripts/fit_layer_rc.py). The platform's values put half the
+# extracted capacitance on Metal5, where the long clock wires run: global-route parasitics gave the
+# counter tree's sample branch 0.096 pF on a net that extraction read at 0.186 pF, and that branch
+# arrived 0.48 ns later at sign-off than on the estimates that balanced it (runs/R12.rst).
+source $::env(WDB_ROOT)/flow/layer_rc.tcl
+
 # Clock wires are routed on Metal4 and Metal5 (flow/routing_layers.tcl), and the platform's clock
 # wire resistance is about four times theirs. On the long repeated wires round the SRAM columns the
 # estimates then put 1.4 ns more latency on some branches than global routing, and timing repair
@@ -14,9 +21,11 @@ set_wire_rc -clock -layers {Metal4 Metal5}
 estimate_parasitics -placement
 
 # Spare flops on the register tree
-# Each cluster's spare flops get one buf_2 beside them, fed through a buf_4 at the nearest pin of a
+# Each cluster's spare flops get one buf_2 beside them, fed through a buf_8 at the nearest pin of a
 # register-tree net that drives only buffers and has fewer than 8 loads, so that it stays within the
-# fanout limit of 8 and the leaves keep their room. The buf_4 keeps the wire to the cluster off the tree:
+# fanout limit of 8 and the leaves keep their room. R11's buf_4 left the tap wire to cluster 12 at
+# 0.253 ns of slew at sign-off, and trial T5's the wire to cluster 24 at 0.249 ns on global-route
+# parasitics, the worst of each tree. The tap buffer keeps the wire to the cluster off the tree:
 # hung on the tree net directly, such wires slowed the leaves behind them, drew repeaters and made
 # balancing raise 190 groups of registers in trial T3. The distance counts the detour round the end
 # of an SRAM that lies between, since the SRAMs block Metal1 to Metal4 and Metal5 runs east-west.
@@ -107,7 +116,7 @@ foreach entry $spare_buffers {
   foreach iterm [[[[$block findInst [lindex $names 0]] findITerm CLK] getNet] getITerms] {
     if {[$iterm isOutputSignal]} { set cluster_buffer [[$iterm getInst] getName] }
   }
-  insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [get_pins $cluster_buffer/A] \
+  insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [get_pins $cluster_buffer/A] \
     -location [list [expr {[lindex $point 0] / 1000.0}] [expr {[lindex $point 1] / 1000.0}]] -buffer_name clkbuf_spare_tap_$label
 }
 puts [format "Spare flops clocked from the register tree: %d in %d clusters, farthest tap %.0f um away" \
@@ -247,9 +256,14 @@ estimate_parasitics -placement
 # net ran 1.9 mm for 0.2 mm between its pins, with 0.5 ns of slew at the slow corner. Each clock
 # net whose slew on global-route parasitics is over the limit gets a repeater halfway along the
 # routed path to its farthest pin that is over, and the tree is routed again, up to eight times.
-# Global-route parasitics read low against sign-off's extraction at maximum RC: the net that R10
-# judged at 0.172 ns here, under the old bar of 0.18 ns, had 0.271 ns at sign-off (1.58 times).
-# The bar of 0.15 ns keeps such a net under the 0.25 ns aim for the clock tree.
+# With the platform's layer values, global-route parasitics read low against sign-off's extraction
+# at maximum RC: the net that R10 judged at 0.172 ns here had 0.271 ns at sign-off (1.58 times),
+# and R11's bar of 0.15 ns still let a spare tap wire through at 0.253 ns. With the fitted values
+# the estimate follows the extraction, and sign-off's maximum RC adds 12% to its capacitance. A bar
+# of 0.20 ns was not enough in R12: five leaves across an SRAM from their driver, read at 0.200 ns
+# here, had 0.252 ns on the flow's extraction, whose detailed route ran longer, and the sample
+# branch's trunk round the buffer column, read at 0.166 ns here, had 0.243 ns at sign-off (1.46
+# times). The bar of 0.15 ns keeps such a wire under the 0.25 ns aim for the clock tree.
 set repeat_slew 0.15
 source $::env(WDB_ROOT)/flow/routing_layers.tcl
 source $::env(WDB_ROOT)/flow/global_route.tcl
@@ -324,6 +338,147 @@ proc ::wdb_guide_paths {boxes start} {
 proc ::wdb_by_distance {distance a b} {
   return [expr {[lindex $distance $a] < [lindex $distance $b] ? -1 : [lindex $distance $a] > [lindex $distance $b]}]
 }
+
+# Clock buffers across an SRAM from their driver
+# The SRAMs block Metal1 to Metal4 and Metal5 runs east-west, so a clock wire from a driver on one
+# side of an SRAM to a buffer on the other goes through the channel beside the SRAM's end, or round
+# it when the signal routes fill that channel. In R11 the counter tree's sample branch hung leaf 43,
+# south of the record buffer b_high, on a level-3 net north of it: the column channel east of b_high
+# is full, so the route ran round the buffer column's west end, drew two repeaters, and that leaf's
+# six registers arrived 0.42 ns after the rest of the branch, which set the register spread (1.122 ns
+# at sign-off, 0.705 ns without them). Such a buffer, with an SRAM between it and its driver
+# (counting the 100 um channels beside each SRAM), moves to the nearest net of the same tree below
+# the same clock gate (or the same ungated tree) that has fewer than 8 loads, is not below the
+# buffer itself, is driven at the same depth or one level above, from nearer than its own driver
+# and with no SRAM between. Trial T6 chose the buffers by a detour on the global route instead, and
+# left leaf 43 where it was: that call routed the net through the channel, and the repeater pass's
+# next call round the column's end.
+proc ::wdb_domains {} {
+  # Each clock net's tree (the clock gate above it, or the port) and depth in buffers below its root
+  set block [ord::get_db_block]
+  set domain [dict create]
+  set depth [dict create]
+  set queue {}
+  foreach port {core_clk reg_clk} {
+    set net [[$block findBTerm $port] getNet]
+    lappend queue [list $net $port 0]
+  }
+  while {[llength $queue]} {
+    lassign [lindex $queue 0] net root level
+    set queue [lrange $queue 1 end]
+    if {[dict exists $domain [$net getName]]} continue
+    dict set domain [$net getName] $root
+    dict set depth [$net getName] $level
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[regexp {^sg13g2_(buf|inv|dlygate)} $master]} {
+        foreach term [$inst getITerms] {
+          if {[$term isOutputSignal] && [$term getNet] ne "NULL"} { lappend queue [list [$term getNet] $root [expr {$level + 1}]] }
+        }
+      } elseif {[string match sg13g2_slgcp* $master] && [[$iterm getMTerm] getName] eq "CLK"} {
+        lappend queue [list [[$inst findITerm GCLK] getNet] [$inst getName] 0]
+      }
+    }
+  }
+  return [list $domain $depth]
+}
+proc ::wdb_below {net} {
+  # Names of the nets below a net, through buffers
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {![regexp {^sg13g2_(buf|inv|dlygate)} [[$inst getMaster] getName]]} continue
+    foreach term [$inst getITerms] {
+      if {[$term isOutputSignal] && [$term getNet] ne "NULL"} {
+        lappend found [[$term getNet] getName] {*}[wdb_below [$term getNet]]
+      }
+    }
+  }
+  return $found
+}
+proc ::wdb_sram_between {sram_boxes x1 y1 x2 y2} {
+  foreach sram $sram_boxes {
+    if {!(($y1 < [$sram yMin] && $y2 > [$sram yMax]) || ($y2 < [$sram yMin] && $y1 > [$sram yMax]))} continue
+    set low [expr {[$sram xMin] - 100000}]
+    set high [expr {[$sram xMax] + 100000}]
+    if {$x1 >= $low && $x1 <= $high && $x2 >= $low && $x2 <= $high} { return 1 }
+  }
+  return 0
+}
+lassign [wdb_domains] domains depths
+set clock_nets {}
+dict for {name root} $domains { lappend clock_nets [$block findNet $name] }
+set report [open $::env(REPORTS_DIR)/4_clock_detours.rpt w]
+set rehung 0
+set removed {}
+foreach net $clock_nets {
+  if {$net in $removed} continue
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { set driver $iterm }
+  }
+  if {$driver eq ""} continue
+  lassign [lrange [$driver getAvgXY] 1 2] dx dy
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {![regexp {^sg13g2_buf_} [[$inst getMaster] getName]] || [string match clkbuf_root_* [$inst getName]]} continue
+    lassign [lrange [$iterm getAvgXY] 1 2] x y
+    if {![wdb_sram_between $sram_boxes $dx $dy $x $y]} continue
+    set straight [expr {abs($x - $dx) + abs($y - $dy)}]
+    set name [$net getName]
+    set below [wdb_below [[$inst findITerm X] getNet]]
+    set best ""
+    set best_distance Inf
+    foreach candidate $clock_nets {
+      set candidate_name [$candidate getName]
+      if {$candidate_name eq $name || [dict get $domains $candidate_name] ne [dict get $domains $name]} continue
+      set level [dict get $depths $candidate_name]
+      if {$level > [dict get $depths $name] || $level < [dict get $depths $name] - 1 || $candidate_name in $below} continue
+      set loads 0
+      set source ""
+      foreach term [$candidate getITerms] {
+        if {[$term isInputSignal]} { incr loads }
+        if {[$term isOutputSignal]} { set source $term }
+      }
+      if {$source eq "" || $loads >= 8} continue
+      lassign [lrange [$source getAvgXY] 1 2] cx cy
+      if {[wdb_sram_between $sram_boxes $cx $cy $x $y]} continue
+      set candidate_distance [expr {abs($x - $cx) + abs($y - $cy)}]
+      if {$candidate_distance < $straight && $candidate_distance < $best_distance} {
+        set best $candidate
+        set best_distance $candidate_distance
+      }
+    }
+    if {$best eq ""} {
+      puts $report [format "%-40s on %-60s %.0f um from its driver across an SRAM, no nearer net on its side, left as it is" \
+        [$inst getName] $name [expr {$straight / 1000.0}]]
+      continue
+    }
+    puts $report [format "%-40s on %-60s %.0f um from its driver across an SRAM, moved to %s, %.0f um away" \
+      [$inst getName] $name [expr {$straight / 1000.0}] [$best getName] [expr {$best_distance / 1000.0}]]
+    $iterm disconnect
+    $iterm connect $best
+    incr rehung
+    # A buffer that drove only the moved one (a spare cluster's tap) goes
+    set loads 0
+    foreach term [$net getITerms] { incr loads [$term isInputSignal] }
+    if {!$loads && [regexp {^sg13g2_buf_} [[[$driver getInst] getMaster] getName]]} {
+      puts $report "  [[$driver getInst] getName] drives nothing now and is removed"
+      odb::dbInst_destroy [$driver getInst]
+      lappend removed $net
+      set clock_nets [lsearch -all -inline -not -exact $clock_nets $net]
+      odb::dbNet_destroy $net
+      break
+    }
+  }
+}
+close $report
+puts "Clock buffers moved off wires across an SRAM: $rehung"
+estimate_parasitics -placement
 
 set ::repeaters 0
 set report [open $::env(REPORTS_DIR)/4_clock_repeaters.rpt w]
@@ -751,7 +906,9 @@ foreach inst [$block getInsts] {
   $pin connect [[[$block findInst $tap] findITerm X] getNet]
   estimate_parasitics -placement
   set id [$inst getId]
-  insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [get_pins $name/A_CLK] \
+  # A buf_16 drives the wire: with buf_8, trial T7 read 0.22 ns of slew at the far end of four of
+  # these wires on global-route parasitics, the worst of the tree, which sign-off would read over 0.25 ns.
+  insert_buffer -buffer_cell sg13g2_buf_16 -load_pins [get_pins $name/A_CLK] \
     -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] -buffer_name sram_clock_tap_$id
   insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [get_pins $name/A_CLK] \
     -location [list [expr {$pin_x / 1000.0}] [expr {$pin_y / 1000.0}]] -buffer_name sram_clock_pin_$id

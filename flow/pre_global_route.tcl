@@ -1,6 +1,9 @@
 # Before global routing: routing layers, and hold repair under a setup floor
 source $::env(WDB_ROOT)/flow/global_route.tcl
 
+# Wire resistance and capacitance per layer as fitted to the flow's extraction (flow/post_cts.tcl)
+source $::env(WDB_ROOT)/flow/layer_rc.tcl
+
 # The stage's stock repair mends setup and hold in one call, and its hold pass may then delay a
 # segment that setup-critical loads share, down to the setup margin of 0.05 ns. Hold is repaired
 # here as after the tree (flow/post_cts.tcl): first under a setup floor of 0.7 ns, then the rest.

@@ -22,8 +22,10 @@ set_propagated_clock [all_clocks]
 
 set hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 0.1}]
 # Sign-off times the slow corner at maximum RC, 12% over the nominal extraction used here; the
-# layout of c7297d4 read +0.063 ns here and -0.118 ns at sign-off.
-set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 0.2}]
+# layout of c7297d4 read +0.063 ns here and -0.118 ns at sign-off. The base aims at +0.50 ns at
+# sign-off, so its repair sizes up to a margin of 0.65 ns here: with 0.2 ns, R12's input path
+# from sample_valid to the S1 clock gate kept a buf_1 driving seven loads and ended at +0.475 ns.
+set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 0.65}]
 # The first hold pass keeps the setup floor of the tree stage (flow/post_cts.tcl), so that hold
 # delay goes on the late registers' branches rather than on a segment that setup-critical loads share.
 set hold_setup_floor [expr {[info exists ::env(ECO_HOLD_SETUP_FLOOR)] ? $::env(ECO_HOLD_SETUP_FLOOR) : 0.7}]
