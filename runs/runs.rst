@@ -370,6 +370,24 @@ standard-cell area without the SRAMs (1,050,747 um2).
      - 0
      - 0
      - 461,040
+   * - E8
+     - 493a919 with eco/rtl.patch
+     - ECO on R14 (flow of 8cda386, ECO scripts unchanged since 1d69b06), 7 threads, full sign-off with --record, SIGNOFF PASS (disturbance 243, every spare kept)
+     - +0.179 (sign-off)
+     - 0
+     - +0.087 (sign-off)
+     - 0
+     - 0
+     - 463,733
+   * - M3
+     - 493a919 with meco/rtl.patch
+     - metal-only change on R14's final database (spare patch unchanged since 8cf39a1), 7 threads, full sign-off with --record, SIGNOFF PASS (no cell added, moved, resized or removed, 65 nets rerouted)
+     - +0.716 (sign-off)
+     - 0
+     - +0.087 (sign-off)
+     - 0
+     - 0
+     - 461,035
 
 RTL freeze
 ----------
@@ -476,3 +494,5 @@ Records
 - ``R12.rst``: the causes of R11's clock-tree slew and register spread (global-route parasitics
   against extraction, a clock leaf hung across an SRAM), fitted layer values, and the tree-stage
   trials T5 to T8 with their flow in ``R12/flow.patch``.
+- ``R14.rst``: R14's flow in the repository, its power by group and typical clock-pin slew,
+  the revisions E8 and M3 on it; release 1.4.
