@@ -362,7 +362,9 @@ ungated registers after routing. The SRAM clock pins are held out of the tree
 while it is built. Each SRAM is then hung on the trunk net nearest its clock
 pin that is early enough, through a buffer at the tap, a buffer at the SRAM
 and delay cells between them, until it leads the register mean by 0.5 ns at
-the slow corner. Leaf nets are never tapped.
+the slow corner. Leaf nets are never tapped. The tap buffer is a ``buf_16``
+since R14, because with a ``buf_8`` four of these wires had the tree's worst
+slew on global-route parasitics (0.22 ns in trial T7).
 
 The tree builder roots each tree in the middle of its sinks and leaves the
 port net unbuffered. In R8 the ``core_clk`` port net ran about 2 mm to two
@@ -383,67 +385,85 @@ detour. These rules keep such detours off the tree or buffer them:
   estimates of the flow and of the clock report take the clock wires'
   resistance from those layers too, about a quarter of the platform's
   default, which otherwise put 1.4 ns more latency on the repeated branches
-  than global routing.
+  than global routing. From the tree stage on, the flow's per-layer values
+  are fitted to its own extraction of R11 (``flow/layer_rc.tcl``, written by
+  ``scripts/fit_layer_rc.py``), because the platform's values put half the
+  extracted capacitance on Metal5, where the long clock wires run (0.096 pF
+  on global-route parasitics for a net extracted at 0.186 pF).
 * A clock buffer whose loads all lie across an SRAM from it is moved to their
   side, and a register or clock-gate pin that lies across an SRAM from its
   driver gets a buffer of its own on its side (R2 had six register clock pins
-  at 368 ps of slew at the typical corner).
+  at 368 ps of slew at the typical corner). Since R14 a clock buffer with an
+  SRAM, or the 100 um channel beside it, between itself and its driver is
+  hung on the nearest net of the same tree on its own side that has room. In
+  R11 one leaf of the counter tree's sample branch hung on a net across the
+  record buffer ``b_high``, its wire went round the buffer column's west end,
+  and its six registers arrived 0.42 ns after the rest of the branch.
 * Trunk nets between the channels of the buffer column still go round the
   column's ends. In R8 one such net ran 1.9 mm for 0.2 mm between its pins,
   with 0.5 ns of slew. The tree is routed globally, and every clock net whose
   slew on global-route parasitics is over 0.15 ns gets a repeater halfway
   along its routed path to its farthest slow pin, found on the net's
   global-route guides. This repeats until no net is over, at most eight
-  times (six rounds and 32 repeaters in R11, worst slew 0.147 ns on
-  global-route parasitics at the end). The bar was 0.18 ns up to R10, but
-  sign-off's extraction at maximum RC reads such a net about 1.6 times as
-  slow: R10's worst clock net read 0.172 ns here and 0.271 ns at sign-off. A
-  net routed shorter than 300 um is slow because of its driver, a clock
-  gate's output, and gets no repeater.
+  times (three rounds and 16 repeaters in R14, with one net left at
+  0.164 ns that the pass could not divide). The bar was 0.18 ns up to R10 and
+  0.15 ns on the platform's layer values in R11. With the fitted values the
+  trials showed that 0.20 and 0.17 ns were not enough (R12 and R13 had 0.270
+  and 0.255 ns at sign-off), so the bar stays at 0.15 ns. A net routed
+  shorter than 300 um is slow because of its driver, a clock gate's output,
+  and gets no repeater.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 17 17 17 19
+   :widths: 26 14 14 14 14 18
 
    * - core_clk, slow corner
      - R8
      - R9
      - R11
+     - R14
      - Note
    * - Pin capacitance in the models
      - 0.26 to 0.32 pF
      - 19 to 21 fF
      - 19 to 21 fF
+     - not yet written
      - ``reg_clk`` 87 to 95, 45 to 50 and 45 to 50 fF
    * - Worst clock-tree slew after routing
      - 0.594 ns at ``clkbuf_0_core_clk/A``
      - 0.219 ns
      - 0.234 ns
-     - flow extraction; 0.656, 0.244 and 0.253 ns on sign-off's
+     - 0.204 ns
+     - flow extraction; 0.656, 0.244, 0.253 and 0.226 ns on sign-off's
    * - Register insertion delay after routing
      - 2.30 to 3.17 ns
      - 2.32 to 3.13 ns
      - 2.36 to 3.40 ns
-     - mean 2.49, 2.49 and 2.58 ns
+     - 2.71 to 3.23 ns
+     - mean 2.49, 2.49, 2.58 and 2.92 ns
    * - Register spread after routing
      - 0.862 ns
      - 0.805 ns
      - 1.036 ns
-     - fast corner 0.694, 0.524 and 0.683 ns
+     - 0.512 ns
+     - fast corner 0.694, 0.524, 0.683 and 0.385 ns
    * - Gated branches, worst mean offset
      - +0.254 ns
      - +0.199 ns
      - +0.270 ns
+     - +0.136 ns
      - from the ungated registers
    * - SRAM lead after routing
      - 0.42 to 0.77 ns
      - 0.54 to 0.67 ns
      - 0.53 to 0.67 ns
+     - 0.42 to 0.62 ns
      - planned about 0.5 ns
    * - Free space around the capture control
      - 32%
      - 34%
      - 29%
+     - 33%
      - planned about 40%
 
 The root buffer and the repeaters shift whole subtrees. With them the free
@@ -473,9 +493,10 @@ parts took a sixth level of 64 buffers for every register: 0.23 ns more mean
 latency and 1.94 mW at sign-off (``runs/R11.rst``). Since R11 the spare flops
 are disconnected before the tree is built, so the register tree has R9's
 five levels (221 clusters). Afterwards each cluster's flops get a ``buf_2``
-beside them, fed by a ``buf_4`` placed at the nearest pin of a trunk net of
+beside them, fed by a ``buf_8`` (a ``buf_4`` in R11, whose tap wire to
+cluster 12 reached 0.253 ns) placed at the nearest pin of a trunk net of
 the ungated register tree with fewer than 8 loads, where the distance counts
-the detour round an SRAM between them. The ``buf_4`` keeps the wire to a
+the detour round an SRAM between them. The tap keeps the wire to a
 remote cluster off the tree, and the spare flops are balanced with the other
 registers. Hung straight on the tree, the long spare wires slowed the leaves
 behind them and drew repeaters, and balancing then raised more than 180 groups
@@ -489,15 +510,10 @@ of the capture control's registers, widened by 20 um, and placement runs at a
 target density of 0.55 to leave it. The figures after routing rest on the
 flow's own extraction.
 
-This is the tree of release 1.3 (R11). ``runs/R12.rst`` traces R11's two
-missed clock figures to the platform's Metal5 capacitance, half the
-extracted value, in the global-route parasitics on which the repeater pass
-and the balance step judge the tree, and to a leaf of the counter tree's
-sample branch hung across a record buffer. The trial base R14, with fitted
-layer values, clock buffers moved off wires across an SRAM, stronger spare
-and SRAM taps and a repeater bar of 0.15 ns (``runs/R12/flow.patch``), reached
-a worst clock-tree slew of 0.226 ns and a spread of 0.512 ns; it is not in
-this flow.
+This is the tree of release 1.4 (R14, ``runs/R12.rst`` and
+``runs/R14.rst``). It keeps R11's five levels and spare clusters, and its
+sign-off figures meet the 0.25 ns clock-tree slew aim and R10's spread. The
+spread of 0.512 ns stays above the first aim of 0.4 ns.
 
 Timing closure
 --------------

@@ -403,3 +403,8 @@ the bar at 0.17 ns and the margin at 0.65 ns; the patch's comments record
 why each changed. The patch is kept as a record and not committed into the
 flow, because commits after release 1.3's change documents only. The ECO and
 metal-only revisions were not run on R12, R13 or R14.
+
+After this record, commit ``8cda386`` applied the patch to the flow
+unchanged, and R14 became the base of release 1.4. Its power by group, the
+trace of its typical clock-pin slew and its two revisions, E8 and M3, are in
+``runs/R14.rst``.
