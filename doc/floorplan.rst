@@ -427,8 +427,8 @@ detour. These rules keep such detours off the tree or buffer them:
      - 0.26 to 0.32 pF
      - 19 to 21 fF
      - 19 to 21 fF
-     - not yet written
-     - ``reg_clk`` 87 to 95, 45 to 50 and 45 to 50 fF
+     - 19 to 21 fF
+     - ``reg_clk`` 87 to 95, 45 to 50, 45 to 50 and 45 to 50 fF
    * - Worst clock-tree slew after routing
      - 0.594 ns at ``clkbuf_0_core_clk/A``
      - 0.219 ns

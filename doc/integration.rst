@@ -87,7 +87,7 @@ driver sees these pin capacitances, as the models give them:
    :header-rows: 1
    :widths: 28 24 24 24
 
-   * - Pin (R11)
+   * - Pin (R11 and R14)
      - Slow
      - Typical
      - Fast
@@ -238,14 +238,15 @@ These differ:
    * - Netlist
      - base with 35 spare clusters (702 cells)
      - base plus the tolerance and allowance flops and their logic
-       (250 cells added, moved or resized in E7, and 45 removed; 250 and 33
-       in E6, 281 and 44 in E5, 267 and 46 in E4), every spare kept
+       (243 cells added, moved or resized in E8, and 33 removed; 250 and 45
+       in E7, 250 and 33 in E6, 281 and 44 in E5, 267 and 46 in E4), every
+       spare kept
      - base with eleven spares reconnected; no cell added, moved, resized or
-       removed (M1 and M2)
+       removed (M1, M2 and M3)
    * - Scan chains
-     - 8 chains, 3,338 flops with the 72 spare flops (R10 and R11; 3,266 in R8 and R9)
+     - 8 chains, 3,338 flops with the 72 spare flops (R10, R11 and R14; 3,266 in R8 and R9)
      - the eight new flops join ``core_clk`` chain 6 next to their
-       neighbours (8 chains, 3,346 flops in E6 and E7)
+       neighbours (8 chains, 3,346 flops in E6, E7 and E8)
      - as the base; the spare flop that holds the flag stays in its chain
    * - Liberty timing
      - from the base layout
@@ -270,7 +271,7 @@ Masks of the metal-only revision
 ``make meco-masks`` compares the metal-only revision's GDS with the base's of
 the same build, cell by cell and for the top cell by its own shapes and its
 instances, and names the differing layers from the kit's layer table. On M1
-against R10, and on M2 against R11, they are:
+against R10, on M2 against R11 and on M3 against R14, they are:
 
 .. list-table::
    :header-rows: 1
@@ -380,8 +381,8 @@ script and SIZE is their bounding box, no obstruction or pin shape lies inside
 the notch, every port of ``wdb.v`` has a pin, and no shape lies on TopVia2 or
 TopMetal2. ``make views`` runs it on every revision. On the base layouts of R8
 and R9 it passes with 296 ports and the two supply pins, and on the ECO
-layouts of E4 and E5 with the same, as on every layout of release 1.2 and on
-R11, E7 and M2. ``make check_lef_fails`` shows it failing on the base's
+layouts of E4 and E5 with the same, as on every layout of releases 1.2,
+1.3 and 1.4. ``make check_lef_fails`` shows it failing on the base's
 abstract as OpenROAD writes it (no polygon, shapes in the notch, one on
 TopMetal2), on a copy without the ``record_start`` pin, and on a copy with a
 malformed line.
@@ -439,8 +440,8 @@ share and no more:
 * The arcs assume a sharp clock edge at the pin. A slower edge clocks the
   block's registers later, through the root buffer. A chip-level tool must add
   that delay to clock-to-output and hold and take it from setup: at a 0.3 ns
-  edge, up to 146 ps at the slow corner, 115 ps at the typical and 85 ps at the
-  fast one (R11; 147, 115 and 85 ps on R9). ``test_mode`` and ``scan_en`` have no arcs and must be held at
+  edge, up to 146 ps at the slow corner, 114 ps at the typical and 85 ps at the
+  fast one (R14; 146, 115 and 85 ps on R11, 147, 115 and 85 ps on R9). ``test_mode`` and ``scan_en`` have no arcs and must be held at
   0 in the functional mode and at 1 in shift.
 
 The table gives a few arcs of the functional models, as ``make views`` wrote
@@ -494,8 +495,9 @@ uncertainty), 10 ps for clock-to-output and 1 ps for the clock-tree arcs.
 Setup and hold come no closer because the model folds a port's wire into its
 pin capacitance and times it from an ideal ramp at the pin. The worst are the
 long input nets (``scan_in[7]``, ``record_start``, ``reg_rst_n`` on R9, and
-``scan_in[6]`` on R11), where the model is optimistic on hold by up to 25 ps on
-R9 and 40 ps on R11, which the chip's hold uncertainty must cover. Clock-to-output differs by the interpolation between the delay
+``scan_in[6]`` on R11, ``scan_in[7]`` on R14), where the model is optimistic
+on hold by up to 25 ps on R9, 40 ps on R11 and 22 ps on R14, which the chip's
+hold uncertainty must cover. Clock-to-output differs by the interpolation between the delay
 tables' load points. At the 0.3 ns edge each tolerance grows by the
 clock-edge allowance of its corner (165, 130 and 95 ps), and the block's own
 response to the slower edge must stay within that allowance, since it is the
@@ -505,7 +507,7 @@ figure a chip-level tool must add.
    :header-rows: 1
    :widths: 16 10 13 13 18 14 16
 
-   * - Corner (R11)
+   * - Corner (R14)
      - Edge
      - Setup
      - Hold
@@ -514,50 +516,50 @@ figure a chip-level tool must add.
      - Block's response
    * - slow
      - sharp
-     - -39.2 ps
-     - +40.3 ps
-     - -4.2, -3.2 ps
-     - 0.1 ps
+     - -27.1 ps
+     - +22.1 ps
+     - -3.1, -2.2 ps
+     - 0.0 ps
      -
    * - slow
      - 0.3 ns
-     - -171.6 ps
-     - +186.7 ps
-     - -150.6, -135.6 ps
-     - -142.7 ps
+     - -156.8 ps
+     - +168.4 ps
+     - -145.7, -131.1 ps
+     - -143.7 ps
      - 146.4 ps
    * - typical
      - sharp
-     - -31.4 ps
-     - +29.6 ps
-     - -4.2, -3.1 ps
-     - 0.0 ps
+     - -21.2 ps
+     - +18.2 ps
+     - -2.8, -2.2 ps
+     - 0.1 ps
      -
    * - typical
      - 0.3 ns
-     - -135.4 ps
-     - +144.5 ps
-     - -119.1, -107.0 ps
-     - -110.1 ps
-     - 114.9 ps
+     - -123.3 ps
+     - +132.3 ps
+     - -113.2, -102.3 ps
+     - -110.9 ps
+     - 114.1 ps
    * - fast
      - sharp
-     - -25.4 ps
-     - +21.8 ps
-     - -3.6, -3.4 ps
-     - 0.0 ps
+     - -17.7 ps
+     - +15.9 ps
+     - -2.5, -2.6 ps
+     - 0.1 ps
      -
    * - fast
      - 0.3 ns
-     - -102.5 ps
-     - +106.9 ps
-     - -88.8, -80.4 ps
+     - -92.3 ps
+     - +98.7 ps
+     - -85.0, -77.2 ps
      - -82.4 ps
-     - 85.2 ps
+     - 84.8 ps
 
 Differences are model less block, the worst of each kind over the ports, in
-the functional mode, from ``make views`` on R11. The shift mode gives the same
-worst figures within 0.1 ps. On R9 the slow corner's sharp edge read -30.9 ps
+the functional mode, from ``make views`` on R14 in release 1.4's run. The shift mode gives the same
+worst figures within 0.2 ps. On R9 the slow corner's sharp edge read -30.9 ps
 of setup and +25.4 ps of hold, and the block's response was 146.7, 114.5 and
 85.0 ps.
 ``make check_model_fails`` shows the

@@ -132,8 +132,8 @@ changed nothing. Sign-off (``signoff run signoff/wdb_eco.toml --record``):
 
 E8's worst setup path is again the ECO's capture loop into
 ``buffer_state_a``, as in E7. The capture loop against 8.10 ns, scan shift,
-four-state reset, floorplan, grid and spare checks were not run in this
-checkout. The release run makes them.
+four-state reset, floorplan, grid and spare checks ran in the release run
+below.
 
 M3: the metal-only revision on R14
 ----------------------------------
@@ -179,6 +179,82 @@ cluster 33, and routed 26 nets:
 The new paths' setup slack is read at the slow corner and their hold at the
 fast corner, on M3's sign-off parasitics with the ``func`` constraints and
 on-chip variation. The GDS layers against R14's, the capture loop, scan
-shift, four-state reset, floorplan, grid and spare checks were not run in
-this checkout. The release run makes them.
+shift, four-state reset, floorplan, grid and spare checks ran in the release
+run below.
 
+Release 1.4
+-----------
+
+Release 1.4 is commit ``92d4118``, which holds R14's flow (``8cda386``), the
+ECO scripts and spare patch of release 1.3, and the three levels' records in
+``runs/signoff.csv``. A fresh clone of that commit ran ``make signoff
+NUM_CORES=7`` from an empty ``build/``, started at the commit and not moved.
+Three ``signoff run --release`` runs in this checkout went beside it for
+about its first 25 minutes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Step (UTC, 2026-12-27)
+     - Done at
+   * - start
+     - 02:43
+   * - placement
+     - 02:48
+   * - tree stage
+     - 03:07
+   * - base to GDS, and its sign-off
+     - 03:55 and 04:24
+   * - metal-only revision to GDS, and its sign-off
+     - 04:33 and 05:07
+   * - ECO revision to GDS, and its sign-off
+     - 04:52 and 05:25
+   * - checks and views of the three revisions
+     - 05:35, 2 hours 52 minutes in all
+
+.. code-block:: text
+
+   SIGNOFF PASS wdb: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+   SIGNOFF PASS wdb_meco: 30 passed; not applicable: lock, rebuilt, levels, faults
+   SIGNOFF PASS wdb_eco: 30 passed; not applicable: lock, rebuilt, levels, faults
+   SCAN SHIFT PASSED: 8 chains, 3338 flops          (base and metal-only; 3346 flops on the ECO layout)
+   capture loop arrival 4.614 ns at the register input, budget 4.75 ns, margin 0.136 ns      (base)
+   capture loop arrival 4.630 ns at the register input, budget 4.75 ns, margin 0.120 ns      (metal-only)
+   capture loop arrival 7.793 ns at the register input, budget 8.10 ns, margin 0.307 ns      (ECO)
+   MASKS 9: Metal1 Metal2 Metal3 Metal4 Metal5 Via1 Via2 Via3 Via4
+   SPARE CHECK PASSED                               (ECO: 702 of 702 kept; metal-only: 11 used, 691 kept)
+   LEF FRAME CHECK PASSED                           (each of the three views)
+   MODEL CHECK PASSED                               (each of the three views)
+   PIN ORDER CHECK PASSED                           (each of the three views)
+
+The record check passed in each of the three runs. Every project check passed
+on the three layouts, among them the four-state reset (667 cycles, none with
+an unknown control output) and the floorplan check (55.2% of the notched core
+routed on the base and metal-only layouts, 55.3% on the ECO layout), and each
+failing demonstration failed as it should. The clone's placement equals
+R11's, its tree-stage database R14's, and its final netlists, DEFs and routed
+databases of the three levels equal R14's, E8's and M3's byte for byte
+(``cmp``). ``scripts/gds_layers.py`` finds no layer that differs between their
+GDS files (``LAYERS 0``, for each level). The lock check reports N/A in the
+clone, which lies outside the project's workspace. In this checkout,
+``signoff run --release`` gave ``SIGNOFF PASS wdb`` (30 passed) on R14,
+``SIGNOFF PASS wdb_eco`` (31 passed) on E8 and ``SIGNOFF PASS wdb_meco`` (31
+passed) on M3, with signoff 1.6d.
+
+The model check of the base's views gives at most 22 ps of hold optimism at
+the sharp edge (``scan_in[7]``, slow corner), against 40 ps on R11, and a
+block response to a 0.3 ns clock edge of 146, 114 and 85 ps at the slow,
+typical and fast corners (``doc/integration.rst``, Model check). The pin
+capacitances of the models are those of R11 (``core_clk`` 18.9 fF and
+``reg_clk`` 49.5 fF at the slow corner).
+
+Not run
+-------
+
+The trace of the typical clock-pin slew read R14's slow-corner SPEF with the
+typical Liberty files, since its typical SPEF was not kept. No attempt was
+made on the register spread's first aim of 0.4 ns. ``make ci`` ran at
+``8cda386`` in a fresh clone with an empty HOME (8 minutes 7 seconds beside
+the E8 and M3 layout runs), not at the release commit, which adds only
+records to it.

@@ -45,24 +45,35 @@ uses per-layer values fitted to its own extraction (`flow/layer_rc.tcl`,
 written by `scripts/fit_layer_rc.py`). One leaf of the counter tree's sample
 branch hung on a net across a record buffer, and its wire went round the
 buffer column. A clock buffer with an SRAM between it and its driver is now
-hung on a net of the same tree on its own side. Spare taps are `buf_8` and SRAM taps `buf_16`, the
-repeater bar is 0.15 ns, and the routed-layout repair sizes up to 0.65 ns of
-setup margin. R14 passes sign-off with setup +0.716 ns, hold +0.086 ns,
+hung on a net of the same tree on its own side. Spare taps are `buf_8` and
+SRAM taps `buf_16`, the repeater bar is 0.15 ns, and the routed-layout repair
+sizes up to 0.65 ns of setup margin. R14 passes sign-off with setup +0.716 ns, hold +0.086 ns,
 worst clock-tree slew 0.226 ns, register spread 0.512 ns (sign-off skew
 0.522 ns) and 46.76 mW, with R11's placement, spares, outline, pins, pin
 order and LEF frame. Of its 1.29 mW over R9 the spares take 1.02 mW and the
 rest of the tree 0.27 mW (`runs/R14.rst`). E8 (disturbance 243 against 300,
 every spare kept) and M3 (nothing added, moved, resized or removed, 65 nets
 rerouted) were made on R14 with their scripts unchanged and pass sign-off.
-`signoff run --release` gave `SIGNOFF PASS` on all three in this checkout
-(30, 31 and 31 passed).
 
-The release run of 1.4, one `make signoff` of commit `92d4118` in a fresh
-clone on 7 threads from an empty `build/`, started at 02:43 UTC on
-2026-12-27. Until its result is recorded here, the project checks on the
-R14, E8 and M3 layouts (scan shift, four-state reset, capture loop,
-floorplan, grid, spares, GDS layers) and their views have not been run, and
-the cells of the targets table that need them say so.
+For release 1.4, a fresh clone of commit `92d4118` ran `make signoff
+NUM_CORES=7` from an empty `build/`, started at that commit and not moved, in
+2 hours 52 minutes (02:43 to 05:35 UTC on 2026-12-27). It gave `SIGNOFF PASS
+wdb` (29 passed), `SIGNOFF PASS wdb_eco` (30 passed) and `SIGNOFF PASS
+wdb_meco` (30 passed), with the record check passing on all three. Every
+project check passed on the three layouts (scan shift 8 chains of 3,338
+flops, 3,346 on the ECO layout), each failing demonstration failed as it
+should, and the views of the three revisions passed the LEF, LEF frame,
+timing model and pin order checks. Its final netlists, DEFs and routed
+databases of all three levels equal R14's, E8's and M3's byte for byte, and
+`scripts/gds_layers.py` finds no layer that differs between their GDS files.
+R14 was built in this checkout on 7 threads from R11's placement, which had
+been made on 8. The clone built every stage from the RTL on 7 threads, and
+its placement equals R11's, so R14, E8 and M3 rebuild from one commit. The
+lock check reports N/A in the clone, which lies outside the project's
+workspace. In this checkout, where it applies, `signoff run --release` gave
+`SIGNOFF PASS wdb` (30 passed) on R14, `SIGNOFF PASS wdb_eco` (31 passed) on
+E8 and `SIGNOFF PASS wdb_meco` (31 passed) on M3 (signoff 1.6d, on the same
+databases as the clone's).
 
 Release 1.2 is commit `a74be68`, release 1.1 commit `8d12a1e` and release 1.0
 commit `b68a74d`, and each stays buildable from its own commit.
@@ -219,27 +230,27 @@ described in [runs/](runs/runs.rst).
 | Scan shift 25 MHz | setup slack >= 0 | +22.90 ns | +22.81 ns | +26.30 ns | +26.29 ns | +22.00 ns | +22.00 ns | +22.00 ns | +21.46 ns | +21.46 ns | +21.46 ns | +24.18 ns | +24.18 ns | +24.18 ns | met |
 | Hold, every corner, both modes, 0.05 ns uncertainty | slack >= 0 | +0.078 ns (fast corner) | +0.080 ns (fast corner) | +0.075 ns (fast corner) | +0.077 ns (fast corner) | +0.072 ns (fast corner) | +0.071 ns (fast corner) | +0.071 ns (fast corner) | +0.079 ns (fast corner) | +0.077 ns (fast corner) | +0.080 ns (fast corner) | +0.086 ns (fast corner) | +0.087 ns (fast corner) | +0.087 ns (fast corner) | met |
 | Port budgets (4.8, 3.1, 4.3, 8 ns) | as stated | met, port registers within 0.134 ns of the mean clock arrival | met, within 0.135 ns | met, within 0.172 ns | met, within 0.172 ns | met, within 0.158 ns | met, within 0.155 ns | met, within 0.156 ns | met, within 0.238 ns | met, within 0.238 ns | met, within 0.238 ns | met, within 0.150 ns | met, within 0.150 ns | met, within 0.150 ns | met |
-| Capture loop (`make capture-loop`, `make eco-capture-loop`, `make meco-capture-loop`) | base and metal-only 4.75 ns (plan), ECO within the period | 4.40 ns | 7.89 ns against 8.10 ns (period less uncertainty and setup) | 4.46 ns | 7.83 ns against 8.10 ns | 4.56 ns | 7.92 ns against 8.10 ns | 4.57 ns | 4.53 ns | 7.86 ns against 8.10 ns | 4.58 ns | release run pending | release run pending against 8.10 ns | release run pending | met |
-| Utilization over the notched core | 52% | 51.7% at placement, 54.7% routed (46.8% over the bounding box, as sign-off counts) | 54.8% routed | 51.7% at placement (R8's placement), 54.6% routed | 54.8% routed | 52.1% at placement, spares included, 55.3% routed | 55.4% routed | 55.3% routed (the base's cells) | R10's placement (52.1%), 55.3% routed | 55.4% routed | 55.3% routed (the base's cells) | R11's placement (52.1%), release run pending routed | release run pending routed | release run pending routed (the base's cells) | met |
+| Capture loop (`make capture-loop`, `make eco-capture-loop`, `make meco-capture-loop`) | base and metal-only 4.75 ns (plan), ECO within the period | 4.40 ns | 7.89 ns against 8.10 ns (period less uncertainty and setup) | 4.46 ns | 7.83 ns against 8.10 ns | 4.56 ns | 7.92 ns against 8.10 ns | 4.57 ns | 4.53 ns | 7.86 ns against 8.10 ns | 4.58 ns | 4.61 ns | 7.79 ns against 8.10 ns | 4.63 ns | met |
+| Utilization over the notched core | 52% | 51.7% at placement, 54.7% routed (46.8% over the bounding box, as sign-off counts) | 54.8% routed | 51.7% at placement (R8's placement), 54.6% routed | 54.8% routed | 52.1% at placement, spares included, 55.3% routed | 55.4% routed | 55.3% routed (the base's cells) | R10's placement (52.1%), 55.3% routed | 55.4% routed | 55.3% routed (the base's cells) | R11's placement (52.1%), 55.2% routed | 55.3% routed | 55.2% routed (the base's cells) | met |
 | Outline | 2,220 x 1,480 um less the 777 x 592 um notch | 3,285,600 um2 bounding box, goal met | unchanged (`frozen` outline) | goal met | unchanged | goal met | unchanged | unchanged | goal met | unchanged | unchanged | goal met | unchanged | unchanged | met |
 | Signals on Metal1 to Metal5, grid on Metal5 and TopMetal1, nothing on TopMetal2 | as stated | met | met, TopMetal1 unchanged | met | met, TopMetal1 unchanged | met | met, TopMetal1 unchanged | met, TopMetal1 and TopVia1 unchanged, grid against the base's unchanged | met | met, TopMetal1 unchanged | met, TopMetal1 and TopVia1 unchanged, grid against the base's unchanged | met | met, TopMetal1 unchanged | met, TopMetal1 and TopVia1 unchanged, grid against the base's unchanged | met |
 | Static IR drop per rail, sustained workload, slow corner | 3% (32.4 mV) | 0.12% (1.33 mV) VDD, 0.10% (1.07 mV) VSS | 0.12% (1.33 mV) VDD, 0.11% (1.15 mV) VSS | 0.14% (1.51 mV) VDD, 0.08% (0.89 mV) VSS | 0.14% (1.51 mV) VDD, 0.08% (0.92 mV) VSS | 0.135% (1.45 mV) VDD, 0.096% (1.04 mV) VSS | 0.135% (1.45 mV) VDD, 0.091% (0.98 mV) VSS | 0.135% (1.45 mV) VDD, 0.096% (1.04 mV) VSS | 0.124% (1.34 mV) VDD, 0.114% (1.23 mV) VSS | 0.124% (1.34 mV) VDD, 0.114% (1.23 mV) VSS | 0.124% (1.34 mV) VDD, 0.114% (1.23 mV) VSS | 0.116% (1.25 mV) VDD, 0.083% (0.89 mV) VSS | 0.116% (1.25 mV) VDD, 0.082% (0.89 mV) VSS | 0.116% (1.25 mV) VDD, 0.083% (0.90 mV) VSS | met |
 | DRC, LVS, antennas, router | clean | 0, clean, 0, 0 | 0, clean, 0, 0 | 0, clean, 0, 0 | 0, clean, 0, 0 | 0, clean, 0, 0 | 0, clean, 0, 0 | 0, clean, 0, 0 | 0, clean, 0, 0 | 0, clean, 0, 0 | 0, clean, 0, 0 | 0, clean, 0, 0 | 0, clean, 0, 0 | 0, clean, 0, 0 | met |
 | Clock-pin slew at typical | 150 ps | 73.3 ps | 73.3 ps | 56.2 ps | 56.2 ps | 79.0 ps | 79.0 ps | 79.0 ps | 67.3 ps | 67.3 ps | 67.3 ps | 91.0 ps | 91.0 ps | 91.0 ps | met |
 | Slew, capacitance, fanout | Liberty's and the SDC's limits | no miss | no miss | no miss | no miss | no miss | no miss | no miss | no miss | no miss | no miss | no miss | no miss | no miss | met |
-| Clock pin capacitance in the models, slow corner (`make views`) | about 25 fF (our aim, not a specification limit) | `core_clk` 316 fF, `reg_clk` 95 fF | 317 fF, 95 fF | 18.9 fF, 49.7 fF | 18.9 fF, 49.7 fF | 18.9 fF, 49.4 fF | 18.9 fF, 49.4 fF | 18.9 fF, 49.4 fF | 18.9 fF, 49.5 fF | 18.9 fF, 49.5 fF | 18.9 fF, 49.5 fF | release run pending | release run pending | release run pending | `core_clk` met, `reg_clk` not reached |
+| Clock pin capacitance in the models, slow corner (`make views`) | about 25 fF (our aim, not a specification limit) | `core_clk` 316 fF, `reg_clk` 95 fF | 317 fF, 95 fF | 18.9 fF, 49.7 fF | 18.9 fF, 49.7 fF | 18.9 fF, 49.4 fF | 18.9 fF, 49.4 fF | 18.9 fF, 49.4 fF | 18.9 fF, 49.5 fF | 18.9 fF, 49.5 fF | 18.9 fF, 49.5 fF | 18.9 fF, 49.5 fF | 18.9 fF, 49.5 fF | 18.9 fF, 49.5 fF | `core_clk` met, `reg_clk` not reached |
 | Worst clock-tree slew, slow corner (`scripts/clock_report.tcl` on sign-off's parasitics) | under 0.25 ns (our aim) | 0.656 ns | not measured | 0.244 ns | 0.244 ns | 0.271 ns | 0.271 ns | 0.271 ns | 0.253 ns | 0.253 ns | 0.253 ns | 0.226 ns | 0.226 ns | 0.226 ns | met |
 | Register clock arrival spread, slow corner (`scripts/clock_report.tcl`, flow extraction) | about 0.4 ns (our aim, not a specification limit) | 0.862 ns (sign-off skew 0.933 ns) | 0.861 ns (sign-off skew 0.932 ns) | 0.805 ns (sign-off skew 0.867 ns) | sign-off skew 0.867 ns | 0.791 ns (sign-off skew 0.866 ns) | sign-off skew 0.861 ns | sign-off skew 0.866 ns | 1.036 ns (sign-off skew 1.122 ns) | sign-off skew 1.120 ns | sign-off skew 1.122 ns | 0.512 ns (sign-off skew 0.522 ns) | 0.511 ns (sign-off skew 0.525 ns) | 0.511 ns (sign-off skew 0.523 ns) | not reached |
-| Full scan, eight chains, no domain crossing | every chain shifts | 8 chains, 3,266 flops (`make scan_shift_sim`) | 8 chains, 3,274 flops (`make eco-scan-shift-sim`) | 8 chains, 3,266 flops | 8 chains, 3,274 flops | 8 chains, 3,338 flops with the 72 spare flops | 8 chains, 3,346 flops | 8 chains, 3,338 flops (`make meco-scan-shift-sim`) | 8 chains, 3,338 flops with the 72 spare flops | 8 chains, 3,346 flops | 8 chains, 3,338 flops | release run pending | release run pending | release run pending | met |
-| No unknown control output after reset | as stated | 667 cycles, none unknown (`make four-state-final`) | 667 cycles, none unknown (`make eco-four-state`) | 667 cycles, none unknown | 667 cycles, none unknown | 667 cycles, none unknown | 667 cycles, none unknown | 667 cycles, none unknown (`make meco-four-state`) | 667 cycles, none unknown | 667 cycles, none unknown | 667 cycles, none unknown | release run pending | release run pending | release run pending | met |
+| Full scan, eight chains, no domain crossing | every chain shifts | 8 chains, 3,266 flops (`make scan_shift_sim`) | 8 chains, 3,274 flops (`make eco-scan-shift-sim`) | 8 chains, 3,266 flops | 8 chains, 3,274 flops | 8 chains, 3,338 flops with the 72 spare flops | 8 chains, 3,346 flops | 8 chains, 3,338 flops (`make meco-scan-shift-sim`) | 8 chains, 3,338 flops with the 72 spare flops | 8 chains, 3,346 flops | 8 chains, 3,338 flops | 8 chains, 3,338 flops with the 72 spare flops | 8 chains, 3,346 flops | 8 chains, 3,338 flops | met |
+| No unknown control output after reset | as stated | 667 cycles, none unknown (`make four-state-final`) | 667 cycles, none unknown (`make eco-four-state`) | 667 cycles, none unknown | 667 cycles, none unknown | 667 cycles, none unknown | 667 cycles, none unknown | 667 cycles, none unknown (`make meco-four-state`) | 667 cycles, none unknown | 667 cycles, none unknown | 667 cycles, none unknown | 667 cycles, none unknown | 667 cycles, none unknown | 667 cycles, none unknown | met |
 | Sustained capture interval | at most 1,024 cycles | 1,024 | 1,024 | 1,024 | 1,024 | 1,024 | 1,024 | 1,024 | 1,024 | 1,024 | 1,024 | 1,024 | 1,024 | 1,024 | met |
 | Capture flag latency | at most 4 cycles | 4 | 4 (also 4 at a tolerance passed in column 255) | 4 | 4 | 4 | 4 | 4 | 4 | 4 | 4 | 4 | 4 | 4 | met |
 | Power, sustained workload, slow corner | recorded | 45.32 mW | 45.39 mW | 45.48 mW | 45.55 mW | 47.81 mW | 47.87 mW | 47.81 mW | 47.42 mW | 47.48 mW | 47.42 mW | 46.76 mW | 46.82 mW | 46.77 mW |  |
 | Planned size | about 29,000 cells | 15,586 logic cells in synthesis, buffers and ties aside (IMAGE_ROWS at its maximum of 64); 24,338 placed | 15,497 logic cells in synthesis; 24,559 placed | as R8 (same synthesis and placement) | as E4 in synthesis | 15,586 logic cells in synthesis (as R8); 25,231 placed, 702 of them spares | as E4 in synthesis; 25,448 placed | the base's 25,231 cells; its synthesis, sign-off's reference only, has 16,545 logic cells | 15,586 logic cells in synthesis (as R8); 25,457 placed, 702 of them spares | as E4 in synthesis; 25,662 placed | the base's 25,457 cells | 15,586 logic cells in synthesis (as R8); 25,132 placed, 702 of them spares | as E4 in synthesis; 25,340 placed | the base's 25,132 cells | see doc/plan.rst |
 | ECO disturbance (`cells_added + cells_moved + cells_resized`) | at most 300 instances | | 267 (266 added, 0 moved, 1 resized; 46 removed) | | 281 (279 added, 1 moved, 1 resized; 44 removed) |  | 250 (248 added, 0 moved, 2 resized; 33 removed) | 0 (none added, moved, resized or removed; 78 nets rerouted) |  | 250 (247 added, 1 moved, 2 resized; 45 removed) | 0 (none added, moved, resized or removed; 72 nets rerouted) |  | 243 (239 added, 1 moved, 3 resized; 33 removed) | 0 (none added, moved, resized or removed; 65 nets rerouted) | met |
 | ECO port trace at tolerance 0 against the trial RTL | equal, cycle for cycle | | equal over the base's regression (`make eco-trace-compare`) | | equal (RTL patch unchanged, `make ci` at `0b5d46f`) |  | equal (RTL patch unchanged, `make ci` at `8cf39a1`) | equal but for `STATUS` bit 11 against the base RTL (`make meco-trace-compare`) |  | equal (RTL patch unchanged, `make ci` at `aa3a910`) | equal but for `STATUS` bit 11 against the base RTL (`make ci` at `aa3a910`) |  | equal (RTL patch unchanged, `make ci` at `8cda386`) | equal but for `STATUS` bit 11 against the base RTL (`make ci` at `8cda386`) | met |
-| Spare cells (floorplan check, `make eco-spares`, `make meco-spares`) | 2 to 3% of the placed cells, none in an SRAM halo or kept channel (our plan) | | | | | 35 clusters, 702 cells, 2.78%, farthest logic cell 252.5 um from a cluster | all 702 kept with master, place and nets | 11 used, the other 691 kept | 35 clusters, 702 cells (R10's placement), each cluster clocked through two buffers from the register tree | all 702 kept with master, place and nets | 11 used, the other 691 kept | 35 clusters, 702 cells (R11's placement), each cluster clocked through two buffers from the register tree | release run pending | release run pending | met |
-| GDS layers that differ from the base's (`make meco-masks`) | metal and via layers only | | | | | | | Metal1 to Metal5 and Via1 to Via4 (nine masks) |  |  | Metal1 to Metal5 and Via1 to Via4 (nine masks) |  |  | release run pending | met |
+| Spare cells (floorplan check, `make eco-spares`, `make meco-spares`) | 2 to 3% of the placed cells, none in an SRAM halo or kept channel (our plan) | | | | | 35 clusters, 702 cells, 2.78%, farthest logic cell 252.5 um from a cluster | all 702 kept with master, place and nets | 11 used, the other 691 kept | 35 clusters, 702 cells (R10's placement), each cluster clocked through two buffers from the register tree | all 702 kept with master, place and nets | 11 used, the other 691 kept | 35 clusters, 702 cells (R11's placement), each cluster clocked through two buffers from the register tree | all 702 kept with master, place and nets | 11 used, the other 691 kept | met |
+| GDS layers that differ from the base's (`make meco-masks`) | metal and via layers only | | | | | | | Metal1 to Metal5 and Via1 to Via4 (nine masks) |  |  | Metal1 to Metal5 and Via1 to Via4 (nine masks) |  |  | Metal1 to Metal5 and Via1 to Via4 (nine masks) | met |
 
 The register spread after routing is 0.512 ns at the slow corner in R14,
 1.036 ns in R11, 0.791 ns in R10, 0.805 ns in R9, 0.862 ns in R8 and 1.086 ns
@@ -279,12 +290,12 @@ Yosys with its built-in slang front end, Verilator, Icarus Verilog, OpenSTA and 
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: model tests, sign-off's lock, design, bench, coverage and mutant checks, the port-trace comparison with the trial RTL (and its failing demonstration), synthesis through global placement with the placement and floorplan checks and their failing demonstrations, the four-state reset simulation of the synthesized netlist, and sign-off's early run on the placed database. For the ECO revision it adds sign-off's lock, design, bench, coverage and mutant checks on the patched copy, the port-trace comparison at tolerance 0 with its failing demonstration, and sign-off's early run on the ECO's synthesized netlist. For the metal-only revision it adds sign-off's lock, design, bench, coverage and mutant checks on its patched copy and the port-trace comparison against the base RTL, equal but for `STATUS` bit 11, with its failing demonstration. `.ci/run` installs what it needs and calls it. The layout checks run in a make of their own beside up to four of the other checks (`CI_JOBS`, 5 in all), and the trace comparisons keep their benches and traces in `build/trace/cache` under the digest of their inputs, so a side that one comparison has run is read back by the next. In a fresh clone with an empty HOME it passed in 6 minutes at commit `c6bda44` beside another 8-thread flow run (load average up to 18), in 10 minutes at `aa3a910` beside three sign-off runs, in 5 minutes 46 seconds at `f6ba2bc` on an otherwise idle machine, and in 6 minutes 46 seconds at `f188e8f` on an idle machine. The same checks one at a time took 28 minutes at `309c9ca` under a lighter load. |
+| `make ci` | The test command: model tests, sign-off's lock, design, bench, coverage and mutant checks, the port-trace comparison with the trial RTL (and its failing demonstration), synthesis through global placement with the placement and floorplan checks and their failing demonstrations, the four-state reset simulation of the synthesized netlist, and sign-off's early run on the placed database. For the ECO revision it adds sign-off's lock, design, bench, coverage and mutant checks on the patched copy, the port-trace comparison at tolerance 0 with its failing demonstration, and sign-off's early run on the ECO's synthesized netlist. For the metal-only revision it adds sign-off's lock, design, bench, coverage and mutant checks on its patched copy and the port-trace comparison against the base RTL, equal but for `STATUS` bit 11, with its failing demonstration. `.ci/run` installs what it needs and calls it. The layout checks run in a make of their own beside up to four of the other checks (`CI_JOBS`, 5 in all), and the trace comparisons keep their benches and traces in `build/trace/cache` under the digest of their inputs, so a side that one comparison has run is read back by the next. In a fresh clone with an empty HOME it passed in 6 minutes at commit `c6bda44` beside another 8-thread flow run (load average up to 18), in 10 minutes at `aa3a910` beside three sign-off runs, in 5 minutes 46 seconds at `f6ba2bc` on an otherwise idle machine, in 6 minutes 46 seconds at `f188e8f` on an idle machine, and in 8 minutes 7 seconds at `8cda386` beside two 7-thread layout runs. The same checks one at a time took 28 minutes at `309c9ca` under a lighter load. |
 | `make bench` | Builds and runs the testbench runs of the base revision. |
 | `make trace-compare` | Compares the port trace of the current RTL with the trial RTL's, cycle for cycle. |
 | `make place` | Synthesis, floorplan and placement into `build/flow/`. |
 | `make signoff-function` | Sign-off's function checks alone. |
-| `make signoff` | The three levels to GDS and sign-off. The base: every stage to GDS (synthesis, floorplan, placement with the spare clusters, clock tree, global route, detailed route, three rounds of repair on the routed layout, fill, finish) and sign-off's whole run. Then, side by side: the base's own checks and views (scan shift simulation, four-state simulations, capture loop, floorplan check on the routed layout, the failing demonstrations of the clock report, the LEF check, the LEF frame comparison, the timing model check and the pin order comparison); the ECO revision (`make signoff-eco`: synthesis of the patched RTL, the cone patch and its self-check, the patch on a copy of the base's routed database, two rounds of routed-layout repair, fill and GDS, sign-off's whole run of `wdb_eco`, and the project's checks on the ECO layout: scan shift, four-state reset, capture loop, floorplan and layers, power grid against the base, spares against the base, each with its failing demonstration); and the metal-only revision (`make signoff-meco`: synthesis of its RTL, the spare patch and its self-check, the wires-only route on a copy of the base's final database, GDS, sign-off's whole run of `wdb_meco`, and scan shift, four-state reset, capture loop, floorplan, grid and spares against the base and the GDS layers against the base's, with their failing demonstrations). Then the views of both revisions and the pin order comparison of all three. From an empty `build/` on 8 threads, beside other runs: 71 minutes to the base's GDS (25 of them in the tree stage, where balancing raises about 80 groups), 27 for its sign-off, then 23 for the ECO to GDS and 7 for the metal-only revision side by side, 26 and 28 for their sign-offs, and the checks and views, 2 hours 36 minutes in all (release 1.3; release 1.2 took 2 hours 24 minutes, release 1.1 2 hours 11 minutes for two levels on 7 threads, and release 1.0 1 hour 46 minutes). |
+| `make signoff` | The three levels to GDS and sign-off. The base: every stage to GDS (synthesis, floorplan, placement with the spare clusters, clock tree, global route, detailed route, three rounds of repair on the routed layout, fill, finish) and sign-off's whole run. Then, side by side: the base's own checks and views (scan shift simulation, four-state simulations, capture loop, floorplan check on the routed layout, the failing demonstrations of the clock report, the LEF check, the LEF frame comparison, the timing model check and the pin order comparison); the ECO revision (`make signoff-eco`: synthesis of the patched RTL, the cone patch and its self-check, the patch on a copy of the base's routed database, two rounds of routed-layout repair, fill and GDS, sign-off's whole run of `wdb_eco`, and the project's checks on the ECO layout: scan shift, four-state reset, capture loop, floorplan and layers, power grid against the base, spares against the base, each with its failing demonstration); and the metal-only revision (`make signoff-meco`: synthesis of its RTL, the spare patch and its self-check, the wires-only route on a copy of the base's final database, GDS, sign-off's whole run of `wdb_meco`, and scan shift, four-state reset, capture loop, floorplan, grid and spares against the base and the GDS layers against the base's, with their failing demonstrations). Then the views of both revisions and the pin order comparison of all three. From an empty `build/` on 7 threads: 72 minutes to the base's GDS (19 of them in the tree stage), 29 for its sign-off, then 28 for the ECO to GDS and 9 for the metal-only revision side by side, 33 and 34 for their sign-offs, and the checks and views, 2 hours 52 minutes in all (release 1.4; release 1.3 took 2 hours 36 minutes on 8 threads, release 1.2 2 hours 24 minutes, release 1.1 2 hours 11 minutes for two levels on 7 threads, and release 1.0 1 hour 46 minutes). |
 | `make eco-bench` | The ECO revision's testbench runs on the patched copy (12 runs, the tolerance runs among them). |
 | `make eco-trace-compare` | The port trace of the patched RTL at tolerance 0 against the trial RTL's, over the base's runs; `make eco-trace-compare-fails` shows it failing on a copy whose tolerance resets to 1. |
 | `make eco-finish` | The ECO revision to GDS from the base's routed database, in saved stages (`eco-synth`, `eco-patch`, `eco-apply`, `eco-route`, `eco-finish`). |
