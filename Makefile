@@ -339,7 +339,7 @@ ci:
 	$(MAKE) --no-print-directory -j$(CI_JOBS) --output-sync=target ci-checks
 
 ci-checks: ci-layout eco-signoff-function meco-signoff-function signoff-function eco-signoff-early \
-  trace-compare trace-compare-fails eco-trace-compare eco-trace-compare-fails meco-trace-compare meco-trace-compare-fails \
+  meco-signoff-early trace-compare trace-compare-fails eco-trace-compare eco-trace-compare-fails meco-trace-compare meco-trace-compare-fails \
   model-test
 
 ci-layout:

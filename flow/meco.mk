@@ -24,6 +24,11 @@ meco-finish: $(MECO_STAMPS)/finish.done
 meco-synth: meco-src
 	$(MAKE) --no-print-directory synth FLOW_VARIANT=meco RTL_FILES="$(MECO_RTL_FILES)"
 
+# Constraints of the metal-only revision on its synthesized netlist, for CI
+.PHONY: meco-signoff-early
+meco-signoff-early: meco-synth
+	signoff run signoff/wdb_meco.toml --early $(MECO_RESULTS)/1_2_yosys.v -j $(SIGNOFF_JOBS) --out build/signoff_meco_early
+
 # The change mapped onto the spares nearest the register file
 $(MECO_STAMPS)/patch.inputs: FORCE | meco-synth finish
 	$(call content_stamp,$(BASE_RESULTS)/6_final.v $(BASE_RESULTS)/6_final.def $(MECO_RESULTS)/1_2_yosys.v \
