@@ -290,7 +290,7 @@ Yosys with its built-in slang front end, Verilator, Icarus Verilog, OpenSTA and 
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: model tests, sign-off's lock, design, bench, coverage and mutant checks, the port-trace comparison with the trial RTL (and its failing demonstration), synthesis through global placement with the placement and floorplan checks and their failing demonstrations, the four-state reset simulation of the synthesized netlist, and sign-off's early run on the placed database. For the ECO revision it adds sign-off's lock, design, bench, coverage and mutant checks on the patched copy, the port-trace comparison at tolerance 0 with its failing demonstration, and sign-off's early run on the ECO's synthesized netlist. For the metal-only revision it adds sign-off's lock, design, bench, coverage and mutant checks on its patched copy, the port-trace comparison against the base RTL, equal but for `STATUS` bit 11, with its failing demonstration, and sign-off's early run on the metal-only revision's synthesized netlist (`make meco-signoff-early`). `.ci/run` installs what it needs and calls it. The layout checks run in a make of their own beside up to four of the other checks (`CI_JOBS`, 5 in all), and the trace comparisons keep their benches and traces in `build/trace/cache` under the digest of their inputs, so a side that one comparison has run is read back by the next. In a fresh clone with an empty HOME it passed in 6 minutes at commit `c6bda44` beside another 8-thread flow run (load average up to 18), in 10 minutes at `aa3a910` beside three sign-off runs, in 5 minutes 46 seconds at `f6ba2bc` on an otherwise idle machine, in 6 minutes 46 seconds at `f188e8f` on an idle machine, in 8 minutes 7 seconds at `8cda386` beside two 7-thread layout runs, and in 6 minutes 58 seconds at `2138ace` on an idle machine. The same checks one at a time took 28 minutes at `309c9ca` under a lighter load. |
+| `make ci` | The test command: model tests, sign-off's lock, design, bench, coverage and mutant checks, the port-trace comparison with the trial RTL (and its failing demonstration), synthesis through global placement with the placement and floorplan checks and their failing demonstrations, the four-state reset simulation of the synthesized netlist, and sign-off's early run on the placed database. For the ECO revision it adds sign-off's lock, design, bench, coverage and mutant checks on the patched copy, the port-trace comparison at tolerance 0 with its failing demonstration, and sign-off's early run on the ECO's synthesized netlist. For the metal-only revision it adds sign-off's lock, design, bench, coverage and mutant checks on its patched copy, the port-trace comparison against the base RTL, equal but for `STATUS` bit 11, with its failing demonstration, and sign-off's early run on the metal-only revision's synthesized netlist (`make meco-signoff-early`). `.ci/run` installs what it needs and calls it. The layout checks run in a make of their own beside up to four of the other checks (`CI_JOBS`, 5 in all), and the trace comparisons keep their benches and traces in `build/trace/cache` under the digest of their inputs, so a side that one comparison has run is read back by the next. In a fresh clone with an empty HOME it passed in 6 minutes 54 seconds at commit `36656ac` on an idle machine (load average 1 at its start); with two 7-thread layout runs beside it, it took 8 minutes 7 seconds at `8cda386`, before the metal-only early run was added. |
 | `make bench` | Builds and runs the testbench runs of the base revision. |
 | `make trace-compare` | Compares the port trace of the current RTL with the trial RTL's, cycle for cycle. |
 | `make place` | Synthesis, floorplan and placement into `build/flow/`. |
