@@ -200,15 +200,30 @@ These latencies are exact and are part of the port behaviour.
 
    * - Event
      - Cycle
-   * - Column 255 of a kept, stored record on the bus
+   * - Column 255 of a record on the bus
      - L
-   * - ``capture_flag`` high (one cycle), buffer full
+   * - ``capture_flag`` high (one cycle) for a kept, stored record
      - L + 4
+   * - ``STATUS`` shows the record's buffer full, or free if the record is
+       not kept
+     - from L + 4
    * - Word with ``record_start`` on the bus
      - S
    * - Buffer states that the record's buffer choice sees
      - as they stand in cycle S + 2, with the previous record's outcome
        already applied
+   * - ``STATUS`` shows the record's buffer filling, also for a record that
+       the next word abandons
+     - from S + 3
+   * - First cycle in which ``run`` reads clear, abandoning the open record
+     - A
+   * - ``STATUS`` shows that record's buffer free
+     - from A + 4
+   * - Word with ``record_start`` on the bus that abandons the open record
+     - A
+   * - ``STATUS`` shows that record's buffer free, unless the new record
+       takes it
+     - from A + 3
    * - ``tolerance`` that the record uses (ECO revision)
      - as ``CONTROL`` holds it in cycle S + 3
 
@@ -264,13 +279,13 @@ Readout
 -------
 
 A frame is requested by a write to ``COMMAND`` (see below). The request is
-pending until the accumulator is idle, and the frame starts in the first
-cycle in which both hold, called S below. A request that waits for a buffer
-taken in cycle t starts its frame in cycle S = t + 1024. A request made while
-the accumulator is idle starts it in a cycle within the ``COMMAND`` write
-access. From S the accumulator takes no buffer until the frame has ended. The
-frame's first bank read is in cycle S + 16, which is after the last bank and
-extrema writes of the previous buffer. Capture goes on during a frame, so
+pending until the accumulator is idle, and the frame starts in the first cycle
+in which both hold, called S below. A request that waits for a buffer taken in
+cycle t starts its frame in cycle S = t + 1024. A request made while the
+accumulator is idle starts it in a cycle within the ``COMMAND`` write access.
+From S the accumulator takes no buffer until cycle G(63) + 9 (Readout timing).
+The frame's first bank read is in cycle S + 16, which is after the last bank
+and extrema writes of the previous buffer. Capture goes on during a frame, so
 buffers fill, and kept records that find none are dropped.
 
 A frame is 2,112 words on the readout stream, in this order.
@@ -291,8 +306,7 @@ A word moves when ``rd_valid`` and ``rd_ready`` are both high. While
 ``rd_valid`` is high and ``rd_ready`` low, ``rd_data`` and ``rd_last`` hold.
 ``rd_last`` is high with word 2111 only, and ``rd_data`` and ``rd_last`` are 0
 while ``rd_valid`` is low. Every word is cleared after it is
-read: image cells to 0, extrema to the empty column. The accumulator may take
-a buffer again in the cycle after the last clear is written.
+read: image cells to 0, extrema to the empty column.
 
 Readout timing
 ~~~~~~~~~~~~~~
@@ -344,6 +358,13 @@ pair, 5 cycles after as the second, and 7 cycles after as an extrema word.
 previous word is taken if that is later, and stays high until the word is
 taken. ``rd_ready`` has no effect while ``rd_valid`` is low.
 
+From cycle G(63) + 9, the cycle after the frame's last clear is written, the
+accumulator may take a buffer again, even while fetched words are still held.
+The frame is free from the later of G(63) + 9 and T(2111) + 1: until then
+``STATUS`` shows it busy, and a ``COMMAND`` write performed before that cycle
+is no new request. With ``rd_ready`` held high, word 2111 is taken in S + 2574
+and the frame is free from S + 2576.
+
 Two consequences help when reading a trace. In the image, ``rd_valid`` is
 never low between words: after a stall of any length, word k is valid in
 cycle T(k - 1) + 1. In the extrema, fetches go on during a stall until six
@@ -364,10 +385,13 @@ The master raises ``reg_req`` with ``reg_we``, ``reg_addr`` and, for a write,
 ``reg_wdata``, and holds all of them until it sees ``reg_ack`` high, for one
 ``reg_clk`` cycle. ``reg_rdata`` carries the read data in that cycle. The
 master then drops ``reg_req`` for at least one cycle before the next request.
-The registers live in the core clock domain, and an access takes about 10
-``reg_clk`` cycles. No access is acknowledged while the core logic is in
-reset or initializing (Resets gives the exact window): a request that is held
-through a core reset is performed, and acknowledged, after initialization.
+The registers live in the core clock domain. Outside resets and
+initialization, ``reg_ack`` is high in the sixth to eighth ``reg_clk`` cycle
+of an access, counting the cycle in which ``reg_req`` rises as the first, for
+register and mask accesses alike. No access is acknowledged while the core
+logic is in reset or initializing (Resets gives the exact window): a request
+that is held through a core reset is performed, and acknowledged, after
+initialization.
 
 Every access leaves the same state when it is repeated. A master whose access
 was cut by a reset may therefore perform it again, with the same outcome.
@@ -488,26 +512,37 @@ Each must be held low for at least 8 ``reg_clk`` cycles (160 ns) with both
 clocks running. This covers the two-stage synchronizers of both domains, the
 acknowledge block and the mask-table quiet cycle below.
 
-``core_rst_n`` resets the core. Its fall is first seen by the core's SRAM pin
-registers, which stop every SRAM access within 3 ``core_clk`` edges, and by
-the register port, which stops acknowledging. ``reg_ack`` can still rise at
-the first three ``reg_clk`` edges after the fall, for an access that the core
-completed before its reset, and never rises at a later edge until
-initialization has ended. Only then, within 4 ``reg_clk`` plus 8 ``core_clk``
-cycles of the fall, does the core logic enter reset, so no acknowledge and no
-mask write can be corrupted by it. From 3 ``core_clk`` edges after the fall
-until initialization ends, no sample word is accepted, the open record is
-abandoned, and ``capture_flag`` and ``rd_valid`` are 0.
+``core_rst_n`` resets the core. Let it fall in cycle F. Its fall is first seen
+by the core's SRAM pin registers, which load disabled enables at the fourth
+``core_clk`` edge after the fall, the edge that starts cycle F + 4, so the
+last SRAM access is at that edge, and by the register port, which stops
+acknowledging. ``reg_ack`` can still rise at the first three ``reg_clk`` edges
+after the fall, for an access that the core completed before its reset, and
+never rises at a later edge until initialization has ended. Only then, within
+4 ``reg_clk`` plus 8 ``core_clk`` cycles of the fall, does the core logic
+enter reset, so no acknowledge and no mask write can be corrupted by it. From
+cycle F + 3 until initialization ends no sample word is accepted, and the open
+record is abandoned. ``rd_valid`` is 0 from cycle F + 4 and ``capture_flag``
+from cycle F + 7, both until initialization ends. So with ``rd_ready`` high a
+word is still taken in F + 3, and a kept record whose column 255 was on the
+bus in a cycle L up to F + 2 still raises ``capture_flag`` in L + 4. Its words
+on the bus from cycle F + 1 on are not written, and the reset frees both
+buffers, so the record is lost.
+
 After the release the core clears the image and the extrema, which takes 512
-cycles (``STATUS`` initialization busy), and then accepts samples and
-accesses. A transfer on the readout stream that is cut by the reset is lost,
+cycles (``STATUS`` initialization busy) and ends in cycle R + 515, where
+``core_rst_n`` rises in cycle R. From that cycle the core accepts samples and
+accesses. Either edge of ``core_rst_n`` close to the ``core_clk`` edge that
+ends its cycle may be taken at the next edge instead, which moves these cycles
+one later. A transfer on the readout stream that is cut by the reset is lost,
 and the next frame starts from word 0.
 
 ``reg_rst_n`` resets only the register port's ``reg_clk`` side, and capture,
 accumulation and readout go on. ``reg_ack`` is 0 during the reset. An access
-that the core has begun is completed in the core, and the master may repeat
-it. The held address, data and direction of an access never change while the
-core may read them, so a reset cut never turns an access into another.
+that the core has begun is completed in the core before ``reg_rst_n`` rises,
+and the master may repeat it. The held address, data and direction of an
+access never change while the core may read them, so a reset cut never turns
+an access into another.
 
 With both resets low together the effects of each apply.
 

@@ -228,8 +228,9 @@ Both resets are active low. ``reg_rst_n`` is asserted asynchronously on the
 sequenced, because an asynchronous reset of the core could otherwise let a
 glitching acknowledge out or corrupt a mask word:
 
-1. Within three ``core_clk`` edges of the fall, ``core_quiet`` forces the
-   enables of every SRAM pin register low. These registers have no reset.
+1. ``core_quiet`` rises at the third ``core_clk`` edge after the fall, and at
+   the fourth every SRAM pin register loads a disabled enable, so the last
+   SRAM access is at that edge. These registers have no reset.
 2. Within three ``reg_clk`` edges of the fall, the bridge stops raising
    ``reg_ack`` and reports this back through a synchronizer.
 3. Once both have happened, the internal ``core_reset_n`` is asserted at a

@@ -341,6 +341,15 @@ Yosys with its built-in slang front end, Verilator, Icarus Verilog, OpenSTA and 
   (`doc/integration.rst`, Model check).
 - The hand-off timing models have been checked against the block in OpenSTA,
   but not read by a chip-level tool.
+- The testbench holds `capture_flag` and the readout words to the interface
+  specification's exact cycles, but the design only to wider windows at a core
+  reset's fall (nothing is checked until 4 `reg_clk` plus 8 `core_clk`
+  cycles after it), at the end of initialization (12 cycles), at the end of a
+  frame (24 cycles either side), for an access cut by `reg_rst_n` (64 cycles)
+  and for `reg_ack` (200 `reg_clk` cycles). The exact cycles that the
+  specification gives there (Resets, Readout timing, Handshake) were read in
+  the RTL and seen in a simulation of the RTL outside the bench, at 115 and
+  50 MHz, which is not in the repository.
 - One spare flop (`spare_cluster29_flop1`) took a stronger drive
   (`sg13g2_sdfrbp_2`) in the placement's repair, because it sits on a long scan
   hop. The floorplan check counts and names it.
