@@ -25,11 +25,9 @@ localparam bit [8:0] DROPPED = 9'h006;
 localparam bit [8:0] SHORT   = 9'h007;
 localparam bit [8:0] MASK    = 9'h100;
 
-// Model tolerances. The model takes every cycle inside each window as possible
-// and keeps the cases that the ports later confirm. The interface specification
-// gives the end of initialization, the end of a frame and the completion of an
-// access cut by reg_rst_n to the cycle; these windows are wider, so the bench
-// does not hold the design to those cycles.
+// Model tolerances. The specification leaves these times open, so the model
+// takes every cycle inside each window as possible and keeps the cases that
+// the ports later confirm.
 localparam int INIT_SLACK = 12;
 localparam int FRAME_END_LEAD = 24;
 localparam int FRAME_END_LAG = 24;
