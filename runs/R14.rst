@@ -56,9 +56,9 @@ Register clock-pin slew at the typical corner
 
 Sign-off's worst register clock-pin slew at the typical corner rose from
 67.3 ps in R11 to 91.0 ps in R14 (limit 150 ps), at
-``u_density_accumulator.pin_address[18]``. R14's sign-off folder keeps no
-typical SPEF, so the net was read on its slow-corner SPEF with the typical
-Liberty files, which gives 96.2 ps at that pin:
+``u_density_accumulator.pin_address[18]``. The net was first read on R14's
+slow-corner SPEF with the typical Liberty files, since that sign-off folder
+kept no typical SPEF, which gives 96.2 ps at that pin:
 
 .. code-block:: text
 
@@ -81,7 +81,11 @@ parasitics, the two registers are no longer early enough to be balanced, and
 so they see the trunk wire's slew. The same holds for ``pin_address[5]`` on
 ``clknet_5_23_0`` (80.0 ps). The mean over all 3,363 clock pins is 24.3 ps
 in R14 against 24.6 ps in R11, and every pin stays within the limit, so the
-flow was not changed for it.
+flow was not changed for it. On the typical SPEF of the rebuild below, whose
+figures equal R14's, the same net gives 90.96 ps at ``pin_address[18]``,
+sign-off's figure, and 78.9 ps at ``pin_write[3]``, and its four leaf buffers
+to the east see 100 to 115 ps (OpenROAD, the rebuild's sign-off layout and
+parasitics with the typical Liberty files).
 
 E8: the functional ECO on R14
 -----------------------------
@@ -249,12 +253,40 @@ typical and fast corners (``doc/integration.rst``, Model check). The pin
 capacitances of the models are those of R11 (``core_clk`` 18.9 fF and
 ``reg_clk`` 49.5 fF at the slow corner).
 
+Rebuild on a replaced machine
+-----------------------------
+
+The machine was replaced after release 1.4, so ``build/`` started empty.
+``make signoff NUM_CORES=7`` ran in this checkout on 2026-12-27 with release
+1.4's flow: later commits change documents, the CI targets and the metal-only
+early run's target, and no input of a flow stage. Placement ended at 12:04,
+the tree at 12:22 and the base's GDS at 13:15 UTC. The first base sign-off
+failed the lock check alone, on a comment of the locked testbench that had
+been edited and was then restored (``5ef83ca``). The make, started again at
+that commit, took up every stage from its content stamps and ran the three
+sign-offs and all project checks:
+
+.. code-block:: text
+
+   SIGNOFF PASS wdb: 30 passed; not applicable: frozen, rebuilt, levels, faults          14:14
+   SIGNOFF PASS wdb_meco: 31 passed; not applicable: rebuilt, levels, faults             14:45
+   SIGNOFF PASS wdb_eco: 31 passed; not applicable: rebuilt, levels, faults              14:57
+   setup +0.71614 / +0.17867 / +0.71611 ns, hold +0.086221 / +0.086798 / +0.086922 ns
+   SCAN SHIFT PASSED: 8 chains, 3338 flops (ECO layout 3346); FOUR-STATE PASS on each
+   capture loop 4.614 ns (base), 4.630 ns (metal-only), budget 4.75 ns; 7.793 ns (ECO), budget 8.10 ns
+
+Every figure that ``runs/signoff.csv`` records for R14, E8 and M3 is equal to
+the rebuild's to its recorded digits, the record check passed in each run,
+and each failing demonstration failed as it should. ``signoff run --release``
+on the rebuilt databases gave ``SIGNOFF PASS wdb`` (30 passed), ``SIGNOFF PASS
+wdb_eco`` (31) and ``SIGNOFF PASS wdb_meco`` (31), signoff 1.6d. The earlier
+builds were gone with the old machine, so the databases were compared by
+their sign-off figures, not byte for byte.
+
 Not run
 -------
 
-The trace of the typical clock-pin slew read R14's slow-corner SPEF with the
-typical Liberty files, since its typical SPEF was not kept. No attempt was
-made on the register spread's first aim of 0.4 ns. ``make ci`` ran at
-``8cda386`` in a fresh clone with an empty HOME (8 minutes 7 seconds beside
-the E8 and M3 layout runs), not at the release commit, which adds only
+No attempt was made on the register spread's first aim of 0.4 ns. ``make ci``
+ran at ``8cda386`` in a fresh clone with an empty HOME (8 minutes 7 seconds
+beside the E8 and M3 layout runs), not at the release commit, which adds only
 records to it.

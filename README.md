@@ -75,6 +75,16 @@ workspace. In this checkout, where it applies, `signoff run --release` gave
 E8 and `SIGNOFF PASS wdb_meco` (31 passed) on M3 (signoff 1.6d, on the same
 databases as the clone's).
 
+The machine was replaced after release 1.4. `make signoff NUM_CORES=7` in
+this checkout rebuilt all three levels from an empty `build/` on 2026-12-27
+with release 1.4's flow (later commits change no input of a flow stage):
+`SIGNOFF PASS wdb` (30 passed), `SIGNOFF PASS wdb_eco` (31) and `SIGNOFF PASS
+wdb_meco` (31), every project check passing, and every figure that
+`runs/signoff.csv` records for R14, E8 and M3 equal to the rebuild's to its
+recorded digits. `signoff run --release` passed on the rebuilt databases
+(30, 31, 31). The old builds were gone, so the comparison is by figures, not
+byte for byte (`runs/R14.rst`, Rebuild on a replaced machine).
+
 Release 1.2 is commit `a74be68`, release 1.1 commit `8d12a1e` and release 1.0
 commit `b68a74d`, and each stays buildable from its own commit.
 
@@ -290,7 +300,7 @@ Yosys with its built-in slang front end, Verilator, Icarus Verilog, OpenSTA and 
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: model tests, sign-off's lock, design, bench, coverage and mutant checks, the port-trace comparison with the trial RTL (and its failing demonstration), synthesis through global placement with the placement and floorplan checks and their failing demonstrations, the four-state reset simulation of the synthesized netlist, and sign-off's early run on the placed database. For the ECO revision it adds sign-off's lock, design, bench, coverage and mutant checks on the patched copy, the port-trace comparison at tolerance 0 with its failing demonstration, and sign-off's early run on the ECO's synthesized netlist. For the metal-only revision it adds sign-off's lock, design, bench, coverage and mutant checks on its patched copy, the port-trace comparison against the base RTL, equal but for `STATUS` bit 11, with its failing demonstration, and sign-off's early run on the metal-only revision's synthesized netlist (`make meco-signoff-early`). `.ci/run` installs what it needs and calls it. The layout checks run in a make of their own beside up to four of the other checks (`CI_JOBS`, 5 in all), and the trace comparisons keep their benches and traces in `build/trace/cache` under the digest of their inputs, so a side that one comparison has run is read back by the next. In a fresh clone with an empty HOME it passed in 6 minutes 54 seconds at commit `36656ac` on an idle machine (load average 1 at its start); with two 7-thread layout runs beside it, it took 8 minutes 7 seconds at `8cda386`, before the metal-only early run was added. |
+| `make ci` | The test command: model tests, sign-off's lock, design, bench, coverage and mutant checks, the port-trace comparison with the trial RTL (and its failing demonstration), synthesis through global placement with the placement and floorplan checks and their failing demonstrations, the four-state reset simulation of the synthesized netlist, and sign-off's early run on the placed database. For the ECO revision it adds sign-off's lock, design, bench, coverage and mutant checks on the patched copy, the port-trace comparison at tolerance 0 with its failing demonstration, and sign-off's early run on the ECO's synthesized netlist. For the metal-only revision it adds sign-off's lock, design, bench, coverage and mutant checks on its patched copy, the port-trace comparison against the base RTL, equal but for `STATUS` bit 11, with its failing demonstration, and sign-off's early run on the metal-only revision's synthesized netlist (`make meco-signoff-early`). `.ci/run` installs what it needs and calls it. The layout checks run in a make of their own beside up to four of the other checks (`CI_JOBS`, 5 in all), and the trace comparisons keep their benches and traces in `build/trace/cache` under the digest of their inputs, so a side that one comparison has run is read back by the next. In a fresh clone with an empty HOME it passed in 5 minutes 0 seconds at commit `5ef83ca` on an idle machine, and in 8 minutes 22 seconds at `d851c4a` beside a 7-thread `make signoff`. |
 | `make bench` | Builds and runs the testbench runs of the base revision. |
 | `make trace-compare` | Compares the port trace of the current RTL with the trial RTL's, cycle for cycle. |
 | `make place` | Synthesis, floorplan and placement into `build/flow/`. |
