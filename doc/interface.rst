@@ -261,13 +261,14 @@ Accumulation
 ------------
 
 The accumulator works on one full buffer at a time. It takes a full buffer in
-any cycle in which it is idle, initialization has ended, no frame is pending
-or running, and a buffer is full, so at the earliest in cycle L + 4, the
-buffer's first full cycle. With both full it takes the one that turned full
-first. A buffer taken in cycle t is accumulating until it is free again
-in cycle t + 1024, and the accumulator is idle from that cycle, so a waiting
-full buffer follows with no gap. Under sustained failures one record in four
-is therefore kept, one every 1,024 cycles, and the rest are dropped.
+any cycle in which it is idle, initialization has ended, no frame is pending,
+no frame holds it (from S to G(63) + 8, see Readout timing), and a buffer is
+full, so at the earliest in cycle L + 4, the buffer's first full cycle. With
+both full it takes the one that turned full first. A buffer taken in cycle t is
+accumulating until it is free again in cycle t + 1024, and the accumulator is
+idle from that cycle, so a waiting full buffer follows with no gap. Under
+sustained failures one record in four is therefore kept, one every 1,024
+cycles, and the rest are dropped.
 
 For every sample s of the record, the image cell at its column and row
 ``s >> 2`` is incremented. Cells are 8-bit counts that saturate at 255. The

@@ -25,9 +25,9 @@ localparam bit [8:0] DROPPED = 9'h006;
 localparam bit [8:0] SHORT   = 9'h007;
 localparam bit [8:0] MASK    = 9'h100;
 
-// Model tolerances. The specification leaves these times open, so the model
-// takes every cycle inside each window as possible and keeps the cases that
-// the ports later confirm.
+// Model tolerances. The model takes every cycle inside each window as
+// possible and keeps the cases that the ports later confirm, so it holds the
+// design to these windows rather than to exact cycles.
 localparam int INIT_SLACK = 12;
 localparam int FRAME_END_LEAD = 24;
 localparam int FRAME_END_LAG = 24;

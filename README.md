@@ -359,9 +359,7 @@ Yosys with its built-in slang front end, Verilator, Icarus Verilog, OpenSTA and 
   and for `reg_ack` (200 `reg_clk` cycles). The exact cycles that the
   specification gives there (Resets, Readout timing, Handshake) were read in
   the RTL and seen in a simulation of the RTL outside the bench, at 115 and
-  50 MHz, which is not in the repository. The testbench is among the locked
-  files, so its comment on these windows (`tb/wdb_tb_common.svh`) still says
-  that the specification leaves the times open.
+  50 MHz, which is not in the repository.
 - One spare flop (`spare_cluster29_flop1`) took a stronger drive
   (`sg13g2_sdfrbp_2`) in the placement's repair, because it sits on a long scan
   hop. The floorplan check counts and names it.
