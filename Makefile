@@ -30,7 +30,7 @@ OPENROAD = openroad -no_init -threads $(NUM_CORES) -exit
 
 CONSTRAINTS = flow/wdb_flow.sdc $(wildcard constraints/*.sdc)
 MODE_SDC = constraints/wdb_func.sdc constraints/wdb_shift.sdc
-GRT_SCRIPTS = flow/pre_global_route.tcl flow/global_route.tcl flow/layer_rc.tcl
+GRT_SCRIPTS = flow/pre_global_route.tcl flow/global_route.tcl flow/layer_rc.tcl flow/sram_diodes.tcl
 SRAM_MASTERS = RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist \
   RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x16_c2_bm_bist
 SRAM_LIB_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
@@ -128,7 +128,7 @@ $(FLOW_STAMPS)/route.done: $(FLOW_STAMPS)/route.inputs
 # Repair on the routed layout (flow/route_eco.tcl), in three rounds of extraction in one session and
 # repair and incremental routing in a second, then fill
 $(FLOW_STAMPS)/eco.inputs: FORCE | $(FLOW_STAMPS)/route.done
-	$(call content_stamp,$(FLOW_RESULTS)/5_2_route_pre_eco.odb $(FLOW_RESULTS)/5_1_grt.sdc flow/route_eco.tcl,Finish)
+	$(call content_stamp,$(FLOW_RESULTS)/5_2_route_pre_eco.odb $(FLOW_RESULTS)/5_1_grt.sdc flow/route_eco.tcl flow/sram_diodes.tcl,Finish)
 
 ECO_RUN = $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/route_eco.tcl
 
@@ -249,6 +249,24 @@ route_image: finish
 	klayout -zz -r flow/layout_image.py -rd width=1600 -rd gds=$(FLOW_RESULTS)/6_final.gds \
 	  -rd lyp=$(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyp -rd image=$(FLOW_WORK)/images/$(FLOW_VARIANT)_route.png
 
+# Strict antenna check of a level's GDS, with the SRAMs' own wire and gates (scripts/antenna_strict.py),
+# and its demonstration on a probe layout of one SRAM (scripts/antenna_probe.py): of its three wires,
+# only the long one without a diode may be marked
+ANTENNA_THREADS ?= 4
+ANTENNA_STRICT = python3 scripts/antenna_strict.py --threads $(ANTENNA_THREADS)
+.PHONY: antenna-strict antenna-strict-fails
+
+antenna-strict: finish
+	$(ANTENNA_STRICT) $(FLOW_RESULTS)/6_final.gds wdb $(FLOW_REPORTS)/antenna_strict
+
+antenna-strict-fails:
+	rm -rf build/antenna_probe
+	mkdir -p build/antenna_probe
+	klayout -b -r scripts/antenna_probe.py -rd out=build/antenna_probe/probe.gds
+	! $(ANTENNA_STRICT) build/antenna_probe/probe.gds antenna_probe build/antenna_probe > build/antenna_probe/check.log
+	grep -c '^GATE at .*: Ant.b_Metal2 ratio 450.3 against 200;' build/antenna_probe/check.log | grep -qx 2
+	grep 'FAIL antenna_strict: 2 gates over the limit' build/antenna_probe/check.log
+
 flow_clean:
 	rm -rf $(FLOW_WORK)/*/ihp-sg13g2/wdb/$(FLOW_VARIANT) $(FLOW_STAMPS)
 
@@ -340,7 +358,7 @@ ci:
 
 ci-checks: ci-layout eco-signoff-function meco-signoff-function signoff-function eco-signoff-early \
   meco-signoff-early trace-compare trace-compare-fails eco-trace-compare eco-trace-compare-fails meco-trace-compare meco-trace-compare-fails \
-  model-test
+  model-test antenna-strict-fails
 
 ci-layout:
 	$(MAKE) --no-print-directory -j4 signoff-early ci-place check_floorplan check_floorplan_fails check_place_fails \
@@ -361,7 +379,8 @@ signoff: finish
 
 signoff-base-checks:
 	$(MAKE) -j1 scan_shift_sim scan_shift_sim_fails four-state four-state-final four-state-fails capture-loop capture-loop-fails \
-	  clock-report-fails check_floorplan_routed views-wdb check_lef_fails lef-frame-fails check_model_fails pin-order-check-fails
+	  clock-report-fails check_floorplan_routed views-wdb check_lef_fails lef-frame-fails check_model_fails pin-order-check-fails \
+	  antenna-strict antenna-strict-fails
 
 # Floorplan check on the routed base layout: utilization is given, not judged
 check_floorplan_routed: finish

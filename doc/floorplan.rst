@@ -567,3 +567,45 @@ slack of that path fell to +0.014 ns, the block's worst, against +0.768 ns in
 R9. The repair's setup margin of 0.2 ns on nominal extraction had allowed it.
 The setup floor of the first hold pass keeps such delay off shared segments
 (``runs/R11.rst``).
+
+Antenna protection
+------------------
+
+OpenROAD's view of an SRAM gives each input pin its gate area, but the wire
+inside the macro does not enter ``check_antennas``: on the kit's SRAMs it
+takes up to 41% of the cumulative limit of 200 (an address pin of the
+256x16 memory carries 12.2 um2 of its own Metal2 on 0.2 um2 of gate, a ratio
+of 61). Sign-off's ``antenna`` check is ``check_antennas``, so it does not see
+it either, and the kit's ``antenna.drc`` counts a net as protected on every
+layer once any diffusion joins it, even one that only a higher metal joins.
+
+The flow therefore puts an ``sg13g2_antennanp`` beside each SRAM input pin and
+beside each gate input that an SRAM output drives, before global routing
+(``flow/sram_diodes.tcl``, called from ``flow/pre_global_route.tcl``). A diode
+joins a wire on the layer where the router connects it, and a diode beside the
+pin but off its track can be reached by a Metal3 jog while the pin's own
+Metal2 runs on (``runs/R15.rst``). The diode of an input pin therefore stands
+on the first row beyond the SRAM's keep-out, FIRM, with its input under the
+pin's Metal2 track, or on the next row out where a neighbouring pin's diode or
+a fixed cell is already there; detailed placement then moves the logic out of
+its sites. The diode of a gate goes onto the gate's place and is legalized. A
+pin counts as protected when a diode on its net lies within 30 um of it; a
+second pass adds one where legalization pushed a gate's diode further. The
+script runs again in each round of the routed-layout repair
+(``flow/route_eco.tcl``), whose buffers can put a pin on a new net; there only
+new cells move, so such a diode is legalized near the pin rather than under
+it. Pins tied to a constant are driven by the diffusion of the tie cell beside
+them (see Routing) and get no diode. The diodes are not set dont_touch,
+because a repair could then buffer no net that they are on; Liberty marks the
+cell dont_use and dont_touch, so no repair resizes or removes one.
+
+``make antenna-strict`` (and ``eco-antenna-strict``, ``meco-antenna-strict``)
+judges a level's GDS with the SRAMs' own wire and gates by a copy of the kit's
+deck, written at run time, in which each layer's share of the cumulative
+ratio counts unless a diffusion of over 0.16 um2 already joins the net up to
+that layer (``scripts/antenna_strict.py``). The check fails on any marker.
+``make antenna-strict-fails`` runs it on a probe layout of one 256x16 SRAM
+(``scripts/antenna_probe.py``) with 300 um of Metal2 on ``A_ADDR[4]``, 20 um on
+``A_ADDR[5]`` and 300 um on ``A_ADDR[6]`` that end on a diode through a Via1,
+where it must mark the two gates of ``A_ADDR[4]`` at a ratio of 450.3 and
+nothing else.

@@ -76,7 +76,7 @@ define eco_layout_round
 endef
 
 $(ECO_STAMPS)/route.inputs: FORCE | $(ECO_STAMPS)/apply.done
-	$(call content_stamp,$(ECO_RESULTS)/5_2_route_patched.odb flow/route_eco.tcl flow/eco.mk,Finish)
+	$(call content_stamp,$(ECO_RESULTS)/5_2_route_patched.odb flow/route_eco.tcl flow/sram_diodes.tcl flow/eco.mk,Finish)
 
 $(ECO_STAMPS)/route.done: $(ECO_STAMPS)/route.inputs
 	$(call eco_layout_round,1,5_2_route_patched.odb,5_2_route_eco1.odb)
@@ -118,7 +118,12 @@ signoff-eco: eco-finish
 	$(MAKE) -j1 --no-print-directory eco-checks
 
 eco-checks: eco-patch-fails eco-scan-shift-sim eco-four-state eco-capture-loop eco-check-floorplan eco-grid eco-grid-fails \
-  eco-spares eco-spares-fails
+  eco-spares eco-spares-fails eco-antenna-strict
+
+# Strict antenna check of the ECO revision's GDS (scripts/antenna_strict.py)
+.PHONY: eco-antenna-strict
+eco-antenna-strict: eco-finish
+	$(ANTENNA_STRICT) $(ECO_RESULTS)/6_final.gds wdb $(ECO_REPORTS)/antenna_strict
 
 eco-scan-shift-sim: eco-finish
 	$(SCAN_SIM) $(ECO_RESULTS)/6_final.v $(FLOW_WORK)/scan_shift_sim/eco

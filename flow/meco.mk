@@ -88,7 +88,12 @@ signoff-meco: meco-finish
 	$(MAKE) -j1 --no-print-directory meco-checks
 
 meco-checks: meco-patch-fails meco-scan-shift-sim meco-four-state meco-capture-loop meco-check-floorplan meco-grid \
-  meco-masks meco-masks-fails meco-spares
+  meco-masks meco-masks-fails meco-spares meco-antenna-strict
+
+# Strict antenna check of the metal-only revision's GDS (scripts/antenna_strict.py)
+.PHONY: meco-antenna-strict
+meco-antenna-strict: meco-finish
+	$(ANTENNA_STRICT) $(MECO_RESULTS)/6_final.gds wdb $(MECO_REPORTS)/antenna_strict
 
 meco-scan-shift-sim: meco-finish
 	$(SCAN_SIM) $(MECO_RESULTS)/6_final.v $(FLOW_WORK)/scan_shift_sim/meco

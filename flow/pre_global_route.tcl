@@ -15,3 +15,14 @@ proc ::repair_timing_helper {args} {
   repair_timing -hold -setup_margin 0.7 -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
   repair_timing -hold -setup_margin $::env(SETUP_SLACK_MARGIN) -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 }
+
+# Antenna diodes beside the SRAMs' signal pins and beside the gates that the SRAMs drive
+# (flow/sram_diodes.tcl), legalized before the first global route
+# Legalization can push a diode out of reach of its pin in a crowded pin row, so a second pass adds
+# one where that happened.
+source $::env(WDB_ROOT)/flow/sram_diodes.tcl
+foreach pass {1 2} {
+  ::wdb_sram_diodes 1
+  detailed_placement
+}
+check_placement

@@ -214,6 +214,10 @@ repair_design -slew_margin 25 -cap_margin 20
 
 foreach net $port_nets { $net setDoNotTouch 0 }
 
+# A diode beside each SRAM pin that the repair moved to a new net (flow/sram_diodes.tcl)
+source $::env(WDB_ROOT)/flow/sram_diodes.tcl
+::wdb_sram_diodes
+
 # Legalize only what the repair added, moved or resized
 set changed {}
 foreach inst [$block getInsts] {
