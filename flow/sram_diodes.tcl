@@ -47,7 +47,7 @@ proc ::wdb_sram_diode_targets {block} {
 # The free spot for the diode of an SRAM pin at x on the given edge of the SRAM: on the first row
 # beyond the keep-out whose sites there hold no fixed or firm cell nor a diode placed in this call,
 # else the next row out, so that the diode's input (Metal1 from 0.38 to 1.05 um in the cell) lies
-# under the pin's Metal2 track. Returns {x y} or an empty list.
+# under the pin's Metal2 track. Returns {x y orientation}, the row's orientation, or an empty list.
 proc ::wdb_sram_diode_spot {block rows sram x edge taken} {
   set box [$sram getBBox]
   set dbu [$block getDbUnitsPerMicron]
@@ -73,7 +73,7 @@ proc ::wdb_sram_diode_spot {block rows sram x edge taken} {
       lassign $other ox0 oy0 ox1 oy1
       if {$ox0 < $x0 + $width && $x0 < $ox1 && $oy0 < [$rbox yMax] && [$rbox yMin] < $oy1} { set free 0; break }
     }
-    if {$free} { return [list $x0 [$rbox yMin]] }
+    if {$free} { return [list $x0 [$rbox yMin] [$row getOrient]] }
   }
   return {}
 }
@@ -128,7 +128,7 @@ proc ::wdb_sram_diodes {{exact 0}} {
       set edge [expr {abs($y - [$box yMin]) <= abs($y - [$box yMax]) ? "bottom" : "top"}]
       set spot [expr {$exact ? [::wdb_sram_diode_spot $block $rows $sram $x $edge $taken] : {}}]
       if {[llength $spot]} {
-        lassign $spot dx dy
+        lassign $spot dx dy orient
         set status FIRM
         lappend taken [list $dx $dy [expr {$dx + round(1.44 * $dbu)}] [expr {$dy + $row_height}]]
         incr exact_count
@@ -142,6 +142,9 @@ proc ::wdb_sram_diodes {{exact 0}} {
     }
     set diode [odb::dbInst_create $block $master sram_diode_$next]
     incr next
+    # A FIRM cell keeps the orientation given here, so it takes its row's, which puts its supply
+    # pins on the row's rails
+    if {$status eq "FIRM"} { $diode setOrient $orient }
     $diode setLocation $dx $dy
     $diode setPlacementStatus $status
     [$diode findITerm A] connect $net

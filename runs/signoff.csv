@@ -4,19 +4,19 @@ wdb,bench_capture_latency_cycles,4
 wdb,bench_cycles,20466
 wdb,bench_replay_end_ns,138046
 wdb,bench_replay_start_ns,48957
-wdb,cell_area_um2,461035
+wdb,cell_area_um2,469933
 wdb,core_area_um2,3.20143e+06
 wdb,die_area_um2,3.2856e+06
-wdb,excepted_endpoints,1192
+wdb,excepted_endpoints,1222
 wdb,exceptions,8
-wdb,hold_slack_ns,0.086221
+wdb,hold_slack_ns,0.073425
 wdb,max_delays_ns,48.695
 wdb,period_ns,8.695
-wdb,power_mw,46.764
-wdb,setup_slack_ns,0.716142
+wdb,power_mw,46.8768
+wdb,setup_slack_ns,0.601667
 wdb,synth_cells,16824
-wdb,timed_endpoints,15678
-wdb,wire_length_um,1.9425e+06
+wdb,timed_endpoints,15693
+wdb,wire_length_um,1.99811e+06
 wdb_eco,bench_capture_interval_cycles,1024
 wdb_eco,bench_capture_latency_cycles,4
 wdb_eco,bench_cycles,20466
