@@ -23,36 +23,36 @@ wdb_eco,bench_cycles,20466
 wdb_eco,bench_replay_end_ns,138046
 wdb_eco,bench_replay_start_ns,48957
 wdb_eco,bench_tolerance_flag_latency_cycles,4
-wdb_eco,cell_area_um2,463733
+wdb_eco,cell_area_um2,472731
 wdb_eco,core_area_um2,3.20143e+06
 wdb_eco,die_area_um2,3.2856e+06
-wdb_eco,disturbance,243
-wdb_eco,excepted_endpoints,1208
+wdb_eco,disturbance,248
+wdb_eco,excepted_endpoints,1238
 wdb_eco,exceptions,8
-wdb_eco,hold_slack_ns,0.086798
+wdb_eco,hold_slack_ns,0.074118
 wdb_eco,max_delays_ns,48.695
 wdb_eco,period_ns,8.695
-wdb_eco,power_mw,46.8223
-wdb_eco,setup_slack_ns,0.178668
+wdb_eco,power_mw,46.9388
+wdb_eco,setup_slack_ns,0.165
 wdb_eco,synth_cells,16610
-wdb_eco,timed_endpoints,15726
-wdb_eco,wire_length_um,1.95527e+06
+wdb_eco,timed_endpoints,15741
+wdb_eco,wire_length_um,2.01111e+06
 wdb_meco,bench_capture_interval_cycles,1024
 wdb_meco,bench_capture_latency_cycles,4
 wdb_meco,bench_cycles,20466
 wdb_meco,bench_replay_end_ns,138046
 wdb_meco,bench_replay_start_ns,48957
-wdb_meco,cell_area_um2,461035
+wdb_meco,cell_area_um2,469933
 wdb_meco,core_area_um2,3.20143e+06
 wdb_meco,die_area_um2,3.2856e+06
 wdb_meco,disturbance,0
-wdb_meco,excepted_endpoints,1192
+wdb_meco,excepted_endpoints,1222
 wdb_meco,exceptions,8
-wdb_meco,hold_slack_ns,0.086922
+wdb_meco,hold_slack_ns,0.073533
 wdb_meco,max_delays_ns,48.695
 wdb_meco,period_ns,8.695
-wdb_meco,power_mw,46.7652
-wdb_meco,setup_slack_ns,0.716111
+wdb_meco,power_mw,46.8776
+wdb_meco,setup_slack_ns,0.602901
 wdb_meco,synth_cells,17812
-wdb_meco,timed_endpoints,15680
-wdb_meco,wire_length_um,1.94466e+06
+wdb_meco,timed_endpoints,15695
+wdb_meco,wire_length_um,2.00021e+06
