@@ -14,7 +14,7 @@ not count (``doc/floorplan.rst``, Antenna protection).
 
 This record covers the flow change that puts an antenna diode at each SRAM
 signal pin (``flow/sram_diodes.tcl``), the project's strict antenna check of
-the GDS (``scripts/antenna_strict.py``), two layouts that did not pass, and
+the GDS (``scripts/antenna_strict.py``), two layouts that did not pass (A1 and A2), and
 R15, E9 and M4. Every layout here was built in this checkout from an empty
 ``build/`` on a replaced machine, on 8 threads, with the RTL, constraints and
 every other flow input of release 1.4.
@@ -46,8 +46,8 @@ The same probe without the Via1 under the diode, run once by hand and not
 kept in the repository, marks the two gates of ``A_ADDR[6]`` too, at 444.1,
 so the diode counts only where it is joined.
 
-Trial A: diodes legalized beside the pins
------------------------------------------
+A1: diodes legalized beside the pins
+------------------------------------
 
 The first version of ``flow/sram_diodes.tcl`` put each diode of an SRAM pin
 on the row beyond the keep-out under the pin and let detailed placement
@@ -76,8 +76,8 @@ track, and the router reached it by a Metal3 jog from the Metal2 trunk, so
 the diode joined the net on Metal3 only. Its driver, ``place9697``, lies at
 (980, 327) um.
 
-Trial B: diodes under the pins, in the wrong orientation
---------------------------------------------------------
+A2: diodes under the pins, in the wrong orientation
+---------------------------------------------------
 
 ``flow/sram_diodes.tcl`` now puts the diode of an SRAM pin FIRM on the first
 free row beyond the keep-out with its input under the pin's Metal2 track,
@@ -87,3 +87,118 @@ other cells by up to 33 um. The first layout built so stopped at the final
 report with PSM-0069: 418 of the FIRM diodes stood in the orientation R0 on
 rows of orientation MX, so their supply pins lay on the wrong rails. The
 diode now takes its row's orientation.
+
+R15
+---
+
+R15 is the base as commit ``8de8682`` builds it, on 8 threads. Before global
+routing the flow added 1,261 diodes, 684 of them FIRM under their SRAM pins,
+and one more in the second pass; the three rounds of the routed-layout repair
+added 38, 5 and 5. The final database holds 1,310 (7,130 um2). Every SRAM
+input pin that is not tied, and every gate input that an SRAM output drives,
+has a diode of its net within 30 um, except five whose nearest diodes stand 34
+to 46 um away: the mask SRAM's ``A_ADDR[0]``, ``[3]`` and ``[6]`` and two
+wire buffers on SRAM outputs. Those five got a diode in the second and third
+rounds each, since a diode of the routed-layout repair is legalized among
+locked cells and lands that far again. Global routing had no overflow
+(Metal2 28.9%, Metal3 27.7% used), and detailed routing ended with no
+violation.
+
+.. code-block:: text
+
+   SIGNOFF PASS wdb: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   setup/func/slow_1p08V_125C: 0.60167 ns, u_density_accumulator.phase[0]$_DFF_PN0_/Q
+        to u_density_accumulator.lanes[1].sum_register[24]$_SDFF_PP1_/D
+   Strict antenna check of build/flow/results/ihp-sg13g2/wdb/base/6_final.gds (top wdb): 31 rules, 0 markers, limit 200
+   PASS antenna_strict: no marker
+
+   CLOCK core_clk wdb_func slow: 3253 registers, insertion delay 2.813 to 3.358 ns (mean 3.002), skew 0.545 ns
+   CLOCK core_clk wdb_func slow: worst clock-tree slew 0.224 ns at clkbuf_1_1_1_u_density_accumulator.u_counter_tree.sample_clock/A
+
+The clock report lines are ``scripts/clock_report.tcl`` on sign-off's layout
+and slow-corner parasitics. The project's checks on R15 (``make
+signoff-base-checks``: scan shift, four-state reset, capture loop, clock
+report demonstration, floorplan check on the routed layout, views with the
+LEF, LEF frame, timing model and pin order checks and their failing
+demonstrations, the strict antenna check and its demonstration) all passed.
+
+.. list-table:: R15 against R14 (sign-off's full runs)
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Figure
+     - R14
+     - R15
+   * - Setup slack, ``func``
+     - +0.716 ns
+     - +0.602 ns
+   * - Hold slack (fast corner)
+     - +0.086 ns
+     - +0.073 ns
+   * - Worst clock-tree slew, sign-off's parasitics
+     - 0.226 ns
+     - 0.224 ns
+   * - Register spread, flow extraction (sign-off skew)
+     - 0.512 ns (0.522 ns)
+     - 0.528 ns (0.545 ns)
+   * - Worst register clock-pin slew, typical corner
+     - 91.0 ps
+     - 78.6 ps
+   * - Capture loop, against 4.75 ns
+     - 4.61 ns
+     - 4.53 ns
+   * - Standard-cell area
+     - 461,035 um2
+     - 469,933 um2
+   * - Placed cells
+     - 25,132
+     - 26,482
+   * - Wire length
+     - 1,942,500 um
+     - 1,998,106 um
+   * - Power
+     - 46.76 mW
+     - 46.88 mW
+   * - Strict antenna check
+     - 2 nets over (256, 241), measured outside this checkout
+     - no marker
+
+R15's worst setup path is a path of the density accumulator. The diodes
+and the logic that they pushed aside cost 0.114 ns of the block's setup
+slack, which stays 0.6 ns above 0; no path of R15 was compared with R14's.
+Of the 8,898 um2 of added cell area the diodes take 7,130 um2.
+
+E9 and M4
+---------
+
+E9 is the ECO revision's patch of ``eco/rtl.patch``, unchanged, on R15's
+routed database. The cone patch copied 219 cells and 8 registers, rewired 14
+inputs and removed 33 base cells, as on R14. Its two rounds of routed-layout
+repair added 5 diodes each, on the five pins named above. M4 is the
+metal-only revision of ``meco/rtl.patch`` on R15's final database: the same
+eleven spares as on R14, 26 nets touched, no antenna round with spare
+diodes.
+
+.. code-block:: text
+
+   SIGNOFF PASS wdb_eco: 30 passed; not applicable: rebuilt, levels, faults, record
+   setup/func/slow_1p08V_125C: 0.165 ns, u_envelope_compare.compare_mask[18]$_DFF_P_/Q
+        to u_capture_control.prefer_b$_DFFE_PN0P_/D
+   figures: cells_added=241 cells_moved=2 cells_resized=5 cells_removed=33 disturbance=248
+
+   SIGNOFF PASS wdb_meco: 30 passed; not applicable: rebuilt, levels, faults, record
+   figures: cells_added=0 cells_moved=0 cells_resized=0 cells_removed=0 nets_rerouted=71
+
+   Strict antenna check of .../wdb/eco/6_final.gds (top wdb): 31 rules, 0 markers, limit 200
+   Strict antenna check of .../wdb/meco/6_final.gds (top wdb): 31 rules, 0 markers, limit 200
+
+The ECO revision's capture loop arrives at 7.831 ns against 8.10 ns, the
+metal-only revision's at 4.534 ns against 4.75 ns. The project's checks on
+both layouts (``make eco-checks meco-checks``: the patch self-checks, scan
+shift with 3,346 and 3,338 flops, four-state reset, capture loop, floorplan,
+grid and spares against the base, the GDS layers of M4 against R15's, nine
+masks, with their failing demonstrations, and the strict antenna check)
+passed.
+
+The three sign-off runs above were made with ``--record`` and wrote the new
+figures to ``runs/signoff.csv``.

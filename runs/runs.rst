@@ -388,6 +388,51 @@ standard-cell area without the SRAMs (1,050,747 um2).
      - 0
      - 0
      - 461,035
+   * - A1
+     - 493a919
+     - GDS, R14's flow with SRAM diodes legalized beside their pins (a first version of flow/sram_diodes.tcl, before 1015d75 and not committed), 8 threads; strict antenna check: 1 net over (extrema A_ADDR[0], 242.0), sign-off not completed
+     -
+     -
+     -
+     - 0
+     - 0
+     -
+   * - A2
+     - 493a919
+     - GDS stage stopped at the final report (PSM-0069): FIRM SRAM diodes in the wrong orientation (1015d75), 8 threads
+     -
+     -
+     -
+     - 0
+     -
+     -
+   * - R15
+     - 493a919
+     - GDS, flow of 8de8682 (SRAM diodes FIRM under their pins), 8 threads, full sign-off with --record, SIGNOFF PASS; strict antenna check: no marker
+     - +0.602 (sign-off)
+     - 0
+     - +0.073 (sign-off)
+     - 0
+     - 0
+     - 469,933
+   * - E9
+     - 493a919 with eco/rtl.patch
+     - ECO on R15 (ECO scripts unchanged since 1d69b06, routed-layout repair of 8de8682), 8 threads, full sign-off with --record, SIGNOFF PASS (disturbance 248, every spare kept); strict antenna check: no marker
+     - +0.165 (sign-off)
+     - 0
+     - +0.074 (sign-off)
+     - 0
+     - 0
+     - 472,731
+   * - M4
+     - 493a919 with meco/rtl.patch
+     - metal-only change on R15's final database (spare patch unchanged since 8cf39a1), 8 threads, full sign-off with --record, SIGNOFF PASS (no cell added, moved, resized or removed, 71 nets rerouted); strict antenna check: no marker
+     - +0.603 (sign-off)
+     - 0
+     - +0.074 (sign-off)
+     - 0
+     - 0
+     - 469,933
 
 RTL freeze
 ----------
@@ -496,3 +541,5 @@ Records
   trials T5 to T8 with their flow in ``R12/flow.patch``.
 - ``R14.rst``: R14's flow in the repository, its power by group and typical clock-pin slew,
   the revisions E8 and M3 on it; release 1.4.
+- ``R15.rst``: antenna diodes at the SRAM pins and the strict antenna check, the trial
+  layouts A1 and A2, the base R15 and the revisions E9 and M4 on it.

@@ -13,15 +13,18 @@ functional ECO on the base's routed layout, and the metal-only revision with a
 sticky drop flag in `STATUS` bit 11 (level `wdb_meco`), made from the base's
 spare cells in metal and via layers alone.
 
-<img src="doc/images/layout.png" width="480" alt="Routed layout of run R14: record buffers in the middle column, image banks on the east, mask SRAM top west, extrema SRAM on the south edge east of the notch, the notch at the south-west">
+<img src="doc/images/layout.png" width="480" alt="Routed layout of run R15: record buffers in the middle column, image banks on the east, mask SRAM top west, extrema SRAM on the south edge east of the notch, the notch at the south-west">
 
 ## Status
 
 | Level | Run | Verdict | Open |
 |---|---|---|---|
-| `wdb`, base with spare cells, release 1.4 | R14, flow of commit `8cda386` | **SIGNOFF PASS**, and with `--release` | register spread 0.512 ns against the 0.4 ns aim |
-| `wdb_eco`, ECO revision, release 1.4 | E8, ECO scripts of commit `1d69b06` on R14's layout | **SIGNOFF PASS**, and with `--release` | nothing |
-| `wdb_meco`, metal-only revision, release 1.4 | M3, spare patch of commit `8cf39a1` on R14's final database | **SIGNOFF PASS**, and with `--release` | nothing |
+| `wdb`, base with spare cells and SRAM antenna diodes | R15, flow of commit `8de8682` | **SIGNOFF PASS**; strict antenna check: no marker | register spread 0.528 ns against the 0.4 ns aim |
+| `wdb_eco`, ECO revision | E9, ECO scripts of commit `1d69b06` with the routed-layout repair of `8de8682`, on R15's layout | **SIGNOFF PASS**; strict antenna check: no marker | nothing |
+| `wdb_meco`, metal-only revision | M4, spare patch of commit `8cf39a1` on R15's final database | **SIGNOFF PASS**; strict antenna check: no marker | nothing |
+| `wdb`, base with spare cells, release 1.4 | R14, flow of commit `8cda386` | **SIGNOFF PASS**, and with `--release` | register spread 0.512 ns against the 0.4 ns aim; two nets over the kit's antenna limit in the GDS (256 and 241 against 200), which sign-off does not see |
+| `wdb_eco`, ECO revision, release 1.4 | E8, ECO scripts of commit `1d69b06` on R14's layout | **SIGNOFF PASS**, and with `--release` | the same two antenna faults |
+| `wdb_meco`, metal-only revision, release 1.4 | M3, spare patch of commit `8cf39a1` on R14's final database | **SIGNOFF PASS**, and with `--release` | the same two antenna faults |
 | `wdb`, base with spare cells, release 1.3 | R11, flow of commit `9486752` | **SIGNOFF PASS**, and with `--release` | worst clock-tree slew 0.253 ns over the 0.25 ns aim; register spread 1.036 ns |
 | `wdb_eco`, ECO revision, release 1.3 | E7, ECO scripts of commit `1d69b06` on R11's layout | **SIGNOFF PASS**, and with `--release` | nothing |
 | `wdb_meco`, metal-only revision, release 1.3 | M2, spare patch of commit `8cf39a1` on R11's final database | **SIGNOFF PASS**, and with `--release` | nothing |
@@ -33,9 +36,42 @@ spare cells in metal and via layers alone.
 | `wdb`, base, release 1.0 | R8, flow of commit `77f2bac` | **SIGNOFF PASS** | nothing |
 | `wdb_eco`, ECO revision, release 1.0 | E4, flow of commit `bcc4b99` on R8's layout | **SIGNOFF PASS** | nothing |
 
+R15, E9 and M4 are the three levels as commit `8de8682` builds them; they
+are not a release. They were built in this checkout from an empty `build/`
+on 8 threads, by the targets that `make signoff` runs, one after another
+(`make cts`, `grt` and `finish`, then `eco-finish` and `meco-finish`, the
+three sign-off runs with `--record`, and the project's checks and views); one
+`make signoff NUM_CORES=8` from an empty `build/` was not run for them. Their
+GDS files break no antenna rule in the project's strict check, which reads
+the metal and gates inside the SRAMs and counts a diffusion only from the
+layer that joins it. The GDS files of release 1.4 break the kit's cumulative
+antenna limit of 200 on two nets into the extrema SRAM, `A_ADDR[4]` at 256
+and `A_ADDR[5]` at 241 on Metal2, as measured outside this checkout on R14,
+E8 and M3; sign-off's `antenna` check, OpenROAD's `check_antennas`, passes
+them, because it does not count the SRAM's own wire, up to 41% of the limit.
+The flow now puts an antenna diode under each SRAM input pin that is not tied
+and beside each gate that an SRAM output drives (`flow/sram_diodes.tcl`,
+`doc/floorplan.rst`, Antenna protection), and `make antenna-strict` with its
+ECO and metal-only twins runs the strict check, a run-time copy of the kit's
+antenna deck (`scripts/antenna_strict.py`), on each level's GDS. The check is
+the project's own and stands in where sign-off's does not look; only
+`SIGNOFF PASS` is sign-off. The strict check was not run on releases 1.0 to
+1.3.
+
+R15 keeps R14's RTL, constraints, outline, pins, spares and every other flow
+input. Its 1,310 diodes (7,130 um2), and the logic that they displaced before
+global routing, cost 0.114 ns of setup slack (+0.602 ns against R14's
++0.716 ns, now on a path of the density accumulator), 0.013 ns of hold
+(+0.073 ns) and 0.11 mW (46.88 mW). E9 (disturbance 248 against 300, every
+spare kept) and M4 (nothing added, moved, resized or removed, 71 nets
+rerouted) were made on R15 with their patches and scripts unchanged but for
+the diode pass of the routed-layout repair, and pass sign-off
+(`runs/R15.rst`).
+
 Release 1.4 is commit `92d4118`: R14, E8 and M3, the base and its two
-revisions as that commit builds them. Later commits change documents only.
-Release 1.3 is commit `cd539f7` (R11, E7 and M2).
+revisions as that commit builds them. Commits after it changed documents only
+up to `97f19aa`; `1015d75` and `8de8682` change the flow. Release 1.3 is commit
+`cd539f7` (R11, E7 and M2).
 
 R14 fixes the two clock-tree figures that R11 missed, at their causes
 (`runs/R12.rst`). The flow judged clock wires on global-route parasitics whose
@@ -227,42 +263,44 @@ applies, `signoff run --release` gave `SIGNOFF PASS wdb` (30 passed) and
 Figures are from sign-off's full runs (extracted parasitics, slow corner at
 maximum RC) of R8 and E4 (release 1.0, `build/signoff_r8` and
 `build/signoff_eco` of that release), of R9 and E5 (release 1.1), of R10,
-E6 and M1 (release 1.2), of R11, E7 and M2 (release 1.3) and of R14, E8 and
-M3 (release 1.4, commit `92d4118`; `build/signoff_full`, `build/signoff_eco`
-and `build/signoff_meco`), unless the row names another source. The state
-column judges R14, E8 and M3. The recorded figures are in `runs/signoff.csv`, and the runs are
+E6 and M1 (release 1.2), of R11, E7 and M2 (release 1.3), of R14, E8 and
+M3 (release 1.4, commit `92d4118`) and of R15, E9 and M4 (the flow of commit
+`8de8682`; `build/signoff_full`, `build/signoff_eco` and `build/signoff_meco`
+in this checkout), unless the row names another source. The state column
+judges R15, E9 and M4. The recorded figures are in `runs/signoff.csv`, and the runs are
 described in [runs/](runs/runs.rst).
 
-| Target | Specification | Base, R8 (1.0) | ECO, E4 (1.0) | Base, R9 (1.1) | ECO, E5 (1.1) | Base, R10 (1.2) | ECO, E6 (1.2) | Metal-only, M1 (1.2) | Base, R11 (1.3) | ECO, E7 (1.3) | Metal-only, M2 (1.3) | Base, R14 (1.4) | ECO, E8 (1.4) | Metal-only, M3 (1.4) | State |
-|---|---|---|---|---|---|---|---|---|---|---|---|---|---|---|---|
-| Core clock 115 MHz, slow corner, 5% OCV, 0.26 ns uncertainty | setup slack >= 0 | +0.673 ns | +0.127 ns | +0.606 ns | +0.190 ns | +0.014 ns | +0.022 ns | +0.015 ns | +0.638 ns | +0.127 ns | +0.638 ns | +0.716 ns | +0.179 ns | +0.716 ns | met |
-| Register clock 50 MHz | setup slack >= 0 | met | met | met | met | met | met | met | met | met | met | met | met | met | met |
-| Scan shift 25 MHz | setup slack >= 0 | +22.90 ns | +22.81 ns | +26.30 ns | +26.29 ns | +22.00 ns | +22.00 ns | +22.00 ns | +21.46 ns | +21.46 ns | +21.46 ns | +24.18 ns | +24.18 ns | +24.18 ns | met |
-| Hold, every corner, both modes, 0.05 ns uncertainty | slack >= 0 | +0.078 ns (fast corner) | +0.080 ns (fast corner) | +0.075 ns (fast corner) | +0.077 ns (fast corner) | +0.072 ns (fast corner) | +0.071 ns (fast corner) | +0.071 ns (fast corner) | +0.079 ns (fast corner) | +0.077 ns (fast corner) | +0.080 ns (fast corner) | +0.086 ns (fast corner) | +0.087 ns (fast corner) | +0.087 ns (fast corner) | met |
-| Port budgets (4.8, 3.1, 4.3, 8 ns) | as stated | met, port registers within 0.134 ns of the mean clock arrival | met, within 0.135 ns | met, within 0.172 ns | met, within 0.172 ns | met, within 0.158 ns | met, within 0.155 ns | met, within 0.156 ns | met, within 0.238 ns | met, within 0.238 ns | met, within 0.238 ns | met, within 0.150 ns | met, within 0.150 ns | met, within 0.150 ns | met |
-| Capture loop (`make capture-loop`, `make eco-capture-loop`, `make meco-capture-loop`) | base and metal-only 4.75 ns (plan), ECO within the period | 4.40 ns | 7.89 ns against 8.10 ns (period less uncertainty and setup) | 4.46 ns | 7.83 ns against 8.10 ns | 4.56 ns | 7.92 ns against 8.10 ns | 4.57 ns | 4.53 ns | 7.86 ns against 8.10 ns | 4.58 ns | 4.61 ns | 7.79 ns against 8.10 ns | 4.63 ns | met |
-| Utilization over the notched core | 52% | 51.7% at placement, 54.7% routed (46.8% over the bounding box, as sign-off counts) | 54.8% routed | 51.7% at placement (R8's placement), 54.6% routed | 54.8% routed | 52.1% at placement, spares included, 55.3% routed | 55.4% routed | 55.3% routed (the base's cells) | R10's placement (52.1%), 55.3% routed | 55.4% routed | 55.3% routed (the base's cells) | R11's placement (52.1%), 55.2% routed | 55.3% routed | 55.2% routed (the base's cells) | met |
-| Outline | 2,220 x 1,480 um less the 777 x 592 um notch | 3,285,600 um2 bounding box, goal met | unchanged (`frozen` outline) | goal met | unchanged | goal met | unchanged | unchanged | goal met | unchanged | unchanged | goal met | unchanged | unchanged | met |
-| Signals on Metal1 to Metal5, grid on Metal5 and TopMetal1, nothing on TopMetal2 | as stated | met | met, TopMetal1 unchanged | met | met, TopMetal1 unchanged | met | met, TopMetal1 unchanged | met, TopMetal1 and TopVia1 unchanged, grid against the base's unchanged | met | met, TopMetal1 unchanged | met, TopMetal1 and TopVia1 unchanged, grid against the base's unchanged | met | met, TopMetal1 unchanged | met, TopMetal1 and TopVia1 unchanged, grid against the base's unchanged | met |
-| Static IR drop per rail, sustained workload, slow corner | 3% (32.4 mV) | 0.12% (1.33 mV) VDD, 0.10% (1.07 mV) VSS | 0.12% (1.33 mV) VDD, 0.11% (1.15 mV) VSS | 0.14% (1.51 mV) VDD, 0.08% (0.89 mV) VSS | 0.14% (1.51 mV) VDD, 0.08% (0.92 mV) VSS | 0.135% (1.45 mV) VDD, 0.096% (1.04 mV) VSS | 0.135% (1.45 mV) VDD, 0.091% (0.98 mV) VSS | 0.135% (1.45 mV) VDD, 0.096% (1.04 mV) VSS | 0.124% (1.34 mV) VDD, 0.114% (1.23 mV) VSS | 0.124% (1.34 mV) VDD, 0.114% (1.23 mV) VSS | 0.124% (1.34 mV) VDD, 0.114% (1.23 mV) VSS | 0.116% (1.25 mV) VDD, 0.083% (0.89 mV) VSS | 0.116% (1.25 mV) VDD, 0.082% (0.89 mV) VSS | 0.116% (1.25 mV) VDD, 0.083% (0.90 mV) VSS | met |
-| DRC, LVS, antennas, router | clean | 0, clean, 0, 0 | 0, clean, 0, 0 | 0, clean, 0, 0 | 0, clean, 0, 0 | 0, clean, 0, 0 | 0, clean, 0, 0 | 0, clean, 0, 0 | 0, clean, 0, 0 | 0, clean, 0, 0 | 0, clean, 0, 0 | 0, clean, 0, 0 | 0, clean, 0, 0 | 0, clean, 0, 0 | met |
-| Clock-pin slew at typical | 150 ps | 73.3 ps | 73.3 ps | 56.2 ps | 56.2 ps | 79.0 ps | 79.0 ps | 79.0 ps | 67.3 ps | 67.3 ps | 67.3 ps | 91.0 ps | 91.0 ps | 91.0 ps | met |
-| Slew, capacitance, fanout | Liberty's and the SDC's limits | no miss | no miss | no miss | no miss | no miss | no miss | no miss | no miss | no miss | no miss | no miss | no miss | no miss | met |
-| Clock pin capacitance in the models, slow corner (`make views`) | about 25 fF (our aim, not a specification limit) | `core_clk` 316 fF, `reg_clk` 95 fF | 317 fF, 95 fF | 18.9 fF, 49.7 fF | 18.9 fF, 49.7 fF | 18.9 fF, 49.4 fF | 18.9 fF, 49.4 fF | 18.9 fF, 49.4 fF | 18.9 fF, 49.5 fF | 18.9 fF, 49.5 fF | 18.9 fF, 49.5 fF | 18.9 fF, 49.5 fF | 18.9 fF, 49.5 fF | 18.9 fF, 49.5 fF | `core_clk` met, `reg_clk` not reached |
-| Worst clock-tree slew, slow corner (`scripts/clock_report.tcl` on sign-off's parasitics) | under 0.25 ns (our aim) | 0.656 ns | not measured | 0.244 ns | 0.244 ns | 0.271 ns | 0.271 ns | 0.271 ns | 0.253 ns | 0.253 ns | 0.253 ns | 0.226 ns | 0.226 ns | 0.226 ns | met |
-| Register clock arrival spread, slow corner (`scripts/clock_report.tcl`, flow extraction) | about 0.4 ns (our aim, not a specification limit) | 0.862 ns (sign-off skew 0.933 ns) | 0.861 ns (sign-off skew 0.932 ns) | 0.805 ns (sign-off skew 0.867 ns) | sign-off skew 0.867 ns | 0.791 ns (sign-off skew 0.866 ns) | sign-off skew 0.861 ns | sign-off skew 0.866 ns | 1.036 ns (sign-off skew 1.122 ns) | sign-off skew 1.120 ns | sign-off skew 1.122 ns | 0.512 ns (sign-off skew 0.522 ns) | 0.511 ns (sign-off skew 0.525 ns) | 0.511 ns (sign-off skew 0.523 ns) | not reached |
-| Full scan, eight chains, no domain crossing | every chain shifts | 8 chains, 3,266 flops (`make scan_shift_sim`) | 8 chains, 3,274 flops (`make eco-scan-shift-sim`) | 8 chains, 3,266 flops | 8 chains, 3,274 flops | 8 chains, 3,338 flops with the 72 spare flops | 8 chains, 3,346 flops | 8 chains, 3,338 flops (`make meco-scan-shift-sim`) | 8 chains, 3,338 flops with the 72 spare flops | 8 chains, 3,346 flops | 8 chains, 3,338 flops | 8 chains, 3,338 flops with the 72 spare flops | 8 chains, 3,346 flops | 8 chains, 3,338 flops | met |
-| No unknown control output after reset | as stated | 667 cycles, none unknown (`make four-state-final`) | 667 cycles, none unknown (`make eco-four-state`) | 667 cycles, none unknown | 667 cycles, none unknown | 667 cycles, none unknown | 667 cycles, none unknown | 667 cycles, none unknown (`make meco-four-state`) | 667 cycles, none unknown | 667 cycles, none unknown | 667 cycles, none unknown | 667 cycles, none unknown | 667 cycles, none unknown | 667 cycles, none unknown | met |
-| Sustained capture interval | at most 1,024 cycles | 1,024 | 1,024 | 1,024 | 1,024 | 1,024 | 1,024 | 1,024 | 1,024 | 1,024 | 1,024 | 1,024 | 1,024 | 1,024 | met |
-| Capture flag latency | at most 4 cycles | 4 | 4 (also 4 at a tolerance passed in column 255) | 4 | 4 | 4 | 4 | 4 | 4 | 4 | 4 | 4 | 4 | 4 | met |
-| Power, sustained workload, slow corner | recorded | 45.32 mW | 45.39 mW | 45.48 mW | 45.55 mW | 47.81 mW | 47.87 mW | 47.81 mW | 47.42 mW | 47.48 mW | 47.42 mW | 46.76 mW | 46.82 mW | 46.77 mW |  |
-| Planned size | about 29,000 cells | 15,586 logic cells in synthesis, buffers and ties aside (IMAGE_ROWS at its maximum of 64); 24,338 placed | 15,497 logic cells in synthesis; 24,559 placed | as R8 (same synthesis and placement) | as E4 in synthesis | 15,586 logic cells in synthesis (as R8); 25,231 placed, 702 of them spares | as E4 in synthesis; 25,448 placed | the base's 25,231 cells; its synthesis, sign-off's reference only, has 16,545 logic cells | 15,586 logic cells in synthesis (as R8); 25,457 placed, 702 of them spares | as E4 in synthesis; 25,662 placed | the base's 25,457 cells | 15,586 logic cells in synthesis (as R8); 25,132 placed, 702 of them spares | as E4 in synthesis; 25,340 placed | the base's 25,132 cells | see doc/plan.rst |
-| ECO disturbance (`cells_added + cells_moved + cells_resized`) | at most 300 instances | | 267 (266 added, 0 moved, 1 resized; 46 removed) | | 281 (279 added, 1 moved, 1 resized; 44 removed) |  | 250 (248 added, 0 moved, 2 resized; 33 removed) | 0 (none added, moved, resized or removed; 78 nets rerouted) |  | 250 (247 added, 1 moved, 2 resized; 45 removed) | 0 (none added, moved, resized or removed; 72 nets rerouted) |  | 243 (239 added, 1 moved, 3 resized; 33 removed) | 0 (none added, moved, resized or removed; 65 nets rerouted) | met |
-| ECO port trace at tolerance 0 against the trial RTL | equal, cycle for cycle | | equal over the base's regression (`make eco-trace-compare`) | | equal (RTL patch unchanged, `make ci` at `0b5d46f`) |  | equal (RTL patch unchanged, `make ci` at `8cf39a1`) | equal but for `STATUS` bit 11 against the base RTL (`make meco-trace-compare`) |  | equal (RTL patch unchanged, `make ci` at `aa3a910`) | equal but for `STATUS` bit 11 against the base RTL (`make ci` at `aa3a910`) |  | equal (RTL patch unchanged, `make ci` at `8cda386`) | equal but for `STATUS` bit 11 against the base RTL (`make ci` at `8cda386`) | met |
-| Spare cells (floorplan check, `make eco-spares`, `make meco-spares`) | 2 to 3% of the placed cells, none in an SRAM halo or kept channel (our plan) | | | | | 35 clusters, 702 cells, 2.78%, farthest logic cell 252.5 um from a cluster | all 702 kept with master, place and nets | 11 used, the other 691 kept | 35 clusters, 702 cells (R10's placement), each cluster clocked through two buffers from the register tree | all 702 kept with master, place and nets | 11 used, the other 691 kept | 35 clusters, 702 cells (R11's placement), each cluster clocked through two buffers from the register tree | all 702 kept with master, place and nets | 11 used, the other 691 kept | met |
-| GDS layers that differ from the base's (`make meco-masks`) | metal and via layers only | | | | | | | Metal1 to Metal5 and Via1 to Via4 (nine masks) |  |  | Metal1 to Metal5 and Via1 to Via4 (nine masks) |  |  | Metal1 to Metal5 and Via1 to Via4 (nine masks) | met |
+| Target | Specification | Base, R8 (1.0) | ECO, E4 (1.0) | Base, R9 (1.1) | ECO, E5 (1.1) | Base, R10 (1.2) | ECO, E6 (1.2) | Metal-only, M1 (1.2) | Base, R11 (1.3) | ECO, E7 (1.3) | Metal-only, M2 (1.3) | Base, R14 (1.4) | ECO, E8 (1.4) | Metal-only, M3 (1.4) | Base, R15 | ECO, E9 | Metal-only, M4 | State |
+|---|---|---|---|---|---|---|---|---|---|---|---|---|---|---|---|---|---|---|
+| Core clock 115 MHz, slow corner, 5% OCV, 0.26 ns uncertainty | setup slack >= 0 | +0.673 ns | +0.127 ns | +0.606 ns | +0.190 ns | +0.014 ns | +0.022 ns | +0.015 ns | +0.638 ns | +0.127 ns | +0.638 ns | +0.716 ns | +0.179 ns | +0.716 ns | +0.602 ns | +0.165 ns | +0.603 ns | met |
+| Register clock 50 MHz | setup slack >= 0 | met | met | met | met | met | met | met | met | met | met | met | met | met | met | met | met | met |
+| Scan shift 25 MHz | setup slack >= 0 | +22.90 ns | +22.81 ns | +26.30 ns | +26.29 ns | +22.00 ns | +22.00 ns | +22.00 ns | +21.46 ns | +21.46 ns | +21.46 ns | +24.18 ns | +24.18 ns | +24.18 ns | +21.99 ns | +21.99 ns | +21.98 ns | met |
+| Hold, every corner, both modes, 0.05 ns uncertainty | slack >= 0 | +0.078 ns (fast corner) | +0.080 ns (fast corner) | +0.075 ns (fast corner) | +0.077 ns (fast corner) | +0.072 ns (fast corner) | +0.071 ns (fast corner) | +0.071 ns (fast corner) | +0.079 ns (fast corner) | +0.077 ns (fast corner) | +0.080 ns (fast corner) | +0.086 ns (fast corner) | +0.087 ns (fast corner) | +0.087 ns (fast corner) | +0.073 ns (fast corner) | +0.074 ns (fast corner) | +0.074 ns (fast corner) | met |
+| Port budgets (4.8, 3.1, 4.3, 8 ns) | as stated | met, port registers within 0.134 ns of the mean clock arrival | met, within 0.135 ns | met, within 0.172 ns | met, within 0.172 ns | met, within 0.158 ns | met, within 0.155 ns | met, within 0.156 ns | met, within 0.238 ns | met, within 0.238 ns | met, within 0.238 ns | met, within 0.150 ns | met, within 0.150 ns | met, within 0.150 ns | met, within 0.154 ns | met, within 0.154 ns | met, within 0.154 ns | met |
+| Capture loop (`make capture-loop`, `make eco-capture-loop`, `make meco-capture-loop`) | base and metal-only 4.75 ns (plan), ECO within the period | 4.40 ns | 7.89 ns against 8.10 ns (period less uncertainty and setup) | 4.46 ns | 7.83 ns against 8.10 ns | 4.56 ns | 7.92 ns against 8.10 ns | 4.57 ns | 4.53 ns | 7.86 ns against 8.10 ns | 4.58 ns | 4.61 ns | 7.79 ns against 8.10 ns | 4.63 ns | 4.53 ns | 7.83 ns against 8.10 ns | 4.53 ns | met |
+| Utilization over the notched core | 52% | 51.7% at placement, 54.7% routed (46.8% over the bounding box, as sign-off counts) | 54.8% routed | 51.7% at placement (R8's placement), 54.6% routed | 54.8% routed | 52.1% at placement, spares included, 55.3% routed | 55.4% routed | 55.3% routed (the base's cells) | R10's placement (52.1%), 55.3% routed | 55.4% routed | 55.3% routed (the base's cells) | R11's placement (52.1%), 55.2% routed | 55.3% routed | 55.2% routed (the base's cells) | 52.1% at placement (`make ci` at `68ea2c4`), 55.5% routed | 55.6% routed | 55.5% routed (the base's cells) | met |
+| Outline | 2,220 x 1,480 um less the 777 x 592 um notch | 3,285,600 um2 bounding box, goal met | unchanged (`frozen` outline) | goal met | unchanged | goal met | unchanged | unchanged | goal met | unchanged | unchanged | goal met | unchanged | unchanged | goal met | unchanged | unchanged | met |
+| Signals on Metal1 to Metal5, grid on Metal5 and TopMetal1, nothing on TopMetal2 | as stated | met | met, TopMetal1 unchanged | met | met, TopMetal1 unchanged | met | met, TopMetal1 unchanged | met, TopMetal1 and TopVia1 unchanged, grid against the base's unchanged | met | met, TopMetal1 unchanged | met, TopMetal1 and TopVia1 unchanged, grid against the base's unchanged | met | met, TopMetal1 unchanged | met, TopMetal1 and TopVia1 unchanged, grid against the base's unchanged | met | met, TopMetal1 unchanged | met, TopMetal1 and TopVia1 unchanged, grid against the base's unchanged | met |
+| Static IR drop per rail, sustained workload, slow corner | 3% (32.4 mV) | 0.12% (1.33 mV) VDD, 0.10% (1.07 mV) VSS | 0.12% (1.33 mV) VDD, 0.11% (1.15 mV) VSS | 0.14% (1.51 mV) VDD, 0.08% (0.89 mV) VSS | 0.14% (1.51 mV) VDD, 0.08% (0.92 mV) VSS | 0.135% (1.45 mV) VDD, 0.096% (1.04 mV) VSS | 0.135% (1.45 mV) VDD, 0.091% (0.98 mV) VSS | 0.135% (1.45 mV) VDD, 0.096% (1.04 mV) VSS | 0.124% (1.34 mV) VDD, 0.114% (1.23 mV) VSS | 0.124% (1.34 mV) VDD, 0.114% (1.23 mV) VSS | 0.124% (1.34 mV) VDD, 0.114% (1.23 mV) VSS | 0.116% (1.25 mV) VDD, 0.083% (0.89 mV) VSS | 0.116% (1.25 mV) VDD, 0.082% (0.89 mV) VSS | 0.116% (1.25 mV) VDD, 0.083% (0.90 mV) VSS | 0.117% (1.27 mV) VDD, 0.084% (0.90 mV) VSS | 0.117% (1.27 mV) VDD, 0.083% (0.90 mV) VSS | 0.117% (1.27 mV) VDD, 0.084% (0.91 mV) VSS | met |
+| DRC, LVS, antennas, router | clean | 0, clean, 0, 0 | 0, clean, 0, 0 | 0, clean, 0, 0 | 0, clean, 0, 0 | 0, clean, 0, 0 | 0, clean, 0, 0 | 0, clean, 0, 0 | 0, clean, 0, 0 | 0, clean, 0, 0 | 0, clean, 0, 0 | 0, clean, 0, 0 | 0, clean, 0, 0 | 0, clean, 0, 0 | 0, clean, 0, 0 | 0, clean, 0, 0 | 0, clean, 0, 0 | met |
+| Antenna ratio in the GDS with the SRAMs' own wire and gates (`make antenna-strict`, the project's check) | at most 200 (technology LEF), a diffusion counting from the layer that joins it | not run | not run | not run | not run | not run | not run | not run | not run | not run | not run | 2 nets over: `A_ADDR[4]` 256 and `A_ADDR[5]` 241 on Metal2 (measured outside this checkout) | the same 2 nets | the same 2 nets | no marker | no marker | no marker | met |
+| Clock-pin slew at typical | 150 ps | 73.3 ps | 73.3 ps | 56.2 ps | 56.2 ps | 79.0 ps | 79.0 ps | 79.0 ps | 67.3 ps | 67.3 ps | 67.3 ps | 91.0 ps | 91.0 ps | 91.0 ps | 78.6 ps | 78.6 ps | 78.6 ps | met |
+| Slew, capacitance, fanout | Liberty's and the SDC's limits | no miss | no miss | no miss | no miss | no miss | no miss | no miss | no miss | no miss | no miss | no miss | no miss | no miss | no miss | no miss | no miss | met |
+| Clock pin capacitance in the models, slow corner (`make views`) | about 25 fF (our aim, not a specification limit) | `core_clk` 316 fF, `reg_clk` 95 fF | 317 fF, 95 fF | 18.9 fF, 49.7 fF | 18.9 fF, 49.7 fF | 18.9 fF, 49.4 fF | 18.9 fF, 49.4 fF | 18.9 fF, 49.4 fF | 18.9 fF, 49.5 fF | 18.9 fF, 49.5 fF | 18.9 fF, 49.5 fF | 18.9 fF, 49.5 fF | 18.9 fF, 49.5 fF | 18.9 fF, 49.5 fF | 18.9 fF, 49.5 fF | 18.9 fF, 49.5 fF | 18.9 fF, 49.5 fF | `core_clk` met, `reg_clk` not reached |
+| Worst clock-tree slew, slow corner (`scripts/clock_report.tcl` on sign-off's parasitics) | under 0.25 ns (our aim) | 0.656 ns | not measured | 0.244 ns | 0.244 ns | 0.271 ns | 0.271 ns | 0.271 ns | 0.253 ns | 0.253 ns | 0.253 ns | 0.226 ns | 0.226 ns | 0.226 ns | 0.224 ns | 0.222 ns | 0.224 ns | met |
+| Register clock arrival spread, slow corner (`scripts/clock_report.tcl`, flow extraction) | about 0.4 ns (our aim, not a specification limit) | 0.862 ns (sign-off skew 0.933 ns) | 0.861 ns (sign-off skew 0.932 ns) | 0.805 ns (sign-off skew 0.867 ns) | sign-off skew 0.867 ns | 0.791 ns (sign-off skew 0.866 ns) | sign-off skew 0.861 ns | sign-off skew 0.866 ns | 1.036 ns (sign-off skew 1.122 ns) | sign-off skew 1.120 ns | sign-off skew 1.122 ns | 0.512 ns (sign-off skew 0.522 ns) | 0.511 ns (sign-off skew 0.525 ns) | 0.511 ns (sign-off skew 0.523 ns) | 0.528 ns (sign-off skew 0.545 ns) | 0.527 ns (sign-off skew 0.546 ns) | 0.526 ns (sign-off skew 0.545 ns) | not reached |
+| Full scan, eight chains, no domain crossing | every chain shifts | 8 chains, 3,266 flops (`make scan_shift_sim`) | 8 chains, 3,274 flops (`make eco-scan-shift-sim`) | 8 chains, 3,266 flops | 8 chains, 3,274 flops | 8 chains, 3,338 flops with the 72 spare flops | 8 chains, 3,346 flops | 8 chains, 3,338 flops (`make meco-scan-shift-sim`) | 8 chains, 3,338 flops with the 72 spare flops | 8 chains, 3,346 flops | 8 chains, 3,338 flops | 8 chains, 3,338 flops with the 72 spare flops | 8 chains, 3,346 flops | 8 chains, 3,338 flops | 8 chains, 3,338 flops with the 72 spare flops | 8 chains, 3,346 flops | 8 chains, 3,338 flops | met |
+| No unknown control output after reset | as stated | 667 cycles, none unknown (`make four-state-final`) | 667 cycles, none unknown (`make eco-four-state`) | 667 cycles, none unknown | 667 cycles, none unknown | 667 cycles, none unknown | 667 cycles, none unknown | 667 cycles, none unknown (`make meco-four-state`) | 667 cycles, none unknown | 667 cycles, none unknown | 667 cycles, none unknown | 667 cycles, none unknown | 667 cycles, none unknown | 667 cycles, none unknown | 667 cycles, none unknown | 667 cycles, none unknown | 667 cycles, none unknown | met |
+| Sustained capture interval | at most 1,024 cycles | 1,024 | 1,024 | 1,024 | 1,024 | 1,024 | 1,024 | 1,024 | 1,024 | 1,024 | 1,024 | 1,024 | 1,024 | 1,024 | 1,024 | 1,024 | 1,024 | met |
+| Capture flag latency | at most 4 cycles | 4 | 4 (also 4 at a tolerance passed in column 255) | 4 | 4 | 4 | 4 | 4 | 4 | 4 | 4 | 4 | 4 | 4 | 4 | 4 | 4 | met |
+| Power, sustained workload, slow corner | recorded | 45.32 mW | 45.39 mW | 45.48 mW | 45.55 mW | 47.81 mW | 47.87 mW | 47.81 mW | 47.42 mW | 47.48 mW | 47.42 mW | 46.76 mW | 46.82 mW | 46.77 mW | 46.88 mW | 46.94 mW | 46.88 mW |  |
+| Planned size | about 29,000 cells | 15,586 logic cells in synthesis, buffers and ties aside (IMAGE_ROWS at its maximum of 64); 24,338 placed | 15,497 logic cells in synthesis; 24,559 placed | as R8 (same synthesis and placement) | as E4 in synthesis | 15,586 logic cells in synthesis (as R8); 25,231 placed, 702 of them spares | as E4 in synthesis; 25,448 placed | the base's 25,231 cells; its synthesis, sign-off's reference only, has 16,545 logic cells | 15,586 logic cells in synthesis (as R8); 25,457 placed, 702 of them spares | as E4 in synthesis; 25,662 placed | the base's 25,457 cells | 15,586 logic cells in synthesis (as R8); 25,132 placed, 702 of them spares | as E4 in synthesis; 25,340 placed | the base's 25,132 cells | 15,586 logic cells in synthesis (as R8); 26,482 placed, 702 of them spares and 1,310 SRAM antenna diodes | as E4 in synthesis; 26,700 placed, 1,320 of them SRAM antenna diodes | the base's 26,482 cells | see doc/plan.rst |
+| ECO disturbance (`cells_added + cells_moved + cells_resized`) | at most 300 instances | | 267 (266 added, 0 moved, 1 resized; 46 removed) | | 281 (279 added, 1 moved, 1 resized; 44 removed) |  | 250 (248 added, 0 moved, 2 resized; 33 removed) | 0 (none added, moved, resized or removed; 78 nets rerouted) |  | 250 (247 added, 1 moved, 2 resized; 45 removed) | 0 (none added, moved, resized or removed; 72 nets rerouted) |  | 243 (239 added, 1 moved, 3 resized; 33 removed) | 0 (none added, moved, resized or removed; 65 nets rerouted) |  | 248 (241 added, 2 moved, 5 resized; 33 removed) | 0 (none added, moved, resized or removed; 71 nets rerouted) | met |
+| ECO port trace at tolerance 0 against the trial RTL | equal, cycle for cycle | | equal over the base's regression (`make eco-trace-compare`) | | equal (RTL patch unchanged, `make ci` at `0b5d46f`) |  | equal (RTL patch unchanged, `make ci` at `8cf39a1`) | equal but for `STATUS` bit 11 against the base RTL (`make meco-trace-compare`) |  | equal (RTL patch unchanged, `make ci` at `aa3a910`) | equal but for `STATUS` bit 11 against the base RTL (`make ci` at `aa3a910`) |  | equal (RTL patch unchanged, `make ci` at `8cda386`) | equal but for `STATUS` bit 11 against the base RTL (`make ci` at `8cda386`) |  | equal (RTL patch unchanged, `make ci` at `68ea2c4`) | equal but for `STATUS` bit 11 against the base RTL (`make ci` at `68ea2c4`) | met |
+| Spare cells (floorplan check, `make eco-spares`, `make meco-spares`) | 2 to 3% of the placed cells, none in an SRAM halo or kept channel (our plan) | | | | | 35 clusters, 702 cells, 2.78%, farthest logic cell 252.5 um from a cluster | all 702 kept with master, place and nets | 11 used, the other 691 kept | 35 clusters, 702 cells (R10's placement), each cluster clocked through two buffers from the register tree | all 702 kept with master, place and nets | 11 used, the other 691 kept | 35 clusters, 702 cells (R11's placement), each cluster clocked through two buffers from the register tree | all 702 kept with master, place and nets | 11 used, the other 691 kept | 35 clusters, 702 cells, each cluster clocked through two buffers from the register tree | all 702 kept with master, place and nets | 11 used, the other 691 kept | met |
+| GDS layers that differ from the base's (`make meco-masks`) | metal and via layers only | | | | | | | Metal1 to Metal5 and Via1 to Via4 (nine masks) |  |  | Metal1 to Metal5 and Via1 to Via4 (nine masks) |  |  | Metal1 to Metal5 and Via1 to Via4 (nine masks) |  |  | Metal1 to Metal5 and Via1 to Via4 (nine masks) | met |
 
-The register spread after routing is 0.512 ns at the slow corner in R14,
+The register spread after routing is 0.528 ns at the slow corner in R15, 0.512 ns in R14,
 1.036 ns in R11, 0.791 ns in R10, 0.805 ns in R9, 0.862 ns in R8 and 1.086 ns
 with R6's tree scripts (run R7). In R11 one leaf of the counter tree's sample
 branch, six registers south of the record buffer `b_high` hung on a net north
@@ -300,12 +338,12 @@ Yosys with its built-in slang front end, Verilator, Icarus Verilog, OpenSTA and 
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: model tests, sign-off's lock, design, bench, coverage and mutant checks, the port-trace comparison with the trial RTL (and its failing demonstration), synthesis through global placement with the placement and floorplan checks and their failing demonstrations, the four-state reset simulation of the synthesized netlist, and sign-off's early run on the placed database. For the ECO revision it adds sign-off's lock, design, bench, coverage and mutant checks on the patched copy, the port-trace comparison at tolerance 0 with its failing demonstration, and sign-off's early run on the ECO's synthesized netlist. For the metal-only revision it adds sign-off's lock, design, bench, coverage and mutant checks on its patched copy, the port-trace comparison against the base RTL, equal but for `STATUS` bit 11, with its failing demonstration, and sign-off's early run on the metal-only revision's synthesized netlist (`make meco-signoff-early`). `.ci/run` installs what it needs and calls it. The layout checks run in a make of their own beside up to four of the other checks (`CI_JOBS`, 5 in all), and the trace comparisons keep their benches and traces in `build/trace/cache` under the digest of their inputs, so a side that one comparison has run is read back by the next. In a fresh clone with an empty HOME it passed in 5 minutes 0 seconds at commit `5ef83ca` on an idle machine, and in 8 minutes 22 seconds at `d851c4a` beside a 7-thread `make signoff`. |
+| `make ci` | The test command: model tests, sign-off's lock, design, bench, coverage and mutant checks, the port-trace comparison with the trial RTL (and its failing demonstration), synthesis through global placement with the placement and floorplan checks and their failing demonstrations, the four-state reset simulation of the synthesized netlist, and sign-off's early run on the placed database. For the ECO revision it adds sign-off's lock, design, bench, coverage and mutant checks on the patched copy, the port-trace comparison at tolerance 0 with its failing demonstration, and sign-off's early run on the ECO's synthesized netlist. For the metal-only revision it adds sign-off's lock, design, bench, coverage and mutant checks on its patched copy, the port-trace comparison against the base RTL, equal but for `STATUS` bit 11, with its failing demonstration, and sign-off's early run on the metal-only revision's synthesized netlist (`make meco-signoff-early`). It also runs the strict antenna check's failing demonstration on its probe layout (`make antenna-strict-fails`). `.ci/run` installs what it needs and calls it. The layout checks run in a make of their own beside up to four of the other checks (`CI_JOBS`, 5 in all), and the trace comparisons keep their benches and traces in `build/trace/cache` under the digest of their inputs, so a side that one comparison has run is read back by the next. In a fresh clone with an empty HOME it passed in 5 minutes 0 seconds at commit `5ef83ca` on an idle machine, in 8 minutes 22 seconds at `d851c4a` beside a 7-thread `make signoff`, and in 17 minutes 17 seconds at `68ea2c4` beside three sign-off runs and the views of two revisions. |
 | `make bench` | Builds and runs the testbench runs of the base revision. |
 | `make trace-compare` | Compares the port trace of the current RTL with the trial RTL's, cycle for cycle. |
 | `make place` | Synthesis, floorplan and placement into `build/flow/`. |
 | `make signoff-function` | Sign-off's function checks alone. |
-| `make signoff` | The three levels to GDS and sign-off. The base: every stage to GDS (synthesis, floorplan, placement with the spare clusters, clock tree, global route, detailed route, three rounds of repair on the routed layout, fill, finish) and sign-off's whole run. Then, side by side: the base's own checks and views (scan shift simulation, four-state simulations, capture loop, floorplan check on the routed layout, the failing demonstrations of the clock report, the LEF check, the LEF frame comparison, the timing model check and the pin order comparison); the ECO revision (`make signoff-eco`: synthesis of the patched RTL, the cone patch and its self-check, the patch on a copy of the base's routed database, two rounds of routed-layout repair, fill and GDS, sign-off's whole run of `wdb_eco`, and the project's checks on the ECO layout: scan shift, four-state reset, capture loop, floorplan and layers, power grid against the base, spares against the base, each with its failing demonstration); and the metal-only revision (`make signoff-meco`: synthesis of its RTL, the spare patch and its self-check, the wires-only route on a copy of the base's final database, GDS, sign-off's whole run of `wdb_meco`, and scan shift, four-state reset, capture loop, floorplan, grid and spares against the base and the GDS layers against the base's, with their failing demonstrations). Then the views of both revisions and the pin order comparison of all three. From an empty `build/` on 7 threads: 72 minutes to the base's GDS (19 of them in the tree stage), 29 for its sign-off, then 28 for the ECO to GDS and 9 for the metal-only revision side by side, 33 and 34 for their sign-offs, and the checks and views, 2 hours 52 minutes in all (release 1.4; release 1.3 took 2 hours 36 minutes on 8 threads, release 1.2 2 hours 24 minutes, release 1.1 2 hours 11 minutes for two levels on 7 threads, and release 1.0 1 hour 46 minutes). |
+| `make signoff` | The three levels to GDS and sign-off. The base: every stage to GDS (synthesis, floorplan, placement with the spare clusters, clock tree, global route, detailed route, three rounds of repair on the routed layout, fill, finish) and sign-off's whole run. Then, side by side: the base's own checks and views (scan shift simulation, four-state simulations, capture loop, floorplan check on the routed layout, the failing demonstrations of the clock report, the LEF check, the LEF frame comparison, the timing model check, the pin order comparison, and the strict antenna check with its failing demonstration); the ECO revision (`make signoff-eco`: synthesis of the patched RTL, the cone patch and its self-check, the patch on a copy of the base's routed database, two rounds of routed-layout repair, fill and GDS, sign-off's whole run of `wdb_eco`, and the project's checks on the ECO layout: scan shift, four-state reset, capture loop, floorplan and layers, power grid against the base, spares against the base, each with its failing demonstration, and the strict antenna check); and the metal-only revision (`make signoff-meco`: synthesis of its RTL, the spare patch and its self-check, the wires-only route on a copy of the base's final database, GDS, sign-off's whole run of `wdb_meco`, and scan shift, four-state reset, capture loop, floorplan, grid and spares against the base and the GDS layers against the base's, with their failing demonstrations, and the strict antenna check). Then the views of both revisions and the pin order comparison of all three. From an empty `build/` on 7 threads: 72 minutes to the base's GDS (19 of them in the tree stage), 29 for its sign-off, then 28 for the ECO to GDS and 9 for the metal-only revision side by side, 33 and 34 for their sign-offs, and the checks and views, 2 hours 52 minutes in all (release 1.4; release 1.3 took 2 hours 36 minutes on 8 threads, release 1.2 2 hours 24 minutes, release 1.1 2 hours 11 minutes for two levels on 7 threads, and release 1.0 1 hour 46 minutes). |
 | `make eco-bench` | The ECO revision's testbench runs on the patched copy (12 runs, the tolerance runs among them). |
 | `make eco-trace-compare` | The port trace of the patched RTL at tolerance 0 against the trial RTL's, over the base's runs; `make eco-trace-compare-fails` shows it failing on a copy whose tolerance resets to 1. |
 | `make eco-finish` | The ECO revision to GDS from the base's routed database, in saved stages (`eco-synth`, `eco-patch`, `eco-apply`, `eco-route`, `eco-finish`). |
@@ -313,6 +351,7 @@ Yosys with its built-in slang front end, Verilator, Icarus Verilog, OpenSTA and 
 | `make meco-trace-compare` | The port trace of the metal-only RTL against the base RTL's over the base's runs, equal but for bit 11 of `STATUS` reads; `make meco-trace-compare-fails` shows it failing on a copy with the flag in bit 12. |
 | `make meco-finish` | The metal-only revision to GDS from the base's final database, in saved stages (`meco-synth`, `meco-patch`, `meco-route`, `meco-finish`); `make meco-masks` lists the GDS layers that differ from the base's. |
 | `make views` | The hand-off views of the three revisions in `build/views/wdb/`, `build/views/wdb_eco/` and `build/views/wdb_meco/` (GDS, routed database and DEF, LEF with the outline polygon, Liberty per corner and mode, SPEF per corner, netlist, SDC per mode), the LEF check, the comparison of the LEF's outline and pins with release 1.2's (`doc/lef_frame.txt`) and the timing model check on each; `make views-wdb`, `make views-wdb_eco` or `make views-wdb_meco` makes one. See `doc/integration.rst`. |
+| `make antenna-strict` | The strict antenna check of the base's GDS, with the SRAMs' own wire and gates (`scripts/antenna_strict.py`, a run-time copy of the kit's antenna deck in which a diffusion protects a net only from the layer that joins it); `make eco-antenna-strict` and `make meco-antenna-strict` check the two revisions, and `make antenna-strict-fails` shows it marking the unprotected wire of a probe layout. See `doc/floorplan.rst`, Antenna protection. |
 | `make pin-order-check` | Compares the pin order of each revision's routed database with `doc/pin_order.csv`, which `make pin-order` regenerates into `build/pin_order/`. |
 
 ## Layout of the repository
@@ -324,31 +363,34 @@ Yosys with its built-in slang front end, Verilator, Icarus Verilog, OpenSTA and 
 | `tb/` | Self-checking testbench |
 | `model/`, `tests/` | Python reference model, its tests, generated cases (`tests/cases/`) and the port-trace recorder |
 | `constraints/` | SDC by mode (`func`, `shift`) |
-| `flow/` | ORFS settings and the project's own floorplan, pin, macro, grid, spare, scan, clock-tree and routed-layout repair hooks; `flow/eco/` the ECO's cone patch and layout scripts; `flow/meco/` the metal-only revision's spare patch and route |
+| `flow/` | ORFS settings and the project's own floorplan, pin, macro, grid, spare, scan, clock-tree, SRAM antenna diode and routed-layout repair hooks; `flow/eco/` the ECO's cone patch and layout scripts; `flow/meco/` the metal-only revision's spare patch and route |
 | `eco/`, `meco/` | The ECO and metal-only revisions as patches of the RTL and testbench, and their make targets |
-| `scripts/` | The project's own checks (floorplan and spares, placement, clock report, scan shift, trace comparison, four-state reset, capture loop, LEF, timing model, pin order, spares after a change, GDS layers against the base) and the view and pin order writers |
+| `scripts/` | The project's own checks (floorplan and spares, placement, clock report, scan shift, trace comparison, four-state reset, capture loop, LEF, timing model, pin order, spares after a change, GDS layers against the base, strict antenna check with its probe layout) and the view and pin order writers |
 | `signoff/` | Sign-off configuration and the locked limits |
 | `runs/` | Table of runs and a record of each run that decided something |
 
 ## Open items
 
-- The register arrival spread is 0.512 ns in R14, within R10's 0.791 ns but
-  over the first aim of about 0.4 ns. On sign-off's parasitics the 24 gated
-  branches' mean arrivals lie up to 0.15 ns after the ungated registers'
-  (E8 and M3). No run after R14 worked on it.
-- R14's worst register clock-pin slew at the typical corner is 91.0 ps, within
-  the 150 ps limit but above R11's 67.3 ps. Two registers of the image banks'
-  pin stage hang on a level-5 trunk net that runs 390 um along the south
-  image banks, where R11 had put them behind balance cells (`runs/R14.rst`).
+- The register arrival spread is 0.528 ns in R15 (0.512 ns in R14), within
+  R10's 0.791 ns but over the first aim of about 0.4 ns. On sign-off's
+  parasitics the 24 gated branches' mean arrivals lie up to 0.14 ns after the
+  ungated registers' (R15). No run after R14 worked on it, and R15 changed no
+  clock-tree input.
+- The worst register clock-pin slew at the typical corner is 78.6 ps in R15
+  (91.0 ps in R14), within the 150 ps limit but above R11's 67.3 ps. In R14
+  two registers of the image banks' pin stage hung on a level-5 trunk net that
+  runs 390 um along the south image banks (`runs/R14.rst`); R15's worst pin
+  was not traced.
 - The `reg_clk` pin capacitance of 45 to 49 fF is above the 25 fF aimed for,
   because the pin stands over the mask SRAM and its root buffer 362 um away.
   Only a pin move, which would change the pin order, would reach the aim.
 - The timing models are scalar in the clock slew. A chip-level tool must add
   the block's response to a slower clock edge (up to 146 ps at the slow corner
-  for a 0.3 ns edge on R14 and R11, 144 ps in every revision of release 1.2,
-  147 ps on R9), and its hold uncertainty must cover up to 22 ps of optimism
-  on the longest input nets on R14 (40 ps on R11, 25 ps on R9)
-  (`doc/integration.rst`, Model check).
+  for a 0.3 ns edge on R15, R14 and R11, 144 ps in every revision of release
+  1.2, 147 ps on R9), and its hold uncertainty must cover up to 38 ps of
+  optimism on the longest input nets on R15 (`scan_in[6]`; 22 ps on R14,
+  40 ps on R11, 25 ps on R9) (`doc/integration.rst`, Model check, whose
+  tables give R14's figures; R15's are in `make views`' model check report).
 - The hand-off timing models have been checked against the block in OpenSTA,
   but not read by a chip-level tool.
 - The testbench holds `capture_flag` and the readout words to the interface
@@ -363,3 +405,15 @@ Yosys with its built-in slang front end, Verilator, Icarus Verilog, OpenSTA and 
 - One spare flop (`spare_cluster29_flop1`) took a stronger drive
   (`sg13g2_sdfrbp_2`) in the placement's repair, because it sits on a long scan
   hop. The floorplan check counts and names it.
+- Sign-off's `antenna` check is OpenROAD's `check_antennas`, which does not
+  count the wire inside an SRAM, so it passed release 1.4's two antenna
+  faults. The project's strict check (`make antenna-strict`) stands in for it
+  on the GDS; it is not part of sign-off. SRAM pins tied to a constant get no
+  diode, since their tie cell's diffusion joins them on Metal1; only the
+  strict check's clean result on R15, E9 and M4 supports that.
+- Five pins whose diodes legalization puts over 30 um away (the mask SRAM's
+  `A_ADDR[0]`, `[3]` and `[6]`, and the inputs of two wire buffers that SRAM
+  outputs drive) get another diode in each round of the routed-layout repair,
+  which is again legalized that far: 10 of R15's 1,310 diodes (its second and
+  third rounds) and 10 of E9's 248 disturbance (its two rounds). Their nearest
+  diodes stand 34 to 46 um away in R15.
