@@ -201,4 +201,11 @@ masks, with their failing demonstrations, and the strict antenna check)
 passed.
 
 The three sign-off runs above were made with ``--record`` and wrote the new
-figures to ``runs/signoff.csv``.
+figures to ``runs/signoff.csv``. Run again without it at commit ``0469ad7``,
+on the same databases (own ``--out`` folders, 4 jobs each, side by side):
+
+.. code-block:: text
+
+   SIGNOFF PASS wdb: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS wdb_eco: 31 passed; not applicable: rebuilt, levels, faults
+   SIGNOFF PASS wdb_meco: 31 passed; not applicable: rebuilt, levels, faults
