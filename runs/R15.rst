@@ -201,7 +201,7 @@ masks, with their failing demonstrations, and the strict antenna check)
 passed.
 
 The three sign-off runs above were made with ``--record`` and wrote the new
-figures to ``runs/signoff.csv``. Run again without it at commit ``0469ad7``,
+figures to ``runs/signoff.csv``. Run again without it at commit ``68ea2c4``,
 on the same databases (own ``--out`` folders, 4 jobs each, side by side):
 
 .. code-block:: text

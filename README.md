@@ -66,7 +66,7 @@ global routing, cost 0.114 ns of setup slack (+0.602 ns against R14's
 spare kept) and M4 (nothing added, moved, resized or removed, 71 nets
 rerouted) were made on R15 with their patches and scripts unchanged but for
 the diode pass of the routed-layout repair, and pass sign-off
-(`runs/R15.rst`). Run again without `--record` at commit `0469ad7`, on the
+(`runs/R15.rst`). Run again without `--record` at commit `68ea2c4`, on the
 same databases, sign-off gave `SIGNOFF PASS wdb` (30 passed), `SIGNOFF PASS
 wdb_eco` (31 passed) and `SIGNOFF PASS wdb_meco` (31 passed), with the record
 check passing on all three.
