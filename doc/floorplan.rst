@@ -573,7 +573,8 @@ Antenna protection
 
 OpenROAD's view of an SRAM gives each input pin its gate area, but the wire
 inside the macro does not enter ``check_antennas``: on the kit's SRAMs it
-takes up to 41% of the cumulative limit of 200 (an address pin of the
+takes up to 35% of the cumulative limit of 200 (a ratio of 70.2 by the
+SRAMs' LEFs, ANTENNAMAXAREACAR; an address pin of the
 256x16 memory carries 12.2 um2 of its own Metal2 on 0.2 um2 of gate, a ratio
 of 61). Sign-off's ``antenna`` check is ``check_antennas``, so it does not see
 it either, and the kit's ``antenna.drc`` counts a net as protected on every

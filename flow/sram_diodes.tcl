@@ -1,10 +1,11 @@
 # Antenna diodes at the SRAMs' signal pins
 #
-# OpenROAD's view of an SRAM holds its pins' gate and diffusion areas, but not the wire inside the
-# macro, which takes up to 41% of the kit's cumulative limit of 200 on an input pin, and check_antennas
-# passes such nets while the GDS breaks the rule. A diode counts only from the metal that joins it,
-# so one diode stands beside each SRAM input pin and beside each gate input that an SRAM output
-# drives, where the short wire to it stays on Metal1 and Metal2. Pins tied to a constant are driven
+# OpenROAD's view of an SRAM holds its pins' gate and diffusion areas, but check_antennas does not
+# count the wire inside the macro, up to 35% of the kit's cumulative limit of 200 on an input pin
+# (ANTENNAMAXAREACAR of 70.2 in the SRAMs' LEFs), and passes such nets while the GDS breaks the rule.
+# A diode counts only from the metal that joins it, so one diode stands beside each SRAM input pin
+# and beside each gate input that an SRAM output drives, where the short wire to it can stay on
+# Metal1 and Metal2. Pins tied to a constant are driven
 # by the diffusion of their tie cell beside them (flow/sram_ties.tcl) and get no diode.
 #
 # ::wdb_sram_diodes adds a diode where a pin has none of its net within wdb_sram_diode_reach, places

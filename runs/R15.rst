@@ -9,7 +9,8 @@ limit of 200, measured with the metal and gates inside the SRAM and with a
 diffusion counted only from the layer that joins it. That measurement was
 made on those GDS files outside this checkout and could not be repeated here,
 since their builds were gone from this machine. The kit's SRAM input pins
-carry up to 41% of the limit in their own wire, which ``check_antennas`` does
+carry up to a ratio of 70 in their own wire (ANTENNAMAXAREACAR in their LEFs,
+35% of the limit), which ``check_antennas`` does
 not count (``doc/floorplan.rst``, Antenna protection).
 
 This record covers the flow change that puts an antenna diode at each SRAM

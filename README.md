@@ -36,8 +36,9 @@ spare cells in metal and via layers alone.
 | `wdb`, base, release 1.0 | R8, flow of commit `77f2bac` | **SIGNOFF PASS** | nothing |
 | `wdb_eco`, ECO revision, release 1.0 | E4, flow of commit `bcc4b99` on R8's layout | **SIGNOFF PASS** | nothing |
 
-R15, E9 and M4 are the three levels as commit `8de8682` builds them; they
-are not a release. They were built in this checkout from an empty `build/`
+R15, E9 and M4 are the three levels as commit `8de8682` builds them; later
+commits change documents, comments and the sign-off record only. They are not
+a release. They were built in this checkout from an empty `build/`
 on 8 threads, by the targets that `make signoff` runs, one after another
 (`make cts`, `grt` and `finish`, then `eco-finish` and `meco-finish`, the
 three sign-off runs with `--record`, and the project's checks and views); one
@@ -48,7 +49,8 @@ layer that joins it. The GDS files of release 1.4 break the kit's cumulative
 antenna limit of 200 on two nets into the extrema SRAM, `A_ADDR[4]` at 256
 and `A_ADDR[5]` at 241 on Metal2, as measured outside this checkout on R14,
 E8 and M3; sign-off's `antenna` check, OpenROAD's `check_antennas`, passes
-them, because it does not count the SRAM's own wire, up to 41% of the limit.
+them, because it does not count the SRAM's own wire, up to a ratio of 70 (35%
+of the limit) by the SRAMs' LEFs.
 The flow now puts an antenna diode under each SRAM input pin that is not tied
 and beside each gate that an SRAM output drives (`flow/sram_diodes.tcl`,
 `doc/floorplan.rst`, Antenna protection), and `make antenna-strict` with its
