@@ -343,7 +343,7 @@ Yosys with its built-in slang front end, Verilator, Icarus Verilog, OpenSTA and 
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: model tests, sign-off's lock, design, bench, coverage and mutant checks, the port-trace comparison with the trial RTL (and its failing demonstration), synthesis through global placement with the placement and floorplan checks and their failing demonstrations, the four-state reset simulation of the synthesized netlist, and sign-off's early run on the placed database. For the ECO revision it adds sign-off's lock, design, bench, coverage and mutant checks on the patched copy, the port-trace comparison at tolerance 0 with its failing demonstration, and sign-off's early run on the ECO's synthesized netlist. For the metal-only revision it adds sign-off's lock, design, bench, coverage and mutant checks on its patched copy, the port-trace comparison against the base RTL, equal but for `STATUS` bit 11, with its failing demonstration, and sign-off's early run on the metal-only revision's synthesized netlist (`make meco-signoff-early`). It also runs the strict antenna check's failing demonstration on its probe layout (`make antenna-strict-fails`). `.ci/run` installs what it needs and calls it. The layout checks run in a make of their own beside up to four of the other checks (`CI_JOBS`, 5 in all), and the trace comparisons keep their benches and traces in `build/trace/cache` under the digest of their inputs, so a side that one comparison has run is read back by the next. In a fresh clone with an empty HOME it passed in 5 minutes 0 seconds at commit `5ef83ca` on an idle machine, in 8 minutes 22 seconds at `d851c4a` beside a 7-thread `make signoff`, and in 17 minutes 17 seconds at `68ea2c4` beside three sign-off runs and the views of two revisions. |
+| `make ci` | The test command: model tests, sign-off's lock, design, bench, coverage and mutant checks, the port-trace comparison with the trial RTL (and its failing demonstration), synthesis through global placement with the placement and floorplan checks and their failing demonstrations, the four-state reset simulation of the synthesized netlist, and sign-off's early run on the placed database. For the ECO revision it adds sign-off's lock, design, bench, coverage and mutant checks on the patched copy, the port-trace comparison at tolerance 0 with its failing demonstration, and sign-off's early run on the ECO's synthesized netlist. For the metal-only revision it adds sign-off's lock, design, bench, coverage and mutant checks on its patched copy, the port-trace comparison against the base RTL, equal but for `STATUS` bit 11, with its failing demonstration, and sign-off's early run on the metal-only revision's synthesized netlist (`make meco-signoff-early`). It also runs the strict antenna check's failing demonstration on its probe layout (`make antenna-strict-fails`). `.ci/run` installs what it needs and calls it. The layout checks run in a make of their own beside up to four of the other checks (`CI_JOBS`, 5 in all), and the trace comparisons keep their benches and traces in `build/trace/cache` under the digest of their inputs, so a side that one comparison has run is read back by the next. In a fresh clone with an empty HOME it passed in 5 minutes 0 seconds at commit `5ef83ca` on an idle machine, in 8 minutes 22 seconds at `d851c4a` beside a 7-thread `make signoff`, in 17 minutes 17 seconds at `68ea2c4` beside three sign-off runs and the views of two revisions, and in 6 minutes 57 seconds at `dbcd256` on an idle machine. |
 | `make bench` | Builds and runs the testbench runs of the base revision. |
 | `make trace-compare` | Compares the port trace of the current RTL with the trial RTL's, cycle for cycle. |
 | `make place` | Synthesis, floorplan and placement into `build/flow/`. |
