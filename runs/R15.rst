@@ -210,3 +210,47 @@ on the same databases (own ``--out`` folders, 4 jobs each, side by side):
    SIGNOFF PASS wdb: 30 passed; not applicable: frozen, rebuilt, levels, faults
    SIGNOFF PASS wdb_eco: 31 passed; not applicable: rebuilt, levels, faults
    SIGNOFF PASS wdb_meco: 31 passed; not applicable: rebuilt, levels, faults
+
+Rebuild on a replaced machine
+-----------------------------
+
+The machine was replaced after these runs, so ``build/`` started empty. One
+``make signoff NUM_CORES=8`` ran in this checkout on 2026-12-28 at commit
+``6d22c68``, with a clean work tree, started at that commit and not moved.
+Commits after ``8de8682`` change documents, comments and the sign-off record
+only, so it builds R15, E9 and M4 with their flow. Placement ended at 03:25,
+the tree at 03:37, global route at 03:46 and the base's GDS at 04:21 UTC; the
+metal-only revision's GDS at 04:45 and the ECO revision's at 04:57; the make
+ended at 05:38 (2 hours 17 minutes on 8 threads, beside one ``make ci``
+at the start):
+
+.. code-block:: text
+
+   SIGNOFF PASS wdb: 30 passed; not applicable: frozen, rebuilt, levels, faults          04:39
+   SIGNOFF PASS wdb_meco: 31 passed; not applicable: rebuilt, levels, faults             05:10
+   SIGNOFF PASS wdb_eco: 31 passed; not applicable: rebuilt, levels, faults              05:21
+   PASS  record       20 of 20 items passed (each level)
+   setup +0.60167 / +0.165 / +0.6029 ns, hold +0.073425 / +0.074118 / +0.073533 ns (base / ECO / metal-only)
+   disturbance 248 (ECO), 0 (metal-only)
+   SCAN SHIFT PASSED: 8 chains, 3338 flops (ECO layout 3346); FOUR-STATE PASS on each
+   capture loop 4.527 ns (base), 4.534 ns (metal-only), budget 4.75 ns; 7.831 ns (ECO), budget 8.10 ns
+   PASS antenna_strict: no marker (base, ECO and metal-only GDS)
+   FAIL antenna_strict: 2 gates over the limit, 12 markers (probe layout, as it should)
+   MASKS 9: Metal1 Metal2 Metal3 Metal4 Metal5 Via1 Via2 Via3 Via4 (metal-only against base)
+
+Every figure that ``runs/signoff.csv`` records for R15, E9 and M4 equals the
+rebuild's to its recorded digits (the record check), every project check
+passed and each failing demonstration failed as it should; the views of the
+three levels passed the LEF, LEF frame, timing model and pin order checks.
+The earlier builds went with the old machine, so the rebuild is compared by
+figures, not byte for byte.
+
+``signoff run --release`` then ran on the rebuilt databases, in this
+checkout at the same commit (own ``--out`` folders, 4 jobs each, side by
+side, 05:40 to 06:10 UTC):
+
+.. code-block:: text
+
+   SIGNOFF PASS wdb: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS wdb_eco: 31 passed; not applicable: rebuilt, levels, faults
+   SIGNOFF PASS wdb_meco: 31 passed; not applicable: rebuilt, levels, faults

@@ -408,7 +408,7 @@ standard-cell area without the SRAMs (1,050,747 um2).
      -
    * - R15
      - 493a919
-     - GDS, flow of 8de8682 (SRAM diodes FIRM under their pins), 8 threads, full sign-off with --record, SIGNOFF PASS; strict antenna check: no marker
+     - GDS, flow of 8de8682 (SRAM diodes FIRM under their pins), 8 threads, full sign-off with --record, SIGNOFF PASS; strict antenna check: no marker; rebuilt on a replaced machine by one make signoff at 6d22c68 with equal recorded figures, SIGNOFF PASS and with --release
      - +0.602 (sign-off)
      - 0
      - +0.073 (sign-off)
@@ -417,7 +417,7 @@ standard-cell area without the SRAMs (1,050,747 um2).
      - 469,933
    * - E9
      - 493a919 with eco/rtl.patch
-     - ECO on R15 (ECO scripts unchanged since 1d69b06, routed-layout repair of 8de8682), 8 threads, full sign-off with --record, SIGNOFF PASS (disturbance 248, every spare kept); strict antenna check: no marker
+     - ECO on R15 (ECO scripts unchanged since 1d69b06, routed-layout repair of 8de8682), 8 threads, full sign-off with --record, SIGNOFF PASS (disturbance 248, every spare kept); strict antenna check: no marker; rebuilt on a replaced machine by one make signoff at 6d22c68 with equal recorded figures, SIGNOFF PASS and with --release
      - +0.165 (sign-off)
      - 0
      - +0.074 (sign-off)
@@ -426,7 +426,7 @@ standard-cell area without the SRAMs (1,050,747 um2).
      - 472,731
    * - M4
      - 493a919 with meco/rtl.patch
-     - metal-only change on R15's final database (spare patch unchanged since 8cf39a1), 8 threads, full sign-off with --record, SIGNOFF PASS (no cell added, moved, resized or removed, 71 nets rerouted); strict antenna check: no marker
+     - metal-only change on R15's final database (spare patch unchanged since 8cf39a1), 8 threads, full sign-off with --record, SIGNOFF PASS (no cell added, moved, resized or removed, 71 nets rerouted); strict antenna check: no marker; rebuilt on a replaced machine by one make signoff at 6d22c68 with equal recorded figures, SIGNOFF PASS and with --release
      - +0.603 (sign-off)
      - 0
      - +0.074 (sign-off)

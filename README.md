@@ -19,9 +19,9 @@ spare cells in metal and via layers alone.
 
 | Level | Run | Verdict | Open |
 |---|---|---|---|
-| `wdb`, base with spare cells and SRAM antenna diodes | R15, flow of commit `8de8682` | **SIGNOFF PASS**; strict antenna check: no marker | register spread 0.528 ns against the 0.4 ns aim |
-| `wdb_eco`, ECO revision | E9, ECO scripts of commit `1d69b06` with the routed-layout repair of `8de8682`, on R15's layout | **SIGNOFF PASS**; strict antenna check: no marker | nothing |
-| `wdb_meco`, metal-only revision | M4, spare patch of commit `8cf39a1` on R15's final database | **SIGNOFF PASS**; strict antenna check: no marker | nothing |
+| `wdb`, base with spare cells and SRAM antenna diodes | R15, flow of commit `8de8682` | **SIGNOFF PASS**, and with `--release`; strict antenna check: no marker | register spread 0.528 ns against the 0.4 ns aim |
+| `wdb_eco`, ECO revision | E9, ECO scripts of commit `1d69b06` with the routed-layout repair of `8de8682`, on R15's layout | **SIGNOFF PASS**, and with `--release`; strict antenna check: no marker | nothing |
+| `wdb_meco`, metal-only revision | M4, spare patch of commit `8cf39a1` on R15's final database | **SIGNOFF PASS**, and with `--release`; strict antenna check: no marker | nothing |
 | `wdb`, base with spare cells, release 1.4 | R14, flow of commit `8cda386` | **SIGNOFF PASS**, and with `--release` | register spread 0.512 ns against the 0.4 ns aim; two nets over the kit's antenna limit in the GDS (256 and 241 against 200), which sign-off does not see |
 | `wdb_eco`, ECO revision, release 1.4 | E8, ECO scripts of commit `1d69b06` on R14's layout | **SIGNOFF PASS**, and with `--release` | the same two antenna faults |
 | `wdb_meco`, metal-only revision, release 1.4 | M3, spare patch of commit `8cf39a1` on R14's final database | **SIGNOFF PASS**, and with `--release` | the same two antenna faults |
@@ -38,11 +38,21 @@ spare cells in metal and via layers alone.
 
 R15, E9 and M4 are the three levels as commit `8de8682` builds them; later
 commits change documents, comments and the sign-off record only. They are not
-a release. They were built in this checkout from an empty `build/`
-on 8 threads, by the targets that `make signoff` runs, one after another
-(`make cts`, `grt` and `finish`, then `eco-finish` and `meco-finish`, the
-three sign-off runs with `--record`, and the project's checks and views); one
-`make signoff NUM_CORES=8` from an empty `build/` was not run for them. Their
+a numbered release, since the model check tables of `doc/integration.rst`
+give R14's figures. They were first built in this checkout from an empty
+`build/` on 8 threads, by the targets that `make signoff` runs, one after
+another, and signed off with `--record`. The machine was then replaced, and
+one `make signoff NUM_CORES=8` ran in this checkout from an empty `build/` at
+commit `6d22c68`, with a clean work tree and not moved, in 2 hours 17 minutes
+(03:21 to 05:38 UTC on 2026-12-28): `SIGNOFF PASS wdb` (30 passed),
+`SIGNOFF PASS wdb_eco` (31) and `SIGNOFF PASS wdb_meco` (31), with the record
+check passing on all three, every project check passing, no marker in the
+strict antenna check on any of the three GDS files, and each failing
+demonstration failing as it should. `signoff run --release` on the same
+databases then gave `SIGNOFF PASS wdb` (30 passed), `SIGNOFF PASS wdb_eco`
+(31) and `SIGNOFF PASS wdb_meco` (31). The first build went with the old
+machine, so the two are compared by the recorded figures, not byte for byte
+(`runs/R15.rst`, Rebuild on a replaced machine). Their
 GDS files break no antenna rule in the project's strict check, which reads
 the metal and gates inside the SRAMs and counts a diffusion only from the
 layer that joins it. The GDS files of release 1.4 break the kit's cumulative
@@ -343,12 +353,12 @@ Yosys with its built-in slang front end, Verilator, Icarus Verilog, OpenSTA and 
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: model tests, sign-off's lock, design, bench, coverage and mutant checks, the port-trace comparison with the trial RTL (and its failing demonstration), synthesis through global placement with the placement and floorplan checks and their failing demonstrations, the four-state reset simulation of the synthesized netlist, and sign-off's early run on the placed database. For the ECO revision it adds sign-off's lock, design, bench, coverage and mutant checks on the patched copy, the port-trace comparison at tolerance 0 with its failing demonstration, and sign-off's early run on the ECO's synthesized netlist. For the metal-only revision it adds sign-off's lock, design, bench, coverage and mutant checks on its patched copy, the port-trace comparison against the base RTL, equal but for `STATUS` bit 11, with its failing demonstration, and sign-off's early run on the metal-only revision's synthesized netlist (`make meco-signoff-early`). It also runs the strict antenna check's failing demonstration on its probe layout (`make antenna-strict-fails`). `.ci/run` installs what it needs and calls it. The layout checks run in a make of their own beside up to four of the other checks (`CI_JOBS`, 5 in all), and the trace comparisons keep their benches and traces in `build/trace/cache` under the digest of their inputs, so a side that one comparison has run is read back by the next. In a fresh clone with an empty HOME it passed in 5 minutes 0 seconds at commit `5ef83ca` on an idle machine, in 8 minutes 22 seconds at `d851c4a` beside a 7-thread `make signoff`, in 17 minutes 17 seconds at `68ea2c4` beside three sign-off runs and the views of two revisions, and in 6 minutes 57 seconds at `dbcd256` on an idle machine. |
+| `make ci` | The test command: model tests, sign-off's lock, design, bench, coverage and mutant checks, the port-trace comparison with the trial RTL (and its failing demonstration), synthesis through global placement with the placement and floorplan checks and their failing demonstrations, the four-state reset simulation of the synthesized netlist, and sign-off's early run on the placed database. For the ECO revision it adds sign-off's lock, design, bench, coverage and mutant checks on the patched copy, the port-trace comparison at tolerance 0 with its failing demonstration, and sign-off's early run on the ECO's synthesized netlist. For the metal-only revision it adds sign-off's lock, design, bench, coverage and mutant checks on its patched copy, the port-trace comparison against the base RTL, equal but for `STATUS` bit 11, with its failing demonstration, and sign-off's early run on the metal-only revision's synthesized netlist (`make meco-signoff-early`). It also runs the strict antenna check's failing demonstration on its probe layout (`make antenna-strict-fails`). `.ci/run` installs what it needs and calls it. The layout checks run in a make of their own beside up to four of the other checks (`CI_JOBS`, 5 in all), and the trace comparisons keep their benches and traces in `build/trace/cache` under the digest of their inputs, so a side that one comparison has run is read back by the next. In a fresh clone with an empty HOME it passed in 5 minutes 0 seconds at commit `5ef83ca` on an idle machine, in 8 minutes 22 seconds at `d851c4a` beside a 7-thread `make signoff`, in 17 minutes 17 seconds at `68ea2c4` beside three sign-off runs and the views of two revisions, in 6 minutes 57 seconds at `dbcd256` on an idle machine, and in 4 minutes 56 seconds at `6d22c68` on the replaced machine, beside the first stages of a `make signoff NUM_CORES=8`. |
 | `make bench` | Builds and runs the testbench runs of the base revision. |
 | `make trace-compare` | Compares the port trace of the current RTL with the trial RTL's, cycle for cycle. |
 | `make place` | Synthesis, floorplan and placement into `build/flow/`. |
 | `make signoff-function` | Sign-off's function checks alone. |
-| `make signoff` | The three levels to GDS and sign-off. The base: every stage to GDS (synthesis, floorplan, placement with the spare clusters, clock tree, global route, detailed route, three rounds of repair on the routed layout, fill, finish) and sign-off's whole run. Then, side by side: the base's own checks and views (scan shift simulation, four-state simulations, capture loop, floorplan check on the routed layout, the failing demonstrations of the clock report, the LEF check, the LEF frame comparison, the timing model check, the pin order comparison, and the strict antenna check with its failing demonstration); the ECO revision (`make signoff-eco`: synthesis of the patched RTL, the cone patch and its self-check, the patch on a copy of the base's routed database, two rounds of routed-layout repair, fill and GDS, sign-off's whole run of `wdb_eco`, and the project's checks on the ECO layout: scan shift, four-state reset, capture loop, floorplan and layers, power grid against the base, spares against the base, each with its failing demonstration, and the strict antenna check); and the metal-only revision (`make signoff-meco`: synthesis of its RTL, the spare patch and its self-check, the wires-only route on a copy of the base's final database, GDS, sign-off's whole run of `wdb_meco`, and scan shift, four-state reset, capture loop, floorplan, grid and spares against the base and the GDS layers against the base's, with their failing demonstrations, and the strict antenna check). Then the views of both revisions and the pin order comparison of all three. From an empty `build/` on 7 threads: 72 minutes to the base's GDS (19 of them in the tree stage), 29 for its sign-off, then 28 for the ECO to GDS and 9 for the metal-only revision side by side, 33 and 34 for their sign-offs, and the checks and views, 2 hours 52 minutes in all (release 1.4; release 1.3 took 2 hours 36 minutes on 8 threads, release 1.2 2 hours 24 minutes, release 1.1 2 hours 11 minutes for two levels on 7 threads, and release 1.0 1 hour 46 minutes). |
+| `make signoff` | The three levels to GDS and sign-off. The base: every stage to GDS (synthesis, floorplan, placement with the spare clusters, clock tree, global route, detailed route, three rounds of repair on the routed layout, fill, finish) and sign-off's whole run. Then, side by side: the base's own checks and views (scan shift simulation, four-state simulations, capture loop, floorplan check on the routed layout, the failing demonstrations of the clock report, the LEF check, the LEF frame comparison, the timing model check, the pin order comparison, and the strict antenna check with its failing demonstration); the ECO revision (`make signoff-eco`: synthesis of the patched RTL, the cone patch and its self-check, the patch on a copy of the base's routed database, two rounds of routed-layout repair, fill and GDS, sign-off's whole run of `wdb_eco`, and the project's checks on the ECO layout: scan shift, four-state reset, capture loop, floorplan and layers, power grid against the base, spares against the base, each with its failing demonstration, and the strict antenna check); and the metal-only revision (`make signoff-meco`: synthesis of its RTL, the spare patch and its self-check, the wires-only route on a copy of the base's final database, GDS, sign-off's whole run of `wdb_meco`, and scan shift, four-state reset, capture loop, floorplan, grid and spares against the base and the GDS layers against the base's, with their failing demonstrations, and the strict antenna check). Then the views of both revisions and the pin order comparison of all three. From an empty `build/` on 7 threads: 72 minutes to the base's GDS (19 of them in the tree stage), 29 for its sign-off, then 28 for the ECO to GDS and 9 for the metal-only revision side by side, 33 and 34 for their sign-offs, and the checks and views, 2 hours 52 minutes in all (release 1.4; R15, E9 and M4 took 2 hours 17 minutes on 8 threads at commit `6d22c68`, on the machine that replaced release 1.4's; release 1.3 took 2 hours 36 minutes on 8 threads, release 1.2 2 hours 24 minutes, release 1.1 2 hours 11 minutes for two levels on 7 threads, and release 1.0 1 hour 46 minutes). |
 | `make eco-bench` | The ECO revision's testbench runs on the patched copy (12 runs, the tolerance runs among them). |
 | `make eco-trace-compare` | The port trace of the patched RTL at tolerance 0 against the trial RTL's, over the base's runs; `make eco-trace-compare-fails` shows it failing on a copy whose tolerance resets to 1. |
 | `make eco-finish` | The ECO revision to GDS from the base's routed database, in saved stages (`eco-synth`, `eco-patch`, `eco-apply`, `eco-route`, `eco-finish`). |
